@@ -1,0 +1,583 @@
+.. ===========================================================================
+.. specification.rst : Galangal-ICP block specification
+.. ===========================================================================
+
+=================================
+Galangal-ICP block specification
+=================================
+
+1 Design
+========
+
+Galangal-ICP registers the edge points of one camera window against a
+stored model contour by iterative closest point (ICP) with a similarity
+pose. The subpixel edge detector streams the points in. A loader deals
+them alternately into the point buffers of two association lanes. In each
+pass over the window every lane transforms its points by the current pose,
+looks each one up in the model's distance-and-direction grid, forms the
+point-to-line residual, rejects the point on a failed test and accumulates
+the 4x4 normal equations. A sequential LDL solver then updates the pose,
+and a residual histogram sets the trim threshold of the next pass. The
+final pose, the inlier count and the residual sum leave on a 160-bit
+valid/ready port. Configuration and status sit on the chip's daisy-chained
+register ring.
+
+The block is one flat level, ``galangal_icp``, hardened once and placed
+twice on the chip (one copy for each camera). It is built in IHP SG13G2 and
+runs at 128 MHz with twelve single-port SRAMs at ``LANES`` = 2.
+
+The ports and the ring registers are specified in the interface
+specification. This document specifies the function, the number formats,
+the pipeline, the memories, the clocks and resets, and the physical plan.
+
+2 Parameters and sizes
+======================
+
+The block has one sizing parameter.
+
+=============  ======  =====  =================================================
+Parameter      Range   Value  Effect
+=============  ======  =====  =================================================
+``LANES``      1 to 2  2      association lanes, each with its own point buffer
+                              and grid copy
+=============  ======  =====  =================================================
+
+The following sizes follow from it.
+
+==================================  ===========  ===========
+Item                                LANES = 2    LANES = 1
+==================================  ===========  ===========
+points in a window (most)           1,024        1,024
+points held by each lane            512          1,024
+point-buffer macros per lane        2 (512x32)   4 (512x32)
+grid-bank macros per lane           4 (256x64)   4 (256x64)
+macros in all                       12           8
+point latency (cycles)              16           17
+full-window iteration (cycles)      at most 692  at most 1,204
+==================================  ===========  ===========
+
+3 Number formats
+================
+
+All values are two's complement unless marked unsigned. A format Qm.n has
+n fractional bits. Shifts written ``>>>`` are arithmetic and round toward
+minus infinity (floor). Every sum and product below is exact at the width
+given; no overflow can occur except where saturation is stated.
+``sat32(v)`` clamps v to the range -2^31 to 2^31 - 1. ``bitlen(v)`` of a
+non-negative integer is the number of bits needed to write it
+(``bitlen(0)`` = 0).
+
+3.1 Edge point
+--------------
+
+An edge point is one 64-bit word of the ``pts`` stream.
+
+=========  =============  ============================================
+Bits       Field          Format
+=========  =============  ============================================
+15:0       x              unsigned 12.4 pixels
+31:16      y              unsigned 12.4 pixels
+47:32      angle          unsigned, gradient direction, 65,536 to a turn
+63:48      magnitude      unsigned, gradient magnitude
+=========  =============  ============================================
+
+3.2 Grid cell
+-------------
+
+The model grid has 64 columns and 32 rows of cells, 2,048 cells of 32
+bits. Cell ``c = 64 * gy + gx`` holds the model line nearest to that
+cell's centre.
+
+=========  =============  ==================================================
+Bits       Field          Format
+=========  =============  ==================================================
+15:0       offset         signed Q8.8 pixels, distance of the model line
+                          from the cell centre along the normal
+25:16      normal angle   unsigned, 1,024 to a turn
+30:26      reserved       written as zero, ignored
+31         valid          1 if the cell has a model line
+=========  =============  ==================================================
+
+The model line of a cell is the set of points p with
+``n . (p - centre) = offset``, where n is the unit normal at the normal
+angle.
+
+3.3 Pose
+--------
+
+The pose maps an image point p to the model frame as
+``q = [a -b; b a] p + t``. It is held in 32-bit registers.
+
+======  ===========  =========================================
+Term    Format       Meaning
+======  ===========  =========================================
+a       Q2.30        scale times cosine of the rotation
+b       Q2.30        scale times sine of the rotation
+tx      Q16.16       translation in x, pixels
+ty      Q16.16       translation in y, pixels
+======  ===========  =========================================
+
+Inside a window the lanes use coordinates relative to the window's
+reference point ``pc`` (section 4.2), so the pose is carried as
+``(a, b, t'x, t'y)`` with ``t' = R pc + t``. The lanes receive the derived
+terms of table 3.3b, rewritten at the start of every pass.
+
+=======  ===========  ===========================================
+Term     Format       Definition
+=======  ===========  ===========================================
+a24      Q2.22        ``a >>> 8``
+b24      Q2.22        ``b >>> 8``
+tqx      Q16.8 (24b)  ``t'x >>> 8``
+tqy      Q16.8 (24b)  ``t'y >>> 8``
+phi      10 bits      rotation angle, 1,024 to a turn (section 4.8)
+=======  ===========  ===========================================
+
+4 Operation
+===========
+
+4.1 Model load
+--------------
+
+The host loads the grid over the ``mdl`` stream in 1,024 beats. Beat k
+(counted from the first beat after the previous ``mdl_tlast``) holds cell
+2k in bits 31:0 and cell 2k+1 in bits 63:32, and is written to row k of
+every lane's grid. A load is one unit, from its first beat to the beat
+with ``mdl_tlast``. A load that ends after exactly 1,024 beats sets
+*model valid*. A load that ends early or runs long leaves the grid
+partly written and clears model valid; beats after the 1,024th are
+accepted and dropped. A core reset also clears model valid.
+
+4.2 Window load
+---------------
+
+The ``pts`` stream carries windows of points, each ended by ``pts_tlast``.
+The loader accepts points only while model valid and configuration valid
+are set, no window is iterating and the point buffers are free. Point i of
+a window (from 0) goes to lane ``i mod LANES`` at lane address
+``i div LANES``. A window holds at most 1,024 points; further points up to
+``tlast`` are accepted and dropped, and the result's overflow flag is set.
+
+While loading, the loader tracks the bounding box of the stored points.
+The reference point is ``pcx = (xmin + xmax) >> 1`` and
+``pcy = (ymin + ymax) >> 1``, unsigned 12.4.
+
+4.3 Window sequence
+-------------------
+
+A window whose last point has been stored starts iterating once no model
+load is in progress. The sequence is:
+
+1. Latch the configuration (section 4.10) and take the initial pose from
+   the ``INIT_*`` registers.
+2. Form ``t'`` (section 4.9) and the derived terms.
+3. Run a pass (section 4.4) with the trim threshold ``TRIM_INIT``.
+4. Solve (section 4.7). A singular system ends the window with the pose
+   unchanged and the singular flag set.
+5. Otherwise add the increments to the pose and commit the derived terms.
+   The histogram search (section 4.6) sets the next threshold.
+6. Stop when the increments pass the convergence test or ``MAX_ITER``
+   passes have run; otherwise go back to step 3.
+7. Convert ``t'`` back to ``t`` and hand the result to the pose port.
+   When the port still holds the previous result, the block waits.
+
+The point buffers are freed, and ``pts_tready`` may rise again, when the
+result has been handed to the pose port.
+
+4.4 Pass over the points
+------------------------
+
+Each lane reads its points from address 0 up, one a cycle, with no stall.
+For point p with relative coordinates ``p' = p - pc`` (signed Q13.4, 17
+bits) it computes, exactly:
+
+.. code-block:: text
+
+   qx = ((a24*p'x - b24*p'y) >>> 18) + tqx          signed Q.8, 26 bits
+   qy = ((b24*p'x + a24*p'y) >>> 18) + tqy
+   ux = qx - (GRID_X0 << 8)         uy = qy - (GRID_Y0 << 8)
+   gx = ux >>> (8 + CELL_SHIFT)     gy = uy >>> (8 + CELL_SHIFT)
+   in_grid = 0 <= gx < 64 and 0 <= gy < 32
+   dx = (ux mod 2^(8+CELL_SHIFT)) - 2^(7+CELL_SHIFT)   offset from the centre, Q.8
+   dy = (uy mod 2^(8+CELL_SHIFT)) - 2^(7+CELL_SHIFT)
+
+The cell ``c = 64*gy + gx`` is read (section 5.2), giving offset o, normal
+angle theta and valid v. With ``nx = cos_table(theta)`` and
+``ny = sin_table(theta)`` (section 4.5):
+
+.. code-block:: text
+
+   r  = (nx*dx + ny*dy - (o << 14)) >>> 14          residual, signed Q.8
+   j0 = (nx*p'x + ny*p'y) >>> 14                    signed Q.4, 18 bits
+   j1 = (ny*p'x - nx*p'y) >>> 14                    signed Q.4, 18 bits
+   j2 = nx                                          signed Q1.14
+   j3 = ny                                          signed Q1.14
+   d  = ((angle >> 6) + phi - theta) mod 1024, read as signed 10 bits
+
+The point is a *candidate* when all of these hold: ``magnitude >= MIN_MAG``,
+``in_grid``, ``v = 1`` and ``|d| <= DIR_TOL``. A candidate increments
+histogram bin ``min(63, |r| >> HIST_SHIFT)``. A candidate with
+``|r| < threshold`` is an *inlier*: it adds to the lane's sums
+
+.. code-block:: text
+
+   S_ij += j_i * j_j    for 0 <= i <= j <= 3   (10 sums)
+   R_i  += j_i * r      for 0 <= i <= 3        (4 sums)
+   N    += 1
+   E    += |r|
+
+S and R are 48-bit, exact (the largest, S00, stays below 2^44 over 1,024
+points). Every point passes through the accumulate stage whether or not it
+is an inlier.
+
+4.5 Sine and cosine table
+-------------------------
+
+``sin_table(k) = floor(16384 * sin(2*pi*k/1024) + 0.5)`` evaluated in
+IEEE double precision, and ``cos_table(k) = sin_table((k + 256) mod
+1024)``. Values lie in -16,384 to 16,384.
+
+4.6 Histogram and trim threshold
+--------------------------------
+
+The histogram has 64 bins of 11 bits, cleared at the start of each pass.
+Both lanes may increment one bin in the same cycle; it then grows by two.
+After the last candidate of a pass the search computes, with C the number
+of candidates:
+
+.. code-block:: text
+
+   target    = max(1, (C * KEEP) >> 8)
+   k         = smallest index with H[0] + ... + H[k] >= target
+   threshold = (k + 1) << HIST_SHIFT              unsigned, 18 bits
+
+When C is 0 the threshold is left as it was. The new threshold applies to
+the next pass only.
+
+4.7 Solver
+----------
+
+The solver combines the lanes' sums (``S = S^0 + S^1``, ``R = R^0 +
+R^1``), scales them and solves ``S u = -R`` by LDL decomposition. With
+``Q = 24``:
+
+.. code-block:: text
+
+   scaling
+     h_i  = max(0, ceil((bitlen(S_ii) - 30) / 2))
+     A_ij = S_ij >>> (h_i + h_j)                      fits 32 bits
+     c'_i = (-R_i) >>> h_i
+     g    = max(0, max_i bitlen(|c'_i|) - 30)
+     c_i  = c'_i >>> g
+
+   decomposition, for j = 0 to 3
+     e_ij = sat32(A_ij - sum_{k<j} ((L_jk * e_ik) >>> Q))    for i >= j
+     D_j  = e_jj
+     singular if D_j <= (A_jj >>> 12)
+     sh_j = 31 - bitlen(D_j)
+     rec_j = floor(2^61 / (D_j << sh_j))                  unsigned 32 bits
+     L_ij = sat32((e_ij * rec_j) >>> (37 - sh_j))         for i > j, Q.24
+
+   forward substitution
+     z_i = sat32(c_i - sum_{k<i} ((L_ik * z_k) >>> Q))
+   diagonal
+     w_i = sat32((z_i * rec_i) >>> (45 - sh_i))           Q.16
+   back substitution, for i = 3 down to 0
+     x_i = sat32(w_i - sum_{k>i} ((L_ki * x_k) >>> Q))
+
+   increments, with K = (26, 26, 22, 22)
+     s_i = K_i - 16 + g - h_i
+     delta_i = sat32(x_i << s_i) if s_i >= 0, else x_i >>> (-s_i)
+
+The sums inside one e, z or x are formed exactly before the subtraction
+and the saturation. The test ``D_j <= (A_jj >>> 12)`` compares each pivot
+with its own diagonal term, so a window whose points all lie on one
+straight line, or that has no inliers, is singular. The decomposition stops
+at the first singular pivot.
+
+The pose is then updated: ``a += delta_0``, ``b += delta_1``,
+``t'x += delta_2``, ``t'y += delta_3``, each sat32. The window has
+converged when ``|delta_0|`` and ``|delta_1|`` are below ``CONV_AB << 8``
+and ``|delta_2|`` and ``|delta_3|`` are below ``CONV_T << 8``.
+
+4.8 Rotation angle
+------------------
+
+``phi`` is found by CORDIC vectoring on the committed pose, exactly:
+
+.. code-block:: text
+
+   x = a >>> 2, y = b >>> 2, ang = 0                 ang is 16 bits, mod 2^16
+   if x < 0: x = -x, y = -y, ang = 32768
+   for i = 0 to 11:
+     if y >= 0: x, y, ang = x + (y >>> i), y - (x >>> i), ang + T_i
+     else:      x, y, ang = x - (y >>> i), y + (x >>> i), ang - T_i
+   phi = ((ang + 32) mod 65536) >> 6
+
+with ``T_i = floor(65536 * atan(2^-i) / (2*pi) + 0.5)``. The values stay
+within 33 bits.
+
+4.9 Reference-point conversion
+------------------------------
+
+At the start of a window, and back at its end:
+
+.. code-block:: text
+
+   mx = (a*pcx - b*pcy) >>> 18       my = (b*pcx + a*pcy) >>> 18      Q.16
+   start: t'x = sat32(tx + mx)       t'y = sat32(ty + my)
+   end:   tx  = sat32(t'x - mx)      ty  = sat32(t'y - my)
+
+The end conversion uses the final a and b.
+
+4.10 Configuration
+------------------
+
+Ring writes reach the core's configuration copy through a handshake
+(section 7.4) within 2 us. A window latches that copy when it starts
+iterating, so a change never applies in the middle of a window.
+
+4.11 Result
+-----------
+
+The result of a window holds the final pose (a, b, tx, ty), the inlier
+count N and residual sum ``min(16383, E >> 6)`` of the last pass, the
+number of passes run, and the flags singular, converged and overflow. Its
+place on ``pose_data`` is given in the interface specification.
+
+5 Pipeline and memories
+=======================
+
+5.1 Lane pipeline
+-----------------
+
+The lane pipeline never stalls once a pass starts. Cycle 0 is the clock
+edge that registers the point-buffer read address into the SRAM. The
+table gives the stage in which each step is registered.
+
+=======  ==========================================================
+Cycle    Stage
+=======  ==========================================================
+0        point-buffer address registered into the SRAM
+1        point word captured in flops at the macro pins
+2        relative coordinates p', magnitude test
+3 to 4   transform products (two stages)
+5        transform sums, grid quantization, in-grid test, dx and dy
+6        bank address and enable registered beside the bank pins
+7        bank read, cell captured in flops at the macro pins
+8        bank select
+9        half-word select and transport toward the residual logic
+10       sine and cosine lookup
+11 to 12 residual products and sum, Jacobian products and sums
+13       direction, trim and candidate tests, histogram bin
+14 to 15 14 outer-product and right-hand-side terms (two stages)
+16       48-bit accumulator update
+=======  ==========================================================
+
+The point latency is therefore 16 cycles at ``LANES`` = 2, and 17 at
+``LANES`` = 1, where the depth select of the four point-buffer macros adds
+a stage after the capture. The requirement is at most 18.
+
+5.2 Grid banks
+--------------
+
+Each lane's grid is four 256x64 banks. Grid row k (0 to 1,023) holds cells
+2k (bits 31:0) and 2k+1 (bits 63:32). Row k is in bank ``k >> 8`` at bank
+address ``k mod 256``. A lookup of cell c therefore reads bank
+``c[10:9]``, address ``c[8:1]``, and takes half ``c[0]``. Every read is
+registered at the macro pins, and the bank select follows that register.
+
+5.3 Point buffer
+----------------
+
+At ``LANES`` = 2 each lane's point buffer is two 512x32 macros side by
+side: the low macro holds bits 31:0 (x and y) and the high macro bits
+63:32 (angle and magnitude) of each point. At ``LANES`` = 1 there are two
+such pairs, and lane address bit 9 selects the pair after the registered
+read.
+
+5.4 Memory collisions
+---------------------
+
+Each macro is single-port. The loaders write only while no window
+iterates, and a pass reads only while no load is in progress, so reads
+and writes never meet on one macro:
+
+* A model load in progress finishes before a complete window starts
+  iterating. A new model load is not accepted while a window is complete
+  or iterating. Each window therefore sees exactly one complete model.
+* Points are not accepted while a window iterates. The beat that arrives
+  in the cycle after ``tlast`` waits in the loader's skid entry until the
+  window's result has been handed to the pose port.
+
+All macros run on the ungated ``clk``, with the memory enable as their
+gate. Bit masks are tied to write every bit, ``A_DLY`` is tied to 1 and
+the BIST inputs are tied inactive.
+
+5.5 Solve schedule
+------------------
+
+The pose latency runs from the edge that registers the last point's read
+address to the edge that writes the new derived terms into the lanes. The
+budget is 180 cycles.
+
+============================================  ========
+Step                                          Cycles
+============================================  ========
+pipeline drain to the last accumulator update 16
+lane-sum combine and scaling                  6
+LDL decomposition and both substitutions      130
+pose update, rotation angle and derived terms 16
+margin                                        12
+total                                         180
+============================================  ========
+
+The histogram search runs beside the solve and ends within it. A pass
+over a full window therefore takes at most 512 + 180 = 692 cycles at
+``LANES`` = 2. The iteration figure is the number of cycles from the
+edge that registers a pass's first read address to the edge that commits
+that pass's pose, plus one.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+============  ========  ========  =========================================
+Clock         func      shift     Drives
+============  ========  ========  =========================================
+``clk``       7.81 ns   50 ns     loaders, lanes, histogram, solver, SRAMs
+``ring_clk``  50 ns     50 ns     ring node and ring registers
+============  ========  ========  =========================================
+
+Integrated clock gates with a test enable gate each lane's datapath and
+the solver. Their test enable is ``scan_en``.
+
+6.2 Resets
+----------
+
+Each reset pin is active low and may fall at any time. It enters a
+two-stage synchronizer clocked by its own domain, so the domain sees the
+reset on a clock edge. The handshake flops at the ports and crossings
+(``pts_tready``, ``mdl_tready``, ``pose_valid``, ``ring_out_valid`` and
+the crossing requests and acknowledges) are cleared synchronously by the
+synchronizer output. A third stage then clears the rest of the domain
+asynchronously, one edge later, so a handshake output is already low when
+the logic behind it is cleared. Release is synchronous.
+
+A port therefore never accepts a transfer while the logic behind it is in
+reset, and ``pose_data`` never changes while ``pose_valid`` is high. The
+minimum length of each reset is 200 ns (four ``ring_clk`` cycles), which
+covers both synchronizers and the clock-edge clear.
+
+A core reset alone (``rst_n``):
+
+* discards the window being loaded or iterated and any result held on the
+  pose port,
+* clears model valid and configuration valid, so no points are accepted
+  until a new model has been loaded and the next configuration transfer
+  has arrived,
+* leaves the grid and point-buffer contents in the macros undefined for
+  use,
+* leaves the ring node and ring registers running; the status registers
+  keep the last transferred values until the core sends again.
+
+A ring reset alone (``ring_rst_n``):
+
+* returns every ring register to its reset value and drops any ring word
+  in flight through the node,
+* leaves the core running. The core's configuration copy takes the reset
+  values from the next transfer, and a window that has started keeps the
+  configuration it latched.
+
+6.3 Modes
+---------
+
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both
+are 1: the reset synchronizer outputs are bypassed to the reset pins, the
+clock gates are open, and the 16 scan chains shift from ``scan_in`` to
+``scan_out`` at 20 MHz. ``scan_out`` is held at 0 while ``scan_en`` is 0.
+
+7 Crossings
+===========
+
+7.1 Handshakes
+--------------
+
+The core and ring domains exchange data only through two four-phase
+handshakes, each with a request, an acknowledge and held data. Each
+request and acknowledge passes a two-flop synchronizer.
+
+====================  ============  ============  ===========================
+Transfer              Source        Sink          Contents
+====================  ============  ============  ===========================
+configuration         ring_clk      clk           every writable register
+status                clk           ring_clk      status and result registers
+====================  ============  ============  ===========================
+
+Both run continuously. The source captures its current data into its hold
+register and raises the request only while its synchronized acknowledge
+is low. The sink captures the data when it sees the request high and then
+raises the acknowledge, and drops it when it sees the request low. The
+hold register keeps its data until the source has seen the acknowledge
+fall.
+
+7.2 Recovery from a reset of one side
+-------------------------------------
+
+After its own reset, the source waits three of its cycles, long enough to
+refill its acknowledge synchronizer, before it trusts the acknowledge. A
+source reset in the middle of a transfer therefore waits until the sink
+has seen the request fall and dropped its acknowledge, and the next
+transfer is never mistaken for the old one. A sink reset in the middle of
+a transfer captures the same held data again, which is harmless because
+every transfer carries the complete state.
+
+8 Physical plan
+===============
+
+8.1 Outline and utilization
+---------------------------
+
+The outline is a 3:2 rectangle, wider than tall. Its starting utilization
+is 66% by this specification's definition: the standard-cell area of the
+scan netlist over the core area less the macros' area. Sign-off and the
+placement tools count the macros in, which reads about 75%. Both figures
+are reported by the flow. The trial outline is computed from the trial
+netlist, and the outline is fixed at RTL freeze.
+
+8.2 Floorplan
+-------------
+
+Data flows from west to east. Lane 0 lies in the southern half and lane 1
+in the northern half, mirrored about the horizontal centre line. Each
+lane's four banks form a 2x2 block at its outer edge, the two rows mirrored
+so that their pins face one shared channel of about 60 um, with a gap of
+about 40 um between the two banks of a row. The two point-buffer macros of
+a lane are mirrored about a channel of about 60 um at the west end. The
+loader sits at the west edge, the histogram, iteration control and solver
+on the spine along the centre line, and the pose output at the east edge.
+
+Pins are placed by edge: ``pts_*`` west, ``pose_*`` east, ``mdl_*``,
+``ring_*``, ``ring_clk`` and ``ring_rst_n`` north, and ``clk``,
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` south.
+Signals route on Metal1 to Metal5.
+
+8.3 Power
+---------
+
+Standard-cell rails are Metal1. The core grid is TopMetal1 straps,
+upright, over the whole core. Metal5 straps run across each macro row and
+join the macros' Metal4 supply stripes. No TopMetal2 shape is drawn in the
+block. Static IR drop is at most 3% on each of VDD and VSS, judged with
+the block fed only where the chip's TopMetal2 straps will cross its
+TopMetal1 pins.
+
+8.4 Scan
+--------
+
+Every flop is a scan flop. Sixteen chains are balanced by location. The
+``ring_clk`` flops form their own chain, no chain mixes clocks, and no
+chain ends on a synchronizer's first stage.
