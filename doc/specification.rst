@@ -363,9 +363,9 @@ Cycle    Stage
 3 to 4   transform products (two stages)
 5        transform sums, grid quantization, in-grid test, dx and dy
 6        bank address and enable registered beside the bank pins
-7        bank read, cell captured in flops at the macro pins
-8        bank select
-9        half-word select and transport toward the residual logic
+7        bank read (the macro samples the address)
+8        cell captured in flops at the macro pins
+9        bank select and half-word select
 10       sine and cosine lookup
 11 to 12 residual products and sum, Jacobian products and sums
 13       direction, trim and candidate tests, histogram bin

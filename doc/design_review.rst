@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan
+.. ===========================================================================
+
+===========================
+Galangal-ICP design review
+===========================
+
+1 Findings
+==========
+
+The plan was read against the requirements, and each finding below was
+shown with a failing case. The table gives the fix taken into the
+specification and the test or run that covers it. R1 to R9 come from the
+first reading, C1 to C4 from a second one. The status column says whether
+the covering test or run exists and passes today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1
+     - A 60 x 60 px contour at (2048, 1536): rotation sums near 3.4e9 px2
+       against translation sums near 500 make the 32-bit solve singular
+       or wrong by 0.5 px.
+     - high
+     - Jacobian and residual relative to the window's bounding-box centre,
+       one power-of-two scale for each unknown, each pivot tested against
+       its own diagonal (specification 4.2, 4.7, 4.9).
+     - Model test of the fixed-point solve against double precision at
+       four positions and a straight edge; bench windows near the image
+       corners.
+     - open
+   * - R2
+     - A registered ``pose_ready`` repeats a transfer; a registered
+       ``pts_tready`` takes the beat after ``tlast`` while iterating.
+     - high
+     - ``pose_ready`` acts on the result register directly; each input
+       stream has a registered ready and one skid entry.
+     - Bench runs with ``pose_ready`` high and toggling; back-to-back
+       windows with ``pts_tvalid`` held across ``tlast``.
+     - open
+   * - R3
+     - Stacked point-buffer macros leave one macro's pins under the
+       other's blocked edge.
+     - high
+     - The two point-buffer macros of a lane are mirrored about a 60 um
+       channel that opens east.
+     - Global route of the trial netlist; floorplan check of orientation
+       and channel.
+     - open
+   * - R4
+     - At ``LANES`` = 1 one lane cannot hold a full window.
+     - medium
+     - Point-buffer depth is 1,024 / ``LANES`` per lane (four macros at one
+       lane), depth select after the registered read.
+     - Elaboration at ``LANES`` = 1; trial synthesis at ``LANES`` = 1.
+     - open
+   * - R5
+     - An asynchronous reset clears pose data while ``pose_valid`` is still
+       high, and a crossing captures cleared data.
+     - medium
+     - Handshake flops clear on a clock edge before the rest of the domain;
+       hold registers keep their data until the request falls
+       (specification 6.2, 7).
+     - Bench runs with each reset in each cycle of a pose transfer and of
+       a configuration and status transfer.
+     - open
+   * - R6
+     - ``scan_out`` toggles in ``func`` without a budget; functional
+       outputs toggle in ``shift`` without one.
+     - medium
+     - Functional budgets hold in both modes; ``scan_out`` is gated by
+       ``scan_en``; bypassed resets bounded in ``shift``.
+     - ``signoff run --early`` on the stitched netlist; the whole run.
+     - open
+   * - R7
+     - The cell estimate assumes a full-adder cell the library lacks.
+     - medium
+     - Operands no wider than the formats need; the first synthesis sets
+       the count.
+     - First synthesis of the lane and of the block.
+     - open
+   * - R8
+     - Utilization reads 65% or 75% by definition; channels stay empty
+       while the lane band crowds; SRAM input hold near 1.0 ns at slow.
+     - medium
+     - Both figures reported; bank-side stages in the channels; SRAM input
+       hold designed.
+     - Trial global route with density map; placed hold at both corners.
+     - open
+   * - R9
+     - IR drop fed over whole TopMetal1 pins shows almost nothing.
+     - medium
+     - The block is fed only at the assumed TopMetal2 crossings.
+     - Sign-off ``ir`` with those sources.
+     - open
+   * - C1
+     - ``rst_n`` falls between edges with ``pose_valid`` and ``pts_tready``
+       high: the next edge hands over a pose of zeros and takes a point
+       into logic in reset, and the synchronous clear can meet the
+       handshake flops' setup window.
+     - high
+     - The reset pin enters a two-stage synchronizer with no asynchronous
+       path, the handshake flops clear first, and the rest of the domain
+       one edge later (specification 6.2).
+     - Bench run with ``rst_n`` asserted in each cycle of a pose transfer
+       and of a point stream.
+     - open
+   * - C2
+     - Two copies on one ring answer the same address, so neither can be
+       configured or read alone.
+     - high
+     - Ring packets are addressed by hop count, decremented by each node
+       (interface 5.1).
+     - Bench packet for hop 1 that passes the node with its hop reduced.
+     - open
+   * - C3
+     - A model load that straddles a window's ``tlast`` leaves the window
+       iterating on a half-replaced grid.
+     - high
+     - A load is one unit up to ``mdl_tlast``; a window waits for a load in
+       progress, and no load starts while a window is complete or
+       iterating (specification 5.4).
+     - Bench run with a model load started while a window fills.
+     - open
+   * - C4
+     - A core reset shorter than a ring cycle hides the request's fall, so
+       the stale acknowledge answers the next request.
+     - medium
+     - After its own reset a handshake source waits for its acknowledge
+       synchronizer to refill and for the acknowledge to be low; the
+       minimum reset is 200 ns (specification 6.2, 7.2).
+     - Bench runs with each reset at its minimum length in each cycle of a
+       transfer between the clocks.
+     - open
