@@ -272,7 +272,7 @@ R^1``), scales them and solves ``S u = -R`` by LDL decomposition. With
    decomposition, for j = 0 to 3
      e_ij = sat32(A_ij - sum_{k<j} ((L_jk * e_ik) >>> Q))    for i >= j
      D_j  = e_jj
-     singular if D_j <= (A_jj >>> 12)
+     singular if D_j <= (A_jj >>> 12) or min_i A_ii <= (max_i A_ii >>> 12)
      sh_j = 31 - bitlen(D_j)
      rec_j = floor(2^61 / (D_j << sh_j))                  unsigned 32 bits
      L_ij = sat32((e_ij * rec_j) >>> (37 - sh_j))         for i > j, Q.24
@@ -290,9 +290,13 @@ R^1``), scales them and solves ``S u = -R`` by LDL decomposition. With
 
 The sums inside one e, z or x are formed exactly before the subtraction
 and the saturation. The test ``D_j <= (A_jj >>> 12)`` compares each pivot
-with its own diagonal term, so a window whose points all lie on one
-straight line, or that has no inliers, is singular. The decomposition stops
-at the first singular pivot.
+with its own diagonal term. It says nothing at column 0, where the pivot is
+the diagonal itself, so the scaled diagonals are also held against each
+other: after scaling, the diagonals of a well-posed window lie within a few
+powers of two of one another. A window whose points all lie on one
+straight line (whose rotation diagonal holds only rounding noise, and
+whose two translation columns are proportional), or that has no inliers,
+is therefore singular. The decomposition stops at the first failed test.
 
 The pose is then updated: ``a += delta_0``, ``b += delta_1``,
 ``t'x += delta_2``, ``t'y += delta_3``, each sat32. The window has
@@ -424,12 +428,17 @@ budget is 180 cycles.
 Step                                          Cycles
 ============================================  ========
 pipeline drain to the last accumulator update 16
-lane-sum combine and scaling                  6
-LDL decomposition and both substitutions      130
-pose update, rotation angle and derived terms 16
-margin                                        12
+control, from the last update to the solve    2
+lane-sum combine, scaling and first pivot     3
+LDL decomposition and both substitutions      119
+pose update                                   6
+rotation angle and derived terms              14
+margin                                        20
 total                                         180
 ============================================  ========
+
+The solve itself takes 142 cycles whatever the data, and a singular solve
+ends earlier. Starting a window takes 14 cycles and ending one 12.
 
 The histogram search runs beside the solve and ends within it. A pass
 over a full window therefore takes at most 512 + 180 = 692 cycles at
