@@ -75,8 +75,10 @@ starts while a window is complete or iterating.
 
 ``pose_valid`` rises with a new result and falls after the edge where
 ``pose_ready`` is 1. ``pose_data`` is held while ``pose_valid`` is 1. A
-window that finishes while the previous result is still held waits, with
-its points, until that result is taken.
+new result is loaded only while ``pose_valid`` is low, so back-to-back
+results are at least one idle cycle apart. A window that finishes while
+the previous result is still held waits, with its points, until that
+result is taken.
 
 The result word is laid out as follows.
 
@@ -128,6 +130,12 @@ The copies on the chip are therefore told apart by their places on the
 ring: the first copy after the host answers hop 0 and the second hop 1.
 A packet that returns to the host with served 0 found no node.
 
+After ``ring_rst_n`` rises, the node drops every word until it has seen
+one cycle with ``ring_in_valid`` low, and it takes no word before the
+fifth ``ring_clk`` edge after the release. The host must therefore leave
+the ring idle for five cycles after a ring reset, and a packet cut by a
+reset is never taken as a new one.
+
 5.2 Register map
 ----------------
 
@@ -135,6 +143,8 @@ The registers are 16 bits wide. Writable registers take effect at the next
 window that starts iterating once the configuration transfer has reached
 the core (block specification, section 4.10). A write to a read-only or
 unmapped address is ignored, and a read of an unmapped address returns 0.
+Bits that the table does not list are not stored and read as 0. The
+three cycle counts saturate at 2,047.
 
 =======  =================  ====  ===========  =========================================
 Address  Name               Type  Reset        Contents

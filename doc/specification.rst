@@ -165,7 +165,8 @@ The reference point is ``pcx = (xmin + xmax) >> 1`` and
 -------------------
 
 A window whose last point has been stored starts iterating once no model
-load is in progress. The sequence is:
+load is in progress and model valid is set. A window closed on the same
+edge as the first beat of a load waits for that load. The sequence is:
 
 1. Latch the configuration (section 4.10) and take the initial pose from
    the ``INIT_*`` registers.
