@@ -192,7 +192,9 @@ Address  Name               Type  Reset        Contents
 =======  =================  ====  ===========  =========================================
 
 The status registers (0x20 to 0x2F) hold the last values sent by the core
-and are renewed within 2 us of a change. The busy bit is 1 while a window
+and are renewed within 2 us of a change. A core reset clears the core's
+copy of every status value, so ``WINDOWS`` counts again from 0 and the
+result registers read 0 until the next result. The busy bit is 1 while a window
 iterates or its result waits. The three cycle counts are measured by the
 core on every pass, as the block specification (sections 5.1 and 5.5)
 defines them, and the worst of the window's passes is kept.

@@ -145,7 +145,9 @@ every lane's grid. A load is one unit, from its first beat to the beat
 with ``mdl_tlast``. A load that ends after exactly 1,024 beats sets
 *model valid*. A load that ends early or runs long leaves the grid
 partly written and clears model valid; beats after the 1,024th are
-accepted and dropped. A core reset also clears model valid.
+accepted and dropped. Model valid keeps its value while a load is in
+progress and changes only at the load's ``mdl_tlast``, and no window
+iterates during a load. A core reset also clears model valid.
 
 4.2 Window load
 ---------------
@@ -445,7 +447,9 @@ The histogram search runs beside the solve and ends within it. A pass
 over a full window therefore takes at most 512 + 180 = 692 cycles at
 ``LANES`` = 2. The iteration figure is the number of cycles from the
 edge that registers a pass's first read address to the edge that commits
-that pass's pose, plus one.
+that pass's pose, plus one. The commit edge is the edge that writes the
+new derived terms into the lanes. A singular solve writes none, and its
+pass is then measured to the edge at which the solver reports it.
 
 6 Clocks, resets and modes
 ==========================

@@ -1119,6 +1119,18 @@ module galangal_icp_tb;
       fail("data of a served read replaced");
     expect_register(CONTROL, reset_value(CONTROL), "CONTROL after packets for other nodes");
 
+    // a configuration written while a window iterates waits for the next one
+    for (int k = 0; k < 2; k++) begin
+      set_config(6);
+      send_window(SHORT_0_CONFIG_6);
+      wait_window_closed(4000, "window before a configuration change");
+      write_config_now(k == 0 ? 0 : 1);
+      wait_idle(20000, "window across a configuration change");
+      #(CONFIG_SETTLE_NS);
+      config_now = k == 0 ? 0 : 1;
+    end
+    set_config(0);
+
     // status follows the results
     checked_window(SHORT_FIRST, GRID_A);
     checked_window(SHORT_FIRST + 1, GRID_A);
