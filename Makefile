@@ -1,0 +1,105 @@
+# ==============================================================================
+#  Makefile                          Build of galangal_icp, RTL to GDS
+# ==============================================================================
+
+DESIGN   := galangal_icp
+BUILD    := build/$(DESIGN)
+LOGS     := $(BUILD)/logs
+THREADS  ?= 8
+export THREADS
+SHELL    := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_JSON ?= design.json
+
+include tools/tools.mk
+include tests/checks.mk
+include tools/equivalence.mk
+
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC      := $(wildcard constraints/*.sdc)
+FLOW     := flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth floorplan place cts route finish gds views signoff early check-floorplan clean FORCE
+
+all: gds
+
+# ------------------------------------------------------------------------------
+#  Content stamps
+# ------------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes: each stage has a
+# stamp holding the SHA-256 sums of its inputs, rewritten only when they differ.
+define stamp
+@mkdir -p $(BUILD) $(LOGS)
+@sha256sum $(2) > $(BUILD)/$(1).sha.new
+@if cmp -s $(BUILD)/$(1).sha.new $(BUILD)/$(1).sha; then rm $(BUILD)/$(1).sha.new; else mv $(BUILD)/$(1).sha.new $(BUILD)/$(1).sha; fi
+endef
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+$(BUILD)/macros.sha: FORCE
+	$(call stamp,macros,flow/macro_list.tcl $(RTL))
+$(BUILD)/macros.tcl: $(BUILD)/macros.sha
+	tclsh flow/macro_list.tcl $@ $(RTL)
+
+$(BUILD)/synth.sha: $(BUILD)/macros.tcl FORCE
+	$(call stamp,synth,tools/synth.tcl $(RTL) $(SDC) $(BUILD)/macros.tcl)
+$(BUILD)/synth.v: $(BUILD)/synth.sha
+	printf '%s\n' $(RTL) > $(BUILD)/rtl.f
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) MACRO_LIST=$(BUILD)/macros.tcl RTL_LIST=$(BUILD)/rtl.f \
+	SDC_FILE=constraints/$(DESIGN)_func.sdc $(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
+	@test -s $@
+
+synth: $(BUILD)/synth.v
+
+# ------------------------------------------------------------------------------
+#  Layout stages
+# ------------------------------------------------------------------------------
+# $(call layout_stage,NAME,SCRIPT INPUTS,PREVIOUS RESULT)
+# The stamp waits for the previous result, so that its new content is summed.
+define layout_stage
+$(BUILD)/$(1).sha: $(3) FORCE
+	$$(call stamp,$(1),$(2) $(FLOW) $(SDC) $(BUILD)/macros.tcl $(3))
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sha
+	$$(LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	@test -s $$@
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/power_sources.tcl,$(BUILD)/synth.v))
+$(eval $(call layout_stage,place,flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place.odb))
+$(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,finish,flow/finish.tcl,$(BUILD)/route.odb))
+
+# ------------------------------------------------------------------------------
+#  GDS and hand-off views
+# ------------------------------------------------------------------------------
+$(BUILD)/gds.sha: $(BUILD)/finish.odb FORCE
+	$(call stamp,gds,flow/def2gds.py $(BUILD)/final.def $(BUILD)/macros.tcl)
+$(BUILD)/final.gds: $(BUILD)/gds.sha
+	klayout -zz -r flow/def2gds.py -rd build_dir=$(BUILD) -rd design=$(DESIGN) 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+gds: $(BUILD)/final.gds
+
+VIEW_CORNERS := slow typ fast
+views: $(BUILD)/finish.odb
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(corner).log &&) true
+
+# ------------------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------------------
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+
+check-floorplan: $(BUILD)/place.odb
+	$(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+signoff: gds
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,221 @@
+# ==============================================================================
+#  cts.tcl                           Clock tree and timing repair
+# ==============================================================================
+
+source flow/common.tcl
+load_libraries {slow fast}
+read_db [file join $BUILD_DIR place.odb]
+load_constraints
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+#  SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a tree of their own. They are taken
+# off and hung on the register tree afterwards, ahead of their capture flops.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+#  Tree
+# ------------------------------------------------------------------------------
+clock_tree_synthesis \
+    -buf_list $CTS_BUFFERS \
+    -root_buf $CTS_ROOT_BUFFER \
+    -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -max_skew $CTS_MAX_SKEW
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  SRAM clock pins back on the tree
+# ------------------------------------------------------------------------------
+# Each macro gets its own buffer, fed from the tree net near the macro whose
+# latency puts the macro clock SRAM_CLOCK_ADVANCE ahead of the flops that
+# capture its data. This gives the point-buffer read path its margin and
+# eases the macros' input hold.
+proc pin_latency {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+    if {![regexp {\(clk \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+proc plain_name {name} { string map {\\ {}} $name }
+
+# latency of every clock pin of clk, by instance
+proc register_latencies {} {
+    set found {}
+    foreach pin [all_registers -clock_pins -rise_clock clk] {
+        set latency [pin_latency $pin]
+        if {$latency ne ""} { dict set found [plain_name [get_full_name [get_cells -of_objects $pin]]] $latency }
+    }
+    return $found
+}
+
+# flops whose D the macro's outputs reach through buffers and inverters
+proc capture_flops {inst} {
+    set found {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D"} { lappend found [plain_name [$cell getName]]; continue }
+            if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} continue
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+# Taps are the buffered nets of the macro's own clock net, never behind a
+# clock gate, so a macro keeps the ungated clock it was given.
+proc tree_taps {root} {
+    set taps {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+            set next [[$cell findITerm X] getNet]
+            if {$next eq "NULL"} continue
+            set latency [pin_latency [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == output"]]
+            if {$latency ne ""} {
+                lassign [$cell getLocation] x y
+                lappend taps [list $next $latency $x $y]
+            }
+            lappend queue $next
+        }
+    }
+    return $taps
+}
+
+# the tap nearest in latency to want, at 1 ns a millimetre of distance
+proc best_tap {taps want x0 y0} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best {}
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net latency x y
+        set cost [expr {abs($latency - $want) + (abs($x - $x0) + abs($y - $y0)) / double($dbu) / 1000.0}]
+        if {$cost < $best_cost} { set best_cost $cost; set best $tap }
+    }
+    return $best
+}
+
+set latency_of [register_latencies]
+set mean_latency [expr {[tcl::mathop::+ {*}[dict values $latency_of]] / [dict size $latency_of]}]
+
+set dbu [$block getDbUnitsPerMicron]
+set taps_of {}
+set plan {}
+dict for {macro clock_net} $sram_clocks {
+    if {![dict exists $taps_of $clock_net]} {
+        dict set taps_of $clock_net [tree_taps [$block findNet $clock_net]]
+    }
+    set inst [$block findInst $macro]
+    set captures {}
+    foreach flop [capture_flops $inst] {
+        if {[dict exists $latency_of $flop]} { lappend captures [dict get $latency_of $flop] }
+    }
+    set reference [expr {[llength $captures] ? [tcl::mathop::+ {*}$captures] / [llength $captures] : $mean_latency}]
+    set target [expr {$reference - $SRAM_CLOCK_ADVANCE}]
+
+    set box [[$inst findITerm A_CLK] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tap [best_tap [dict get $taps_of $clock_net] $target $px $py]
+    if {$tap eq ""} { error "cts: no tree net found for $macro" }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "[plain_name $macro]_clock_buffer"]
+    set net [odb::dbNet_create $block "[plain_name $macro]_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $tap 0]
+    [$buffer findITerm X] connect $net
+    [$inst findITerm A_CLK] connect $net
+    set macro_box [$inst getBBox]
+    if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
+        set by [expr {[$macro_box yMin] - 8 * $dbu}]
+    } else {
+        set by [expr {[$macro_box yMax] + 4 * $dbu}]
+    }
+    $buffer setLocation $px $by
+    $buffer setPlacementStatus PLACED
+    dict set plan [plain_name $macro] [list $buffer $tap $target $px $py $clock_net]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# One correction: a macro whose clock missed its target by more than 0.1 ns
+# moves to the tap that makes up the difference.
+set macro_latency {}
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set cell [get_cells -of_objects $pin]
+    set name [plain_name [get_full_name $cell]]
+    if {[dict exists $plan $name]} { dict set macro_latency $name [pin_latency $pin] }
+}
+dict for {macro entry} $plan {
+    lassign $entry buffer tap target px py clock_net
+    set actual [dict get $macro_latency $macro]
+    if {abs($actual - $target) > 0.1} {
+        set want [expr {[lindex $tap 1] - ($actual - $target)}]
+        set tap [best_tap [dict get $taps_of $clock_net] $want $px $py]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $tap 0]
+    }
+    puts [format "cts: %s target %.3f ns, first %.3f ns, from %s" $macro $target $actual [[lindex $tap 0] getName]]
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+#  Constraints behind the tree
+# ------------------------------------------------------------------------------
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Timing repair
+# ------------------------------------------------------------------------------
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+set timing [file join $BUILD_DIR cts_timing.rpt]
+report_clock_skew > $timing
+report_checks -path_delay max -group_path_count $REPORT_PATHS -digits 3 >> $timing
+report_checks -path_delay min -group_path_count $REPORT_PATHS -digits 3 >> $timing
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db  [file join $BUILD_DIR cts.odb]
+write_def [file join $BUILD_DIR cts.def]
+write_sdc [file join $BUILD_DIR cts.sdc]

@@ -1,0 +1,25 @@
+# ==============================================================================
+#  finish.tcl                        Metal fill and final database
+# ==============================================================================
+
+source flow/common.tcl
+load_libraries {slow}
+read_db [file join $BUILD_DIR route.odb]
+
+# ------------------------------------------------------------------------------
+#  Metal fill
+# ------------------------------------------------------------------------------
+density_fill -rules [file join $PLATFORM_DIR fill.json]
+global_connect
+
+# ------------------------------------------------------------------------------
+#  Checks and results
+# ------------------------------------------------------------------------------
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+detailed_route -check_only -output_drc [file join $BUILD_DIR final_drc.rpt]
+
+write_db  [file join $BUILD_DIR finish.odb]
+write_def [file join $BUILD_DIR final.def]
+write_verilog [file join $BUILD_DIR final.v]

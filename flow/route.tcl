@@ -1,0 +1,61 @@
+# ==============================================================================
+#  route.tcl                         Global and detailed routing
+# ==============================================================================
+
+source flow/common.tcl
+load_libraries {slow fast}
+read_db [file join $BUILD_DIR cts.odb]
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+# Signals route on Metal1 to Metal5. Metal1 takes a share of the short
+# horizontal wires along the macro pin edges, which are the most crowded
+# gcells. Capacity is cut most on Metal2 and Metal3, where pin access and the
+# via stacks of the grid crowd.
+set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+foreach {layer adjustment} $GRT_ADJUSTMENT {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $BUILD_DIR congestion.rpt]
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set timing [file join $BUILD_DIR groute_timing.rpt]
+report_checks -path_delay max -group_path_count $REPORT_PATHS -digits 3 > $timing
+report_checks -path_delay min -group_path_count $REPORT_PATHS -digits 3 >> $timing
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# ------------------------------------------------------------------------------
+#  Antennas and fill cells
+# ------------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -ratio_margin $ANTENNA_MARGIN
+check_placement
+
+# Fill cells go in before detailed routing, where they route clean.
+filler_placement $FILL_CELLS
+global_connect
+
+# ------------------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------------------
+detailed_route \
+    -bottom_routing_layer $ROUTE_LAYER_BOTTOM \
+    -top_routing_layer $ROUTE_LAYER_TOP \
+    -output_drc [file join $BUILD_DIR route_drc.rpt]
+check_antennas -report_file [file join $BUILD_DIR antenna.rpt]
+
+write_db  [file join $BUILD_DIR route.odb]
+write_def [file join $BUILD_DIR route.def]

@@ -1,0 +1,132 @@
+# ==============================================================================
+#  settings.tcl                      Flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Design and PDK
+# ------------------------------------------------------------------------------
+set DESIGN        galangal_icp
+set BUILD_DIR     build/galangal_icp
+set THREADS       [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
+
+# Technology, cell views and wire values are the PDK's reference flow set-up,
+# read in place. Sign-off reads the same files.
+set PLATFORM_DIR  [file join $env(FLOW_HOME) platforms ihp-sg13g2]
+set TECH_LEF      [file join $PLATFORM_DIR lef sg13g2_tech.lef]
+set STDCELL_LEF   [file join $PLATFORM_DIR lef sg13g2_stdcell.lef]
+set STDCELL_GDS   [file join $PLATFORM_DIR gds sg13g2_stdcell.gds]
+set STDCELL_LIB(slow) [file join $PLATFORM_DIR lib sg13g2_stdcell_slow_1p08V_125C.lib]
+set STDCELL_LIB(typ)  [file join $PLATFORM_DIR lib sg13g2_stdcell_typ_1p20V_25C.lib]
+set STDCELL_LIB(fast) [file join $PLATFORM_DIR lib sg13g2_stdcell_fast_1p32V_m40C.lib]
+set SET_RC        [file join $PLATFORM_DIR setRC.tcl]
+set RCX_RULES     [file join $PLATFORM_DIR rcx_patterns.rules]
+set KLAYOUT_TECH  [file join $PLATFORM_DIR sg13g2.lyt]
+
+set MACRO_LIST    [file join $BUILD_DIR macros.tcl]
+set NETLIST       [file join $BUILD_DIR synth.v]
+set SDC_FUNC      constraints/galangal_icp_func.sdc
+set SDC_SHIFT     constraints/galangal_icp_shift.sdc
+
+set DONT_USE      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+# CORE_UTIL_SPEC is the specification's utilization: standard-cell area of the
+# scan netlist over the core area less the macros.
+set CORE_UTIL_SPEC     0.66
+set CORE_ASPECT        1.5
+set CORE_MARGIN_X      9.60
+set CORE_MARGIN_Y      11.34
+set SITE               CoreSite
+set ROW_HEIGHT         3.78
+set SITE_WIDTH         0.48
+
+set BANK_CHANNEL       60.0
+set BANK_GAP           40.0
+set POINT_CHANNEL      60.0
+set BANK_EDGE_OFFSET   40.0
+set MACRO_HALO_X       20.16
+set MACRO_HALO_Y       3.78
+
+set PIN_MACRO_MARGIN   20.0
+set PIN_MACRO_REACH    100.0
+set PIN_CORNER_MARGIN  20.0
+set PIN_LAYERS_HOR     {Metal3}
+set PIN_LAYERS_VER     {Metal2 Metal4}
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+# Static drop is small at this current density (about 0.05 uA/um2), so the
+# TopMetal1 pitch is set by the macros instead. Every point-buffer macro
+# (416.64 um wide) is crossed by at least two straps of each net.
+set RAIL_WIDTH         0.44
+set TM1_WIDTH          4.0
+set TM1_PITCH          201.6
+set TM1_OFFSET         50.0
+set M5_WIDTH           2.0
+set M5_PITCH           40.0
+set M5_OFFSET          8.0
+
+# The chip feeds the TopMetal1 pins from horizontal TopMetal2 straps. Their
+# pitch is assumed here, VDD at the offset and VSS half a pitch above, and the
+# static drop is judged with the block fed only where those straps cross.
+set CHIP_TM2_PITCH     200.0
+set CHIP_TM2_OFFSET    50.0
+set POWER_SOURCES_FILE signoff/galangal_icp_power.toml
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+set SCAN_CHAINS        16
+set RING_CHAIN         15
+set SCAN_TWINS {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set SCAN_EXEMPT        {sg13g2_slgcp_1}
+set SCAN_ASYNC_INPUTS  {rst_n ring_rst_n}
+set SCAN_OUT_GATE      sg13g2_and2_1
+set SCAN_BIN_HEIGHT    40.0
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+set PLACE_DENSITY      0.70
+set PLACE_SEED         1
+set REPORT_PATHS       20
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+# The fanout limit of 8 binds the tree as well as the data.
+set CTS_BUFFERS        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUFFER    sg13g2_buf_16
+set CTS_CLUSTER_SIZE   8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_MAX_SKEW       0.15
+set SRAM_CLOCK_ADVANCE 0.5
+set SRAM_CLOCK_BUFFER  sg13g2_buf_8
+set HOLD_MARGIN        0.1
+set SETUP_MARGIN       0.0
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+set SIGNAL_LAYERS      Metal1-Metal5
+set CLOCK_LAYERS       Metal2-Metal5
+set ROUTE_LAYER_BOTTOM Metal1
+set ROUTE_LAYER_TOP    Metal5
+set GRT_ADJUSTMENT     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ANTENNA_ITERATIONS 5
+set ANTENNA_MARGIN     30
+
+# ------------------------------------------------------------------------------
+#  Finishing
+# ------------------------------------------------------------------------------
+# No decap cells: they break rule M1.b.
+set FILL_CELLS         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set GDS_ALLOW_EMPTY    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -1,0 +1,65 @@
+# ==============================================================================
+#  galangal_icp.toml                 Sign-off configuration of the block
+# ==============================================================================
+
+include = ["signoff/galangal_icp.limits.toml", "signoff/galangal_icp_power.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/galangal_icp/synth.v"
+def   = "build/galangal_icp/final.def"
+gds   = "build/galangal_icp/final.gds"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/galangal_icp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/galangal_icp_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Ports
+# ------------------------------------------------------------------------------
+# In func scan_in still reaches the SCD pins of the scan flops, whose setup
+# the library checks whatever the select, so it keeps a budget there too.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 3.9]
+
+# ------------------------------------------------------------------------------
+#  Memories
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan_out gates are added by the floorplan and placement scripts"
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the resets past their synchronizers, and shift holds them inactive"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset enters a two-stage synchronizer in its own clock domain"

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ==============================================================================
+#  ci.sh                             Checks run on every landing
+# ==============================================================================
+# Each step passes or fails on its exit status. A failing step whose key is
+# listed in signoff/pending is reported as open with that row's reason, and
+# every other failure fails the run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+open=0
+
+listed() {
+    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+step() {
+    local key=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$log_dir/$key.log" 2>&1; then
+        echo "PASS  $key  ($((SECONDS - started)) s)"
+        passed=$((passed + 1))
+    elif listed "$key"; then
+        echo "OPEN  $key  ($((SECONDS - started)) s)  pending: $(grep "^$key[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')"
+        open=$((open + 1))
+    else
+        echo "FAIL  $key  ($((SECONDS - started)) s)  see $log_dir/$key.log"
+        tail -20 "$log_dir/$key.log" | sed 's/^/      /'
+        failed=$((failed + 1))
+    fi
+}
+
+
+# Specification and function
+step model_test        python3 tests/test_model.py
+step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,mutants --out build/ci/function
+step reset_xcheck      make reset-xcheck
+step two_copies        make two-copies
+
+# Flow at full size, as far as the level has been routed
+step synthesis         make synth
+step floorplan         make floorplan
+step placement         make place
+step early             signoff run signoff/galangal_icp.toml --early build/galangal_icp/place.def --out build/ci/early
+step floorplan_check   make check-floorplan
+step equivalence       make equivalence
+step scan_shift        make scan-shift SCAN_STAGE=place
+step route             make route
+
+echo "open: $open (listed in signoff/pending)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
