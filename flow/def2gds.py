@@ -31,7 +31,7 @@ def macro_views(path):
 macro_lef, macro_gds = macro_views(os.path.join(build_dir, "macros.tcl"))
 
 # ------------------------------------------------------------------------------
-#  Read the DEF with the cells' layouts in place of their abstracts
+#  Read the DEF, then put the cells' layouts in place of their abstracts
 # ------------------------------------------------------------------------------
 tech = pya.Technology()
 tech.load(tech_file)
@@ -39,29 +39,38 @@ options = tech.load_layout_options
 config = options.lefdef_config
 config.map_file = layer_map
 config.lef_files = [tech_lef, cell_lef] + macro_lef
-config.macro_layout_files = [cell_gds] + macro_gds
 config.read_lef_with_def = False
-config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(os.path.join(build_dir, "final.def"), options)
 
-# ------------------------------------------------------------------------------
-#  Checks
-# ------------------------------------------------------------------------------
-# The SRAMs hold empty placeholder cells on purpose; any other cell without
-# shapes means a layout was not found.
-allowed = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not allowed.fullmatch(cell.name)]
-if empty:
-    raise SystemExit("def2gds: cells without layout: %s" % ", ".join(sorted(empty)[:20]))
+replaced = set()
+for path in [cell_gds] + macro_gds:
+    library = pya.Layout()
+    library.read(path)
+    for source in library.each_cell():
+        target = layout.cell(source.name)
+        if target is None or source.name in replaced:
+            continue
+        target.clear()
+        target.copy_tree(source)
+        replaced.add(source.name)
 
 top = layout.cell(design)
 if top is None:
     raise SystemExit("def2gds: top cell %s missing" % design)
-for cell in list(layout.top_cells()):
-    if cell.cell_index() != top.cell_index():
-        cell.delete()
+placed = {layout.cell(index).name for index in top.each_child_cell()}
+missing = sorted(name for name in placed
+                 if name.startswith(("sg13g2_", "RM_IHPSG13_")) and name not in replaced)
+if missing:
+    raise SystemExit("def2gds: cells without layout: %s" % ", ".join(missing[:20]))
 
-layout.write(os.path.join(build_dir, "final.gds"))
+# ------------------------------------------------------------------------------
+#  Top cell
+# ------------------------------------------------------------------------------
+# Only the top cell's tree is written, which leaves out the abstracts that the
+# cells' layouts replaced.
+save = pya.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(os.path.join(build_dir, "final.gds"), save)
 print("def2gds: wrote %s" % os.path.join(build_dir, "final.gds"))

@@ -9,8 +9,104 @@ read_db [file join $BUILD_DIR floorplan.odb]
 load_constraints
 
 # ------------------------------------------------------------------------------
+#  Tie cells
+# ------------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind for the whole block, whose nets
+# reach every unused SRAM pin (bit masks and BIST inputs, about 2,000 pins).
+# A tie cell for each of those pins would fill the bank channels and spill
+# into the lane band, so neighbouring macro pins of one value share a tie
+# cell placed at their middle, up to the fanout limit, in place of the tie
+# cell each load gets first.
+proc tie_macro_pins {group_size group_span} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set dbu   [$block getDbUnitsPerMicron]
+    set count 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    foreach inst $macros {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            foreach driver [$net getITerms] {
+                set master [[$driver getInst] getMaster]
+                if {[$driver isOutputSignal] && [$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                    set box [$iterm getBBox]
+                    lappend pins [list [$master getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+                }
+            }
+        }
+        foreach kind {sg13g2_tielo sg13g2_tiehi} {
+            set group {}
+            foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $kind]] {
+                if {[llength $group] == $group_size || ([llength $group] && [lindex $pin 1] - [lindex $group 0 1] > $group_span * $dbu)} {
+                    tie_group $kind $group [incr count]
+                    set group {}
+                }
+                lappend group $pin
+            }
+            if {[llength $group]} { tie_group $kind $group [incr count] }
+        }
+    }
+    puts "place: $count shared tie cells on macro pins"
+}
+
+proc tie_group {kind group index} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $kind]
+    set port   [expr {$kind eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
+    set tie    [odb::dbInst_create $block $master macro_tie_$index]
+    set net    [odb::dbNet_create $block macro_tie_net_$index]
+    [$tie findITerm $port] connect $net
+    set x 0
+    set y 0
+    foreach pin $group {
+        set iterm [lindex $pin 3]
+        set old   [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        if {[llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+            odb::dbNet_destroy $old
+        }
+        incr x [lindex $pin 1]
+        incr y [lindex $pin 2]
+    }
+    # The tie cell stands in the first row clear of the macro's halo, on the
+    # pin side, and is held there through global placement: the placer
+    # would otherwise push it out of the crowded channel, across the macros.
+    global ROW_HEIGHT SITE_WIDTH MACRO_HALO_Y
+    set dbu   [$block getDbUnitsPerMicron]
+    set macro [[[lindex $group 0 3] getInst] getBBox]
+    set x     [expr {$x / [llength $group]}]
+    set y     [expr {$y / [llength $group]}]
+    set core  [$block getCoreArea]
+    set row   [expr {round($ROW_HEIGHT * $dbu)}]
+    set site  [expr {round($SITE_WIDTH * $dbu)}]
+    set halo  [expr {round($MACRO_HALO_Y * $dbu)}]
+    if {$y - [$macro yMin] > [$macro yMax] - $y} {
+        set y [expr {[$macro yMax] + $halo}]
+        set y [expr {[$core yMin] + (($y - [$core yMin] + $row - 1) / $row) * $row}]
+    } else {
+        set y [expr {[$macro yMin] - $halo - $row}]
+        set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+    }
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    $tie setLocation $x $y
+    $tie setPlacementStatus FIRM
+}
+
+repair_tie_fanout -separation $TIE_SEPARATION sg13g2_tielo/L_LO
+repair_tie_fanout -separation $TIE_SEPARATION sg13g2_tiehi/L_HI
+tie_macro_pins $TIE_GROUP_SIZE $TIE_GROUP_SPAN
+
+# ------------------------------------------------------------------------------
 #  Global placement
 # ------------------------------------------------------------------------------
+set block [ord::get_db_block]
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
 # ------------------------------------------------------------------------------
@@ -27,6 +123,9 @@ close $report
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+foreach inst [$block getInsts] {
+    if {[string match macro_tie_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 improve_placement
 check_placement

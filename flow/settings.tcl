@@ -7,25 +7,21 @@
 # ------------------------------------------------------------------------------
 set DESIGN        galangal_icp
 set BUILD_DIR     build/galangal_icp
-set THREADS       [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 
 # Technology, cell views and wire values are the PDK's reference flow set-up,
 # read in place. Sign-off reads the same files.
 set PLATFORM_DIR  [file join $env(FLOW_HOME) platforms ihp-sg13g2]
 set TECH_LEF      [file join $PLATFORM_DIR lef sg13g2_tech.lef]
 set STDCELL_LEF   [file join $PLATFORM_DIR lef sg13g2_stdcell.lef]
-set STDCELL_GDS   [file join $PLATFORM_DIR gds sg13g2_stdcell.gds]
 set STDCELL_LIB(slow) [file join $PLATFORM_DIR lib sg13g2_stdcell_slow_1p08V_125C.lib]
 set STDCELL_LIB(typ)  [file join $PLATFORM_DIR lib sg13g2_stdcell_typ_1p20V_25C.lib]
 set STDCELL_LIB(fast) [file join $PLATFORM_DIR lib sg13g2_stdcell_fast_1p32V_m40C.lib]
 set SET_RC        [file join $PLATFORM_DIR setRC.tcl]
 set RCX_RULES     [file join $PLATFORM_DIR rcx_patterns.rules]
-set KLAYOUT_TECH  [file join $PLATFORM_DIR sg13g2.lyt]
 
 set MACRO_LIST    [file join $BUILD_DIR macros.tcl]
 set NETLIST       [file join $BUILD_DIR synth.v]
 set SDC_FUNC      constraints/galangal_icp_func.sdc
-set SDC_SHIFT     constraints/galangal_icp_shift.sdc
 
 set DONT_USE      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -95,6 +91,9 @@ set SCAN_BIN_HEIGHT    40.0
 # ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
+set TIE_SEPARATION     2.0
+set TIE_GROUP_SIZE     8
+set TIE_GROUP_SPAN     12.0
 set PLACE_DENSITY      0.70
 set PLACE_SEED         1
 set REPORT_PATHS       20
@@ -121,7 +120,6 @@ set CLOCK_LAYERS       Metal2-Metal5
 set ROUTE_LAYER_BOTTOM Metal1
 set ROUTE_LAYER_TOP    Metal5
 set GRT_ADJUSTMENT     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set ANTENNA_ITERATIONS 5
 set ANTENNA_MARGIN     30
 
 # ------------------------------------------------------------------------------
@@ -129,4 +127,3 @@ set ANTENNA_MARGIN     30
 # ------------------------------------------------------------------------------
 # No decap cells: they break rule M1.b.
 set FILL_CELLS         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set GDS_ALLOW_EMPTY    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -202,6 +202,7 @@ class PassSums:
         self.residual = 0
         self.candidates = 0
         self.histogram = [0] * HISTOGRAM_BINS
+        self.lane_residual = [0] * LANES
 
 
 def run_pass(points, cells, config, terms, reference, threshold):
@@ -211,7 +212,7 @@ def run_pass(points, cells, config, terms, reference, threshold):
     half_cell = 1 << (cell_bits - 1)
     sums = PassSums()
 
-    for word in points:
+    for index, word in enumerate(points):
         x, y, angle, magnitude = point_fields(word)
         px = x - pcx
         py = y - pcy
@@ -252,6 +253,7 @@ def run_pass(points, cells, config, terms, reference, threshold):
             sums.r[i] += jacobian[i] * r
         sums.inliers += 1
         sums.residual += abs(r)
+        sums.lane_residual[index % LANES] += abs(r)
     return sums
 
 
@@ -349,6 +351,7 @@ class Result:
         self.singular = False
         self.converged = False
         self.overflow = False
+        self.lane_residual = [0] * LANES
         self.trace = []
 
     def word(self):
@@ -370,12 +373,16 @@ def reference_point(points):
     return (min(xs) + max(xs)) >> 1, (min(ys) + max(ys)) >> 1
 
 
-def run_window(window, cells, config):
-    """Result of one window: every point word up to and including tlast."""
+def run_window(window, cells, config, reference=None):
+    """Result of one window: every point word up to and including tlast.
+
+    A reference point other than the window's own shows what a wrong
+    bounding box would give.
+    """
     points = window[:WINDOW_POINTS]
     result = Result()
     result.overflow = len(window) > WINDOW_POINTS
-    pcx, pcy = reference_point(points)
+    pcx, pcy = reference or reference_point(points)
 
     # start conversion
     a, b = config.init_a, config.init_b
@@ -389,6 +396,7 @@ def run_window(window, cells, config):
         result.passes = number
         result.inliers = sums.inliers
         result.residual_sum = min(16383, sums.residual >> 6)
+        result.lane_residual = sums.lane_residual
         s_total = dict(sums.s)
         increments = solve(s_total, sums.r)
         result.trace.append((threshold, sums.candidates, sums.inliers, increments))

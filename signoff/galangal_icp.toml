@@ -63,3 +63,13 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset enters a two-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_configuration_crossing.request", "u_configuration_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_configuration_crossing.hold", "u_status_crossing.hold"]
+reason = "held data, captured by the sink only while its synchronized request is high, and kept until the acknowledge has fallen"

@@ -11,8 +11,8 @@ module galangal_icp_tb;
   // =========================================================================
 
   localparam int GRIDS          = 4;
-  localparam int CONFIGS        = 12;
-  localparam int WINDOWS        = 32;
+  localparam int CONFIGS        = 14;
+  localparam int WINDOWS        = 36;
   localparam int POINT_CAPACITY = 16384;
   localparam int BEATS          = 1024;
   localparam int WINDOW_POINTS  = 1024;
@@ -45,6 +45,12 @@ module galangal_icp_tb;
   localparam int EVERY_ANGLE      = 25;
   localparam int TIGHT_FIRST      = 26;
   localparam int TIGHT_WINDOWS    = 6;
+  localparam int WIDE_RESIDUAL    = 32;
+  localparam int SKID_HIGH        = 33;
+  localparam int SKID_LOW         = 34;
+  localparam int OVERFLOW_CORNERS = 35;
+
+  localparam int CONFIG_CHANGED = 12;
 
   localparam logic [7:0] ID            = 8'h00;
   localparam logic [7:0] CONTROL       = 8'h01;
@@ -920,6 +926,14 @@ module galangal_icp_tb;
     send_window(SHORT_FIRST + 3);
     wait_idle(60000, "back-to-back windows");
 
+    // a first point in the skid entry beyond the bounding box of the window
+    // in front of it, which must not move that window's reference point
+    send_window(SHORT_FIRST + 3);
+    send_window(SKID_HIGH);
+    send_window(SHORT_FIRST + 5);
+    send_window(SKID_LOW);
+    wait_idle(60000, "skid points beyond the bounding box");
+
     // a whole window of one point in the skid entry behind another window
     send_window(SHORT_FIRST + 2);
     send_window(SINGLE_POINT);
@@ -1016,6 +1030,8 @@ module galangal_icp_tb;
     start_up();
 
     checked_window(OVERFLOW, GRID_A);
+    checked_window(OVERFLOW_CORNERS, GRID_A);
+    checked_window(WIDE_RESIDUAL, GRID_A);
     checked_window(STRAIGHT_EDGE, GRID_A);
     checked_window(SINGLE_POINT, GRID_A);
     checked_window(NO_CANDIDATES, GRID_A);
@@ -1129,6 +1145,14 @@ module galangal_icp_tb;
       #(CONFIG_SETTLE_NS);
       config_now = k == 0 ? 0 : 1;
     end
+
+    // every field changed while a full window iterates; a field that is not
+    // held from the window start changes the passes or the pose
+    set_config(0);
+    send_window(FULL_ORIGIN_A);
+    wait_window_closed(4000, "full window before a configuration change");
+    write_config_now(CONFIG_CHANGED);
+    wait_idle(40000, "full window across a configuration change");
     set_config(0);
 
     // status follows the results

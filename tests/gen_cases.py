@@ -204,6 +204,28 @@ def contour_points(rng, contour, placement, count, noise=0.08, angle_noise=1.5,
     return words
 
 
+def band_points(rng, contour, placement, count, width, magnitude=2000):
+    """Points spread evenly up to width px on either side of the contour."""
+    words = []
+    for _ in range(count):
+        point, normal = sample(contour, rng)
+        offset = rng.uniform(-width, width)
+        moved = (point[0] + offset * normal[0], point[1] + offset * normal[1])
+        gradient = math.atan2(normal[1], normal[0]) - placement.phi
+        words.append(image_point(placement.to_image(moved), gradient, magnitude))
+    return words
+
+
+def bounding_box(words):
+    xs = [word & 0xFFFF for word in words]
+    ys = [(word >> 16) & 0xFFFF for word in words]
+    return [min(xs), max(xs), min(ys), max(ys)]
+
+
+def reference_of(box):
+    return (box[0] + box[1]) >> 1, (box[2] + box[3]) >> 1
+
+
 def leftmost_first(words):
     stored = words[:icp.WINDOW_POINTS]
     index = min(range(len(stored)), key=lambda k: stored[k] & 0xFFFF)
@@ -238,6 +260,10 @@ CONFIGS = [
     icp.pose_registers(1 << 30, 0, 0x7FFF0000, -(1 << 31)),
     {0x01: 0x0B54, 0x02: 0xFF, 0x03: 0xFFFF, 0x04: 0x3FF},
     {0x08: 0x0021, 0x09: 0x0001},
+    {0x01: 0x0B51, 0x02: 0x01, 0x03: 0x0001, 0x04: 0x0000, 0x05: 0xFFFF, 0x06: 0x0100,
+     0x07: 0xFF00, 0x08: 0x0000, 0x09: 0x0000, **icp.pose_registers(-(1 << 29), 1 << 29,
+                                                                     0x01230000, -0x04560000)},
+    {0x01: 0x0622, 0x02: 0xFF, 0x03: 0xFFFF, 0x04: 0x3FF},
 ]
 CONFIG_NOTES = [
     "register reset values",
@@ -252,6 +278,8 @@ CONFIG_NOTES = [
     "initial translation at the limits, (32767, -32768) px",
     "MAX_ITER 4, CELL_SHIFT 5, HIST_SHIFT 11, KEEP 255, widest trim and tolerance",
     "CONV_AB 33 and CONV_T 1, so convergence is decided near a bound",
+    "every writable field changed, written while a window iterates",
+    "MAX_ITER 2, KEEP 255, widest trim and tolerance",
 ]
 
 
@@ -338,13 +366,28 @@ def build_windows(rng):
         rows.append((f"short_{k}_config_11", 11, f"short_{k}",
                      f"short_{k} points under configuration 11"))
 
+    # points far off the part, past the corners of the grid's part
+    high = image_point((250.0, 125.0), 0.0, 1000)
+    low = image_point((2.0, 2.0), math.pi, 1000)
+    rows.append(("wide_residual", 13, band_points(
+        rng, PART_A, Placement(near, near, 0.5, 1.0, (0.5, -0.5)), 1024, 6.0),
+        "residuals spread over 6 px on either side, nothing trimmed"))
+    for name, corner in (("skid_high", high), ("skid_low", low)):
+        rows.append((name, 0, [corner] + contour_points(
+            rng, PART_A, Placement(near, near, rng.uniform(-1.5, 1.5), 1.0,
+                                   (rng.uniform(-2, 2), rng.uniform(-2, 2))), 120,
+            outliers=0.05), "first point beyond the bounding box of a short window"))
+    rows.append(("overflow_corners", 0, contour_points(
+        rng, PART_A, Placement(near, near, -0.7, 1.0, (-1.0, 1.5)), 1024, outliers=0.05)
+        + [high, low], "1,026 points, the two dropped ones beyond the bounding box"))
+
     # the leftmost point leads, so a lost first point moves the reference point
     names = [row[0] for row in rows]
     done = []
     for name, config, words, note in rows:
         if isinstance(words, str):
             words = done[names.index(words)][2]
-        elif name != "bin_collisions":
+        elif name not in ("bin_collisions", "skid_high", "skid_low", "overflow_corners"):
             words = leftmost_first(words)
         done.append((name, config, words, note))
     return done
@@ -387,7 +430,30 @@ def check_cases(windows, results):
     assert result("half_turn").pose[0] < 0 and not result("half_turn").singular
     assert result("every_angle", 3).residual_sum == 16383
     assert result("short_0_config_6").word() != result("short_0").word()
+    wide = result("wide_residual")
+    assert not wide.singular and wide.residual_sum < 16383, "wide_residual"
+    assert all(1 << 18 <= lane < 1 << 19 for lane in wide.lane_residual), "wide_residual"
+
+    # A bounding box that takes in a point it must not changes the result:
+    # the skid beat behind a short window, or a dropped point.
     config_zero = icp.Configuration()
+    pairs = [("short_3", "skid_high", 0), ("short_5", "skid_low", 0),
+             ("overflow_corners", "overflow_corners", icp.WINDOW_POINTS),
+             ("overflow_corners", "overflow_corners", icp.WINDOW_POINTS + 1)]
+    for window, source, index in pairs:
+        row = by_name[window][0]
+        stored = row[2][:icp.WINDOW_POINTS]
+        extra = by_name[source][0][2][index]
+        box = bounding_box(stored)
+        wider = bounding_box(stored + [extra])
+        for k in range(4):
+            if wider[k] == box[k]:
+                continue
+            moved = list(box)
+            moved[k] = wider[k]
+            wrong = icp.run_window(row[2], grid_set[0], config_zero, reference_of(moved))
+            assert wrong.word() != result(window).word(), (window, source, k)
+
     for name in ("min_magnitude", "direction"):
         row = by_name[name][0]
         plain = icp.run_window(row[2], grid_set[0], config_zero)
