@@ -36,7 +36,7 @@ the covering test or run exists and passes today.
      - Model test of the fixed-point solve against double precision at
        four positions and a straight edge; bench windows near the image
        corners.
-     - open
+     - pass
    * - R2
      - A registered ``pose_ready`` repeats a transfer; a registered
        ``pts_tready`` takes the beat after ``tlast`` while iterating.
@@ -45,7 +45,7 @@ the covering test or run exists and passes today.
        stream has a registered ready and one skid entry.
      - Bench runs with ``pose_ready`` high and toggling; back-to-back
        windows with ``pts_tvalid`` held across ``tlast``.
-     - open
+     - pass
    * - R3
      - Stacked point-buffer macros leave one macro's pins under the
        other's blocked edge.
@@ -71,7 +71,7 @@ the covering test or run exists and passes today.
        (specification 6.2, 7).
      - Bench runs with each reset in each cycle of a pose transfer and of
        a configuration and status transfer.
-     - open
+     - pass
    * - R6
      - ``scan_out`` toggles in ``func`` without a budget; functional
        outputs toggle in ``shift`` without one.
@@ -79,14 +79,14 @@ the covering test or run exists and passes today.
      - Functional budgets hold in both modes; ``scan_out`` is gated by
        ``scan_en``; bypassed resets bounded in ``shift``.
      - ``signoff run --early`` on the stitched netlist; the whole run.
-     - open
+     - early run passes
    * - R7
      - The cell estimate assumes a full-adder cell the library lacks.
      - medium
      - Operands no wider than the formats need; the first synthesis sets
        the count.
      - First synthesis of the lane and of the block.
-     - open
+     - done
    * - R8
      - Utilization reads 65% or 75% by definition; channels stay empty
        while the lane band crowds; SRAM input hold near 1.0 ns at slow.
@@ -112,7 +112,7 @@ the covering test or run exists and passes today.
        one edge later (specification 6.2).
      - Bench run with ``rst_n`` asserted in each cycle of a pose transfer
        and of a point stream.
-     - open
+     - pass
    * - C2
      - Two copies on one ring answer the same address, so neither can be
        configured or read alone.
@@ -120,7 +120,7 @@ the covering test or run exists and passes today.
      - Ring packets are addressed by hop count, decremented by each node
        (interface 5.1).
      - Bench packet for hop 1 that passes the node with its hop reduced.
-     - open
+     - pass
    * - C3
      - A model load that straddles a window's ``tlast`` leaves the window
        iterating on a half-replaced grid.
@@ -129,7 +129,7 @@ the covering test or run exists and passes today.
        progress, and no load starts while a window is complete or
        iterating (specification 5.4).
      - Bench run with a model load started while a window fills.
-     - open
+     - pass
    * - C4
      - A core reset shorter than a ring cycle hides the request's fall, so
        the stale acknowledge answers the next request.
@@ -139,4 +139,4 @@ the covering test or run exists and passes today.
        minimum reset is 200 ns (specification 6.2, 7.2).
      - Bench runs with each reset at its minimum length in each cycle of a
        transfer between the clocks.
-     - open
+     - pass
