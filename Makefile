@@ -20,7 +20,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 SDC      := $(wildcard constraints/*.sdc)
 FLOW     := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place cts route finish gds views signoff early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route finish gds views picture signoff early check-floorplan clean FORCE
 
 all: gds
 
@@ -86,6 +86,11 @@ gds: $(BUILD)/final.gds
 VIEW_CORNERS := slow typ fast
 views: $(BUILD)/finish.odb
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(corner).log &&) true
+
+# Picture of the final layout for the README.
+picture: $(BUILD)/finish.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	@test -s doc/layout.png
 
 # ------------------------------------------------------------------------------
 #  Checks

@@ -46,3 +46,40 @@ proc load_constraints {} {
     source $SET_RC
     set_dont_use $DONT_USE
 }
+
+# ------------------------------------------------------------------------------
+#  Channel regions
+# ------------------------------------------------------------------------------
+# The legalizer keeps a cell outside every region whose group it does not
+# belong to. Tie cells, repair buffers, clock buffers and hold cells that the
+# stages add at the macro pins would then be pushed out of the channels to
+# their mouths, and their nets with them. Before each legalization, a cell
+# of no group whose centre lies in a region joins that region's group.
+proc adopt_region_cells {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {[llength $groups] == 0} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set bbox [$inst getBBox]
+        set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts "adopt_region_cells: $count cells joined the channel regions"
+}

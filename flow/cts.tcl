@@ -161,6 +161,7 @@ dict for {macro clock_net} $sram_clocks {
     dict set plan [plain_name $macro] [list $buffer $tap $target $px $py $clock_net]
 }
 global_connect
+adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -184,6 +185,7 @@ dict for {macro entry} $plan {
     puts [format "cts: %s target %.3f ns, first %.3f ns, from %s" $macro $target $actual [[lindex $tap 0] getName]]
 }
 global_connect
+adopt_region_cells
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -200,6 +202,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+adopt_region_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source $env(ECO_SCRIPT)
+adopt_region_cells
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 

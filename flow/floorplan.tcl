@@ -35,9 +35,17 @@ foreach inst [$block getInsts] {
 
 set core_target [expr {$macro_area + $cell_area / $CORE_UTIL_SPEC}]
 set rows  [expr {int(ceil(sqrt($core_target / $CORE_ASPECT) / $ROW_HEIGHT))}]
-set core_height [expr {$rows * $ROW_HEIGHT}]
-set sites [expr {int(ceil($core_target / $core_height / $SITE_WIDTH))}]
-set core_width  [expr {$sites * $SITE_WIDTH}]
+set sized_height [expr {$rows * $ROW_HEIGHT}]
+set sites [expr {int(ceil($core_target / $sized_height / $SITE_WIDTH))}]
+set sized_width  [expr {$sites * $SITE_WIDTH}]
+puts [format "floorplan: the netlist sizes the core at %.2f x %.2f um" $sized_width $sized_height]
+
+# The outline is frozen with the RTL: the core keeps the size that the frozen
+# netlist gave at CORE_UTIL_SPEC and CORE_ASPECT (65.99% by the
+# specification's definition, 3:2), and a later netlist only moves the
+# utilization. With the margins the die is 2399.52 x 1610.28 um, 3,863,899 um2.
+set core_width  2380.32
+set core_height 1587.60
 set core_area   [expr {$core_width * $core_height}]
 
 # Margins sit on the site and row grids, so the core keeps its size.

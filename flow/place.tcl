@@ -126,6 +126,7 @@ repair_design
 foreach inst [$block getInsts] {
     if {[string match macro_tie_* [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
+adopt_region_cells
 detailed_placement
 improve_placement
 check_placement

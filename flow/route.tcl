@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+adopt_region_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
