@@ -132,11 +132,15 @@ module icp_loader #(
         end
     end
 
+    // The word and its address follow the beat register in every cycle: the
+    // lanes read them only in a cycle of point_write, which keep_point sets
+    // together with them. An enable here would put keep_point ahead of all
+    // 64 + AW registers, a net that spans the point buffers of both lanes.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             point_address <= {AW{1'b0}};
             point_data    <= 64'd0;
-        end else if (keep_point) begin
+        end else begin
             point_address <= point_index[LANES-1 +: AW];
             point_data    <= beat_data;
         end
