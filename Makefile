@@ -20,7 +20,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 SDC      := $(wildcard constraints/*.sdc)
 FLOW     := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place cts route finish gds views picture signoff early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan clean FORCE
 
 all: gds
 
@@ -71,7 +71,8 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl flow/pdn.t
 $(eval $(call layout_stage,place,flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/cts.odb))
-$(eval $(call layout_stage,finish,flow/finish.tcl,$(BUILD)/route.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD)/route.odb))
+$(eval $(call layout_stage,finish,flow/finish.tcl,$(BUILD)/eco.odb))
 
 # ------------------------------------------------------------------------------
 #  GDS and hand-off views

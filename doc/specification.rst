@@ -567,12 +567,17 @@ netlist, and the outline is fixed at RTL freeze.
 
 Data flows from west to east. Lane 0 lies in the southern half and lane 1
 in the northern half, mirrored about the horizontal centre line. Each
-lane's four banks form a 2x2 block at its outer edge, the two rows mirrored
-so that their pins face one shared channel of about 60 um, with a gap of
-about 40 um between the two banks of a row. The two point-buffer macros of
-a lane are mirrored about a channel of about 60 um at the west end. The
-loader sits at the west edge, the histogram, iteration control and solver
-on the spine along the centre line, and the pose output at the east edge.
+lane's four banks form a 2x2 block at its outer edge and east end, the two
+rows mirrored so that their pins face one shared channel of about 60 um,
+with a gap of about 120 um between the two banks of a row and about 60 um
+between the block and the east edge. The two point-buffer macros of a lane
+are mirrored about a channel of about 60 um at the west edge, just above
+the level of the lane's inner bank row (below it in lane 1), so that the
+wiring between the bank channel and the lane logic crosses the line of the
+inner bank row along the whole width west of the bank block as well as
+through the gap. The loader sits at the west edge, the histogram,
+iteration control and solver on the spine along the centre line, and the
+pose output at the east edge.
 
 Pins are placed by edge: ``pts_*`` west, ``pose_*`` east, ``mdl_*``,
 ``ring_*``, ``ring_clk`` and ``ring_rst_n`` north, and ``clk``,

@@ -99,7 +99,7 @@ proc tree_taps {root} {
             set latency [pin_latency [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == output"]]
             if {$latency ne ""} {
                 lassign [$cell getLocation] x y
-                lappend taps [list $next $latency $x $y]
+                lappend taps [list $next $latency $x $y [[$cell getMaster] getName]]
             }
             lappend queue $next
         }
@@ -107,17 +107,37 @@ proc tree_taps {root} {
     return $taps
 }
 
-# the tap nearest in latency to want, at 1 ns a millimetre of distance
+# The tap that comes nearest to the wanted latency, with 1 ns charged for each
+# millimetre of wire to the pin. Taps beyond SRAM_TAP_REACH count only if a
+# buffer of SRAM_TAP_STRONG drives them, up to four times that reach, so that
+# no weak leaf buffer is drawn across the channels to a macro. A tap whose
+# net already has CTS_CLUSTER_SIZE loads is full. With no tap allowed, the
+# nearest one.
+proc tap_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
 proc best_tap {taps want x0 y0} {
+    global SRAM_TAP_REACH SRAM_TAP_STRONG CTS_CLUSTER_SIZE
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best {}
     set best_cost 1e9
+    set nearest {}
+    set nearest_distance 1e18
     foreach tap $taps {
-        lassign $tap net latency x y
-        set cost [expr {abs($latency - $want) + (abs($x - $x0) + abs($y - $y0)) / double($dbu) / 1000.0}]
+        lassign $tap net latency x y master
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        if {$distance < $nearest_distance} { set nearest_distance $distance; set nearest $tap }
+        if {$distance > $SRAM_TAP_REACH && ($master ni $SRAM_TAP_STRONG || $distance > 4 * $SRAM_TAP_REACH)} continue
+        # the library's fanout limit binds the tree's nets too
+        if {[tap_loads $net] >= $CTS_CLUSTER_SIZE} continue
+        set cost [expr {abs($latency - $want) + $distance / 1000.0}]
         if {$cost < $best_cost} { set best_cost $cost; set best $tap }
     }
-    return $best
+    expr {$best eq "" ? $nearest : $best}
 }
 
 set latency_of [register_latencies]

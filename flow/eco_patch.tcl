@@ -1,8 +1,9 @@
 # ==============================================================================
-#  eco.tcl                           ECO round on the finished database
+#  eco_patch.tcl                     Patch ECO on the finished database
 # ==============================================================================
-# Usage: ECO_SCRIPT=eco/NAME.tcl, sourced between the incremental route marks.
-# The frozen database is read and never written. The result goes to eco.odb.
+# A change asked for after sign-off, as a script on the signed-off database:
+# ECO_SCRIPT=eco/NAME.tcl, sourced between the incremental route marks.
+# The frozen database is read and never written. The result goes to patch.odb.
 
 source flow/common.tcl
 load_libraries {slow fast}
@@ -41,9 +42,9 @@ if {[info exists eco_nets]} {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP \
-    -output_drc [file join $BUILD_DIR eco_drc.rpt]
+    -output_drc [file join $BUILD_DIR patch_drc.rpt]
 filler_placement $FILL_CELLS
 global_connect
 
-write_db  [file join $BUILD_DIR eco.odb]
-write_def [file join $BUILD_DIR eco.def]
+write_db  [file join $BUILD_DIR patch.odb]
+write_def [file join $BUILD_DIR patch.def]

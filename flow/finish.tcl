@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 load_libraries {slow}
-read_db [file join $BUILD_DIR route.odb]
+read_db [file join $BUILD_DIR eco.odb]
 
 # ------------------------------------------------------------------------------
 #  Metal fill

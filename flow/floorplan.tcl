@@ -41,10 +41,10 @@ set sized_width  [expr {$sites * $SITE_WIDTH}]
 puts [format "floorplan: the netlist sizes the core at %.2f x %.2f um" $sized_width $sized_height]
 
 # The outline is frozen with the RTL: the core keeps the size that the frozen
-# netlist gave at CORE_UTIL_SPEC and CORE_ASPECT (65.99% by the
+# netlist gave at CORE_UTIL_SPEC and CORE_ASPECT (65.98% by the
 # specification's definition, 3:2), and a later netlist only moves the
-# utilization. With the margins the die is 2399.52 x 1610.28 um, 3,863,899 um2.
-set core_width  2380.32
+# utilization. With the margins the die is 2393.28 x 1610.28 um, 3,853,851 um2.
+set core_width  2374.08
 set core_height 1587.60
 set core_area   [expr {$core_width * $core_height}]
 
@@ -80,9 +80,9 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ------------------------------------------------------------------------------
 # Lane 0 along the south edge, lane 1 its mirror image along the north edge.
 # Grid banks sit at the east end as a 2x2 block whose rows face one shared
-# channel. The point buffers stand at the west end, mirrored about their own
-# channel. Banks 0 and 1 of a lane form its outer row, banks 0 and 2 its west
-# column.
+# channel. The point buffers stand at the west edge beside the lane's inner
+# bank row, mirrored about their own channel. Banks 0 and 1 of a lane form its
+# outer row, banks 0 and 2 its west column.
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
@@ -138,14 +138,24 @@ foreach entry $banks {
     place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
+# The point buffers stand at the west edge between the levels of the lanes'
+# inner bank rows, POINT_CLEARANCE beyond them. Routing from the bank
+# channels and the lane logic to the south and north then crosses the inner
+# bank rows along the whole width west of the bank block, not only in the
+# gaps.
+set point_base [snap_up [expr {$bank_inner + $bank_height + $POINT_CLEARANCE}] $ROW_HEIGHT]
+set pairs_gap [expr {$core_height - 2 * ($point_base + $point_inner + $point_height)}]
+if {$pairs_gap < 2 * $MACRO_HALO_Y} {
+    error "floorplan: the core is too low for the point buffers between the bank rows"
+}
 foreach entry $points {
     lassign $entry lane half inst
     set outer [expr {$half eq "low"}]
     if {$lane == 0} {
-        set y      [expr {$outer ? 0.0 : $point_inner}]
+        set y      [expr {$outer ? $point_base : $point_base + $point_inner}]
         set orient [expr {$outer ? "MX" : "R0"}]
     } else {
-        set y      [snap_down [expr {$outer ? $core_height - $point_height : $core_height - $point_inner - $point_height}] $ROW_HEIGHT]
+        set y      [snap_down [expr {$outer ? $core_height - $point_base - $point_height : $core_height - $point_base - $point_inner - $point_height}] $ROW_HEIGHT]
         set orient [expr {$outer ? "R0" : "MX"}]
     }
     place_macro -macro_name [$inst getName] -location [list $core_x0 [expr {$core_y0 + $y}]] -orientation $orient -exact
@@ -155,8 +165,9 @@ foreach entry $points {
 # ------------------------------------------------------------------------------
 #  Rows
 # ------------------------------------------------------------------------------
-# The x halo is half the bank gap, so the gap keeps no rows and stays a
-# routing exit for the channel.
+# Rows stop MACRO_HALO_X short of the macros' sides. The bank gap, at six
+# times that, keeps rows in its middle for the buffers of the nets that leave
+# the channel through it.
 cut_rows -halo_width_x $MACRO_HALO_X -halo_width_y $MACRO_HALO_Y
 
 set bank_block_x0 [expr {$core_x0 + $west_column}]
@@ -164,8 +175,8 @@ set bank_block_x1 [expr {$core_x0 + $east_column + $bank_width}]
 set point_x1      [expr {$core_x0 + $point_width}]
 set south_bank_channel  [list [expr {$core_y0 + $bank_height}] [expr {$core_y0 + $bank_inner}]]
 set north_bank_channel  [list [expr {$core_y0 + $core_height - $bank_inner}] [expr {$core_y0 + $core_height - $bank_height}]]
-set south_point_channel [list [expr {$core_y0 + $point_height}] [expr {$core_y0 + $point_inner}]]
-set north_point_channel [list [expr {$core_y0 + $core_height - $point_inner}] [expr {$core_y0 + $core_height - $point_height}]]
+set south_point_channel [list [expr {$core_y0 + $point_base + $point_height}] [expr {$core_y0 + $point_base + $point_inner}]]
+set north_point_channel [list [expr {$core_y0 + $core_height - $point_base - $point_inner}] [expr {$core_y0 + $core_height - $point_base - $point_height}]]
 
 # ------------------------------------------------------------------------------
 #  Channel regions

@@ -110,6 +110,56 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
 # ------------------------------------------------------------------------------
+#  Capture flops at the macro outputs
+# ------------------------------------------------------------------------------
+# A macro output may carry little load (64 fF on the SRAMs), and its data
+# arrive late in the cycle. The placer draws each capture flop towards the
+# logic that selects among the banks, which left up to six buffers between
+# a bank output and its flop. Each flop that a macro output drives directly
+# is moved beside its pin, in the first row clear of the halo on the pin
+# side, before scan stitching and repair; the legalizer spreads them along
+# the row and the ones next to it.
+proc place_capture_flops {} {
+    global ROW_HEIGHT SITE_WIDTH MACRO_HALO_Y
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set row   [expr {round($ROW_HEIGHT * $dbu)}]
+    set site  [expr {round($SITE_WIDTH * $dbu)}]
+    set halo  [expr {round($MACRO_HALO_Y * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            set box [$iterm getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach load [$net getITerms] {
+                set flop [$load getInst]
+                if {[[$flop getMaster] isBlock] || ![[$flop getMaster] isSequential]} continue
+                if {[[$load getMTerm] getName] ne "D"} continue
+                if {$py - [$macro yMin] > [$macro yMax] - $py} {
+                    set y [expr {[$macro yMax] + $halo}]
+                    set y [expr {[$core yMin] + (($y - [$core yMin] + $row - 1) / $row) * $row}]
+                } else {
+                    set y [expr {[$macro yMin] - $halo - $row}]
+                    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+                }
+                set x [expr {$px - [[$flop getMaster] getWidth] / 2}]
+                set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+                $flop setLocation $x $y
+                incr count
+            }
+        }
+    }
+    puts "place: $count capture flops moved beside their macro pins"
+}
+place_capture_flops
+
+# ------------------------------------------------------------------------------
 #  Scan chains
 # ------------------------------------------------------------------------------
 set chains [scan_stitch]
@@ -120,6 +170,40 @@ close $report
 # ------------------------------------------------------------------------------
 #  Repair and legalization
 # ------------------------------------------------------------------------------
+# The reset tree reaches every register. Timing-driven placement left it as
+# long chains of buffers (up to 43 from the reset synchronizer to a register
+# in the first routed layouts), so its buffers are taken out and the design
+# repair below builds it again as a tree by fanout and wire length.
+proc reset_tree_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue {}
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm RESET_B]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend queue [$pin getNet] }
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+            dict set found [$driver getName] 1
+            set input [[$driver findITerm A] getNet]
+            if {$input ne "NULL"} { lappend queue $input }
+        }
+    }
+    dict keys $found
+}
+set reset_buffers [reset_tree_buffers]
+puts "place: [llength $reset_buffers] buffers taken out of the reset tree"
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
+
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design

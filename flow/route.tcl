@@ -20,11 +20,16 @@ set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 foreach {layer adjustment} $GRT_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [file join $BUILD_DIR congestion.rpt]
+# A few crowded gcells at the channel mouths are left to detailed routing,
+# whose own result is checked below; the congestion report keeps them.
+global_route -congestion_report_file [file join $BUILD_DIR congestion.rpt] -allow_congestion
 
+# Limits and hold are repaired on the global routes. Setup is left to the
+# repair on extracted wires after detailed routing: on global routes the
+# detours round the bank channels read worse than the wires come out, and
+# setup repair there strung chains of buffers on the reset tree.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 adopt_region_cells
 detailed_placement
@@ -40,23 +45,43 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------------------
-#  Antennas and fill cells
+#  Antennas
 # ------------------------------------------------------------------------------
 repair_antennas sg13g2_antennanp -ratio_margin $ANTENNA_MARGIN
 check_placement
 
-# Fill cells go in before detailed routing, where they route clean.
-filler_placement $FILL_CELLS
-global_connect
+# ------------------------------------------------------------------------------
+#  Detailed route and repair on extracted wires
+# ------------------------------------------------------------------------------
+set route_args [list \
+    -bottom_routing_layer $ROUTE_LAYER_BOTTOM \
+    -top_routing_layer $ROUTE_LAYER_TOP]
+detailed_route {*}$route_args -output_drc [file join $BUILD_DIR route_drc_first.rpt]
+
+# Setup, hold, slew and load are repaired on extracted wires, in rounds that
+# route and extract again and are undone where they lose.
+repair_routed_timing \
+    -extract_args [list -ext_model_file $RCX_RULES] \
+    -route_args $route_args \
+    -setup_margin $SETUP_MARGIN \
+    -hold_margin $HOLD_MARGIN
 
 # ------------------------------------------------------------------------------
-#  Detailed route
+#  Fill cells and checks
 # ------------------------------------------------------------------------------
-detailed_route \
-    -bottom_routing_layer $ROUTE_LAYER_BOTTOM \
-    -top_routing_layer $ROUTE_LAYER_TOP \
-    -output_drc [file join $BUILD_DIR route_drc.rpt]
+filler_placement $FILL_CELLS
+global_connect
+check_placement
+detailed_route -check_only -output_drc [file join $BUILD_DIR route_drc.rpt]
 check_antennas -report_file [file join $BUILD_DIR antenna.rpt]
+
+extract_parasitics -for_timing -ext_model_file $RCX_RULES
+set timing [file join $BUILD_DIR route_timing.rpt]
+report_checks -path_delay max -group_path_count $REPORT_PATHS -digits 3 > $timing
+report_checks -path_delay min -group_path_count $REPORT_PATHS -digits 3 >> $timing
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 
 write_db  [file join $BUILD_DIR route.odb]
 write_def [file join $BUILD_DIR route.def]

@@ -39,9 +39,10 @@ set ROW_HEIGHT         3.78
 set SITE_WIDTH         0.48
 
 set BANK_CHANNEL       60.0
-set BANK_GAP           40.0
+set BANK_GAP           120.0
 set POINT_CHANNEL      60.0
-set BANK_EDGE_OFFSET   40.0
+set POINT_CLEARANCE    0.0
+set BANK_EDGE_OFFSET   60.0
 set MACRO_HALO_X       20.16
 set MACRO_HALO_Y       3.78
 
@@ -109,8 +110,15 @@ set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW       0.15
 set SRAM_CLOCK_ADVANCE 0.5
 set SRAM_CLOCK_BUFFER  sg13g2_buf_8
+set SRAM_TAP_REACH     150.0
+set SRAM_TAP_STRONG    {sg13g2_buf_8 sg13g2_buf_16}
 set HOLD_MARGIN        0.1
 set SETUP_MARGIN       0.0
+# The closing repair aims past zero by the gap between the flow's extraction
+# and sign-off's on the worst paths, and takes the process's cut resistances
+# (ohms a cut), as sign-off's extraction does.
+set ECO_SETUP_MARGIN   0.45
+set CUT_RESISTANCE     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ------------------------------------------------------------------------------
 #  Routing
@@ -127,3 +135,12 @@ set ANTENNA_MARGIN     30
 # ------------------------------------------------------------------------------
 # No decap cells: they break rule M1.b.
 set FILL_CELLS         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+#  Trials
+# ------------------------------------------------------------------------------
+# A trial run names a Tcl file in FLOW_TRIAL that changes settings and sets
+# its own BUILD_DIR, so that it leaves the main build alone.
+if {[info exists ::env(FLOW_TRIAL)]} {
+    source $::env(FLOW_TRIAL)
+}

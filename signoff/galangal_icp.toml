@@ -73,3 +73,11 @@ reason = "request and acknowledge of the two four-phase handshakes, each through
 scheme = "qualified"
 from   = ["u_configuration_crossing.hold", "u_status_crossing.hold"]
 reason = "held data, captured by the sink only while its synchronized request is high, and kept until the acknowledge has fallen"
+
+# ------------------------------------------------------------------------------
+#  Goals
+# ------------------------------------------------------------------------------
+# The outline frozen with the RTL: 2393.28 x 1610.28 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 3853851

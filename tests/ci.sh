@@ -38,7 +38,7 @@ step() {
 
 # Specification and function
 step model_test        python3 tests/test_model.py
-step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,mutants --out build/ci/function
+step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step reset_xcheck      make reset-xcheck
 step two_copies        make two-copies
 

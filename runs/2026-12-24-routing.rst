@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. 2026-12-24-routing.rst : first routed layouts
+.. ===========================================================================
+
+=======================
+First routed layouts
+=======================
+
+These runs follow ``2026-12-24-congestion.rst``. All are on the frozen
+netlist (118,081 cells, 12 macros) and the frozen 2380.32 x 1587.60 um
+core. Flow figures are the layout tool's own reports at the slow corner;
+sign-off figures are ``signoff run --only slack,electrical`` on the final
+DEF, with extracted parasitics at the slow, typical and fast corners.
+
+1 Cells pushed out of the channel regions (r6)
+==============================================
+
+A count of the shared tie cells after each placement step found all 808
+beside their macros after global placement and design repair, and 789 of
+them more than 40 um away after legalization. The legalizer keeps a cell
+outside every region whose group it does not belong to, and the tie cells,
+repair buffers and hold cells that the flow adds at the macro pins belong
+to none, so they were pushed to the channel mouths with their nets.
+
+Fix: before each legalization a cell of no group whose centre lies in a
+channel region joins that region's group (``adopt_region_cells`` in
+``flow/common.tcl``). 2,705 cells joined at placement.
+
+Global routing then left no gcell over its raw capacity (2,332 gcell
+edges over the adjusted capacity by 5,791 tracks, against 16% of the die
+over capacity in r5), and detailed routing ended with 0 violations in
+97 s. Sign-off on that layout (run ``slack1``):
+
+.. code-block:: text
+
+   FAIL  slack        30 of 39 items passed
+     recovery/func/slow: -4.2619 ns, u_core_reset.stage[2]/Q to
+       gen_lane[1].u_lane.u_sums.u_r3.upper_product[13]/RESET_B;
+       52 of 12015 endpoints miss
+     setup/func/slow: -4.2226 ns, gen_lane[1]...u_bank_3.u_macro/A_DOUT[47]
+       to gen_lane[1]...capture_3[42]/D; 73 of 25763 endpoints miss
+     hold/func/slow: -0.7315 ns; 16 endpoints miss
+   FAIL  electrical   slew and capacitance: up to 174 pins over
+
+Every failing path was in lane 1. Three causes were read from the paths
+and the layout:
+
+* Two bank clock buffers of lane 1 hung on one leaf of the tree, a
+  ``sg13g2_buf_2`` whose net then carried 497 fF at 1.55 ns of slew.
+  The tap was chosen by latency with distance priced at 1 ns a
+  millimetre, which let a weak leaf far from the macros win.
+* Nets of lane 1 went round: the outer gap of lane 1 carried 56 nets
+  against 9 in lane 0, among them lane logic that had no pin in the
+  channel. The bank-3 nets of lane 1 had 51.8 mm of wire against 36.4 mm
+  in lane 0, and ``A_MEN`` of bank 3 had 3,471 um against 1,540 um.
+* Setup repair on global routes strung up to 43 buffers and inverters on
+  the reset tree and sized buffers for wires that came out longer.
+
+2 Cut across the inner bank rows (r7)
+=====================================
+
+Taps were then limited to buffers within 150 um of the macro, or strong
+buffers (``sg13g2_buf_8``, ``sg13g2_buf_16``) within 600 um. With that
+clock tree alone, global routing failed:
+
+.. code-block:: text
+
+   GRT-9012 4% of the die asks for more than detailed routing can fill,
+     up to 178% near (1497.6, 1296.0) um
+   GRT-1285 2889 nets must cross the edge of the area from (0.0, 280.8)
+     to (2399.5, 1303.2) um, but at these settings the router counts
+     2090 tracks across it
+
+The line of each inner bank row is blocked on Metal2 to Metal4 by the
+banks and, at the west end, by the upper point-buffer macro; only about
+395 um of the 2,380 um are open, about 1,640 raw vertical tracks against
+about 1,450 nets that cross in each lane. The result of r6 lay at the edge
+of that cut, and a change in the clock tree alone moved it over.
+Redistributing the open width between gap and east strip does not change
+the total, so trials moved the point buffers off the line.
+
+3 Trials
+========
+
+Each trial ran floorplan, placement and clock tree at 4 threads, and a
+global route that reports and goes on (``FLOW_TRIAL`` files).
+
+==========================  ==========  ==========  ===========================
+Trial                       WNS at CTS  Over-tracks GRT-9012 (raw capacity)
+==========================  ==========  ==========  ===========================
+gap 100 um, east 60 um      -0.031      10,874      none
+gap 80 um, east 60 um       0.000       15,645      none
+points moved, gap 40 um     0.000       15,219      2% of the die, up to 163%
+points moved, gap 80 um     0.000       7,983       2% of the die, up to 180%
+points moved, gap 120 um    0.000       4,052       none
+==========================  ==========  ==========  ===========================
+
+Over-tracks is the sum of usage over adjusted capacity in the congestion
+report. A detailed route of the trial with points moved and an 80 um gap
+went from 81,100 to 3,453 violations in four passes and stalled; it was
+stopped.
+
+4 Chosen floorplan (r8)
+=======================
+
+The point buffers stand at the west edge between the lanes' inner bank
+rows, 20 um clear of them, the gap between the banks of a row is 120 um
+and the strip at the east edge 60 um. The route stage repairs limits and
+hold on global routes, leaves setup to ``repair_routed_timing`` on
+extracted wires after detailed routing, and places fill cells after it.
+
+Global routing left 3,011 gcells over their adjusted capacity (5,941
+tracks), none over raw capacity. Detailed routing went from 75,552
+violations to 0 in 573 s. Repair on extracted wires ended at WNS 0.000 ns
+and hold +0.100 ns (the flow's extraction), with 0 routing violations and
+0 antenna violations.
