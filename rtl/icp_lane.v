@@ -151,12 +151,34 @@ wire               half;
 wire signed [12:0] dx;
 wire signed [12:0] dy;
 
+// ---------------------------------------------------------------------------
+// Window centre
+// ---------------------------------------------------------------------------
+
+// The centre comes from the loader at the west edge and serves both lanes
+// and the solver. Each lane keeps a copy on the free clock, so that the wire
+// across the die lies outside the transform's cycle. The centre is settled
+// from the last stored point on, long before a pass reads a point, so the
+// copy's cycle of delay changes no result.
+reg [15:0] pcx_lane;
+reg [15:0] pcy_lane;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        pcx_lane <= 16'd0;
+        pcy_lane <= 16'd0;
+    end else begin
+        pcx_lane <= pcx;
+        pcy_lane <= pcy;
+    end
+end
+
 icp_transform u_transform (
     .clk          (datapath_clk),
     .rst_n        (rst_n),
     .point        (point),
-    .pcx          (pcx),
-    .pcy          (pcy),
+    .pcx          (pcx_lane),
+    .pcy          (pcy_lane),
     .a24          (a24),
     .b24          (b24),
     .tqx          (tqx),
