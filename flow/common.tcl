@@ -83,3 +83,56 @@ proc adopt_region_cells {} {
     }
     puts "adopt_region_cells: $count cells joined the channel regions"
 }
+
+# Clock buffers whose loads all stand in one channel region move to the
+# middle of their loads and join the region. The tree builder legalizes its
+# cells as any cell of no group, outside the regions, which put the leaf
+# buffers of the channel registers beyond the inner bank rows, on nets of
+# up to 1.1 mm round the macros with 0.6 ns of slew.
+proc pull_clock_buffers_into_regions {pattern} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {[llength $groups] == 0} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+        }
+        if {$output eq ""} continue
+        set home ""
+        set sx 0
+        set sy 0
+        set loads 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set bbox [[$iterm getInst] getBBox]
+            set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            set inside ""
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1 group
+                if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set inside $box; break }
+            }
+            if {$inside eq "" || ($home ne "" && $inside ne $home)} { set home ""; set loads 0; break }
+            set home $inside
+            incr sx $cx
+            incr sy $cy
+            incr loads
+        }
+        if {$loads == 0} continue
+        set group [lindex $home 4]
+        if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
+        $inst setLocation [expr {$sx / $loads}] [expr {$sy / $loads}]
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    puts "pull_clock_buffers_into_regions: $count clock buffers moved into the channel regions"
+}

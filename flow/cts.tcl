@@ -31,17 +31,21 @@ clock_tree_synthesis \
     -root_buf $CTS_ROOT_BUFFER \
     -sink_clustering_size $CTS_CLUSTER_SIZE \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-    -max_skew $CTS_MAX_SKEW
+    -max_skew $CTS_MAX_SKEW \
+    -max_sink_slew $CTS_MAX_SINK_SLEW
 
 set_propagated_clock [all_clocks]
+pull_clock_buffers_into_regions clkbuf_*
+adopt_region_cells
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 #  SRAM clock pins back on the tree
 # ------------------------------------------------------------------------------
-# Each macro gets its own buffer, fed from the tree net near the macro whose
-# latency puts the macro clock SRAM_CLOCK_ADVANCE ahead of the flops that
-# capture its data. This gives the point-buffer read path its margin and
+# Each macro's clock pin joins the tree net near the macro whose latency puts
+# the macro clock SRAM_CLOCK_ADVANCE ahead of the flops that capture its
+# data, as far as the nets in reach allow. This gives the point-buffer read path its margin and
 # eases the macros' input hold.
 proc pin_latency {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
@@ -108,11 +112,15 @@ proc tree_taps {root} {
 }
 
 # The tap that comes nearest to the wanted latency, with 1 ns charged for each
-# millimetre of wire to the pin. Taps beyond SRAM_TAP_REACH count only if a
-# buffer of SRAM_TAP_STRONG drives them, up to four times that reach, so that
-# no weak leaf buffer is drawn across the channels to a macro. A tap whose
+# millimetre of wire to the pin, among the taps within SRAM_TAP_REACH (or
+# driven by a buffer of SRAM_TAP_STRONG within four times that). A tap whose
 # net already has CTS_CLUSTER_SIZE loads is full. With no tap allowed, the
-# nearest one.
+# nearest tap that has room; the caller then puts a buffer at the pin.
+proc tap_distance {tap x0 y0} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $tap net latency x y
+    expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}
+}
 proc tap_loads {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -130,10 +138,10 @@ proc best_tap {taps want x0 y0} {
     foreach tap $taps {
         lassign $tap net latency x y master
         set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-        if {$distance < $nearest_distance} { set nearest_distance $distance; set nearest $tap }
-        if {$distance > $SRAM_TAP_REACH && ($master ni $SRAM_TAP_STRONG || $distance > 4 * $SRAM_TAP_REACH)} continue
         # the library's fanout limit binds the tree's nets too
         if {[tap_loads $net] >= $CTS_CLUSTER_SIZE} continue
+        if {$distance < $nearest_distance} { set nearest_distance $distance; set nearest $tap }
+        if {$distance > $SRAM_TAP_REACH && ($master ni $SRAM_TAP_STRONG || $distance > 4 * $SRAM_TAP_REACH)} continue
         set cost [expr {abs($latency - $want) + $distance / 1000.0}]
         if {$cost < $best_cost} { set best_cost $cost; set best $tap }
     }
@@ -164,21 +172,34 @@ dict for {macro clock_net} $sram_clocks {
     set tap [best_tap [dict get $taps_of $clock_net] $target $px $py]
     if {$tap eq ""} { error "cts: no tree net found for $macro" }
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "[plain_name $macro]_clock_buffer"]
-    set net [odb::dbNet_create $block "[plain_name $macro]_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $tap 0]
-    [$buffer findITerm X] connect $net
-    [$inst findITerm A_CLK] connect $net
-    set macro_box [$inst getBBox]
-    if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
-        set by [expr {[$macro_box yMin] - 8 * $dbu}]
-    } else {
-        set by [expr {[$macro_box yMax] + 4 * $dbu}]
+    # The clock pin takes 4 fF, so it hangs on a tap net in reach itself: a
+    # buffer of its own put 0.2 to 0.4 ns on the macro clock, which then
+    # came later than its capture flops' in the first routed layouts. A
+    # macro with no tap in reach gets a buffer beside its pin, so that the
+    # long wire ends on the buffer and the pin sees a sharp edge.
+    set clock_pin [$inst findITerm A_CLK]
+    set feed $clock_pin
+    if {[tap_distance $tap $px $py] > $SRAM_TAP_REACH} {
+        # plain names: brackets in a new name read back differently in SPEF
+        set base [string map {[ _ ] _ . _} [plain_name $macro]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "${base}_clock_buffer"]
+        set net [odb::dbNet_create $block "${base}_clock"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        $clock_pin connect $net
+        set macro_box [$inst getBBox]
+        if {$py - [$macro_box yMin] < [$macro_box yMax] - $py} {
+            set by [expr {[$macro_box yMin] - 8 * $dbu}]
+        } else {
+            set by [expr {[$macro_box yMax] + 4 * $dbu}]
+        }
+        $buffer setLocation $px $by
+        $buffer setPlacementStatus PLACED
+        set feed [$buffer findITerm A]
+        puts "cts: [plain_name $macro] has no tap in reach and gets a buffer"
     }
-    $buffer setLocation $px $by
-    $buffer setPlacementStatus PLACED
-    dict set plan [plain_name $macro] [list $buffer $tap $target $px $py $clock_net]
+    $feed connect [lindex $tap 0]
+    dict set plan [plain_name $macro] [list $feed $tap $target $px $py $clock_net]
 }
 global_connect
 adopt_region_cells
@@ -194,19 +215,48 @@ foreach pin [all_registers -clock_pins -rise_clock clk] {
     if {[dict exists $plan $name]} { dict set macro_latency $name [pin_latency $pin] }
 }
 dict for {macro entry} $plan {
-    lassign $entry buffer tap target px py clock_net
+    lassign $entry clock_pin tap target px py clock_net
+    set first_tap $tap
     set actual [dict get $macro_latency $macro]
     if {abs($actual - $target) > 0.1} {
         set want [expr {[lindex $tap 1] - ($actual - $target)}]
-        set tap [best_tap [dict get $taps_of $clock_net] $want $px $py]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $tap 0]
+        set other [best_tap [dict get $taps_of $clock_net] $want $px $py]
+        # a pin without a buffer moves only to a tap in reach
+        set direct [expr {[[$clock_pin getMTerm] getName] eq "A_CLK"}]
+        if {$other ne "" && !($direct && [tap_distance $other $px $py] > $SRAM_TAP_REACH)} {
+            set tap $other
+            $clock_pin disconnect
+            $clock_pin connect [lindex $tap 0]
+        }
     }
-    puts [format "cts: %s target %.3f ns, first %.3f ns, from %s" $macro $target $actual [[lindex $tap 0] getName]]
+    dict set plan $macro [list $clock_pin $tap $target $px $py $clock_net $first_tap]
 }
-global_connect
-adopt_region_cells
-detailed_placement
+# A correction that took the macro further from its target is undone, if
+# the first net still has room under the fanout limit.
+estimate_parasitics -placement
+set undone 0
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set cell [get_cells -of_objects $pin]
+    set name [plain_name [get_full_name $cell]]
+    if {![dict exists $plan $name]} continue
+    lassign [dict get $plan $name] clock_pin tap target px py clock_net first_tap
+    set first [dict get $macro_latency $name]
+    if {[lindex $tap 0] ne [lindex $first_tap 0] && abs([pin_latency $pin] - $target) > abs($first - $target)
+        && [tap_loads [lindex $first_tap 0]] < $CTS_CLUSTER_SIZE} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $first_tap 0]
+        dict set plan $name [list $clock_pin $first_tap $target $px $py $clock_net $first_tap]
+        incr undone
+    }
+}
+if {$undone} { estimate_parasitics -placement }
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set cell [get_cells -of_objects $pin]
+    set name [plain_name [get_full_name $cell]]
+    if {![dict exists $plan $name]} continue
+    lassign [dict get $plan $name] clock_pin tap target
+    puts [format "cts: %s target %.3f ns, first %.3f ns, final %.3f ns from %s" $name $target [dict get $macro_latency $name] [pin_latency $pin] [[lindex $tap 0] getName]]
+}
 
 # ------------------------------------------------------------------------------
 #  Constraints behind the tree

@@ -32,11 +32,24 @@ report_worst_slack -min -digits 3
 set route_args [list \
     -bottom_routing_layer $ROUTE_LAYER_BOTTOM \
     -top_routing_layer $ROUTE_LAYER_TOP]
+
+# Clock pins whose slew the routed wires raised are mended first.
+repair_clock_tree \
+    -max_slew $CTS_MAX_SINK_SLEW \
+    -extract_args [list -ext_model_file $RCX_RULES] \
+    -route_args $route_args
+
+# Every round that gains is kept, since sign-off reads the late paths and the
+# loads a little worse than the flow does; the same gap is kept in hand on
+# slew and load limits.
 repair_routed_timing \
     -extract_args [list -ext_model_file $RCX_RULES] \
     -route_args $route_args \
+    -design_args [list -slew_margin $ECO_LIMIT_MARGIN -cap_margin $ECO_LIMIT_MARGIN] \
     -setup_margin $ECO_SETUP_MARGIN \
-    -hold_margin $HOLD_MARGIN
+    -hold_margin $HOLD_MARGIN \
+    -all_gains \
+    -more_rounds
 
 # ------------------------------------------------------------------------------
 #  Fill cells and checks

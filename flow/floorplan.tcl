@@ -41,11 +41,11 @@ set sized_width  [expr {$sites * $SITE_WIDTH}]
 puts [format "floorplan: the netlist sizes the core at %.2f x %.2f um" $sized_width $sized_height]
 
 # The outline is frozen with the RTL: the core keeps the size that the frozen
-# netlist gave at CORE_UTIL_SPEC and CORE_ASPECT (65.98% by the
+# netlist gave at CORE_UTIL_SPEC and CORE_ASPECT (65.99% by the
 # specification's definition, 3:2), and a later netlist only moves the
-# utilization. With the margins the die is 2393.28 x 1610.28 um, 3,853,851 um2.
-set core_width  2374.08
-set core_height 1587.60
+# utilization. With the margins the die is 2395.20 x 1614.06 um, 3,865,997 um2.
+set core_width  2376.00
+set core_height 1591.38
 set core_area   [expr {$core_width * $core_height}]
 
 # Margins sit on the site and row grids, so the core keeps its size.

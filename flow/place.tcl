@@ -114,11 +114,33 @@ global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
 # ------------------------------------------------------------------------------
 # A macro output may carry little load (64 fF on the SRAMs), and its data
 # arrive late in the cycle. The placer draws each capture flop towards the
-# logic that selects among the banks, which left up to six buffers between
-# a bank output and its flop. Each flop that a macro output drives directly
-# is moved beside its pin, in the first row clear of the halo on the pin
-# side, before scan stitching and repair; the legalizer spreads them along
-# the row and the ones next to it.
+# logic that selects among the banks, and timing-driven placement put
+# buffers between, which left up to eight buffers between a bank output and
+# its flop. Where a macro output reaches one flop's D through buffers alone,
+# the buffers are taken out, and the flop is moved beside its pin, in the
+# first row clear of the halo on the pin side, before scan stitching and
+# repair; the legalizer spreads the flops along the row and the next ones.
+proc capture_chain {net} {
+    # buffers and the flop behind a macro output, or nothing if it fans out
+    set buffers {}
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { return {} }
+        set load [lindex $loads 0]
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$master isSequential] && ![$master isBlock] && [[$load getMTerm] getName] eq "D"} {
+            return [list $cell $buffers]
+        }
+        if {![string match sg13g2_buf_* [$master getName]]} { return {} }
+        lappend buffers [$cell getName]
+        set net [[$cell findITerm X] getNet]
+        if {$net eq "NULL"} { return {} }
+    }
+}
 proc place_capture_flops {} {
     global ROW_HEIGHT SITE_WIDTH MACRO_HALO_Y
     set block [ord::get_db_block]
@@ -127,35 +149,41 @@ proc place_capture_flops {} {
     set row   [expr {round($ROW_HEIGHT * $dbu)}]
     set site  [expr {round($SITE_WIDTH * $dbu)}]
     set halo  [expr {round($MACRO_HALO_Y * $dbu)}]
-    set count 0
+    set moves {}
+    set buffers {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set macro [$inst getBBox]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            set chain [capture_chain $net]
+            if {![llength $chain]} continue
+            lassign $chain flop chain_buffers
+            set buffers [concat $buffers $chain_buffers]
             set box [$iterm getBBox]
             set px [expr {([$box xMin] + [$box xMax]) / 2}]
             set py [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach load [$net getITerms] {
-                set flop [$load getInst]
-                if {[[$flop getMaster] isBlock] || ![[$flop getMaster] isSequential]} continue
-                if {[[$load getMTerm] getName] ne "D"} continue
-                if {$py - [$macro yMin] > [$macro yMax] - $py} {
-                    set y [expr {[$macro yMax] + $halo}]
-                    set y [expr {[$core yMin] + (($y - [$core yMin] + $row - 1) / $row) * $row}]
-                } else {
-                    set y [expr {[$macro yMin] - $halo - $row}]
-                    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
-                }
-                set x [expr {$px - [[$flop getMaster] getWidth] / 2}]
-                set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-                $flop setLocation $x $y
-                incr count
+            if {$py - [$macro yMin] > [$macro yMax] - $py} {
+                set y [expr {[$macro yMax] + $halo}]
+                set y [expr {[$core yMin] + (($y - [$core yMin] + $row - 1) / $row) * $row}]
+            } else {
+                set y [expr {[$macro yMin] - $halo - $row}]
+                set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
             }
+            set x [expr {$px - [[$flop getMaster] getWidth] / 2}]
+            set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+            lappend moves [list $flop $x $y]
         }
     }
-    puts "place: $count capture flops moved beside their macro pins"
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    foreach move $moves {
+        lassign $move flop x y
+        $flop setLocation $x $y
+    }
+    puts "place: [llength $moves] capture flops moved beside their macro pins, [llength $buffers] buffers taken out before them"
 }
 place_capture_flops
 

@@ -108,16 +108,22 @@ set CTS_ROOT_BUFFER    sg13g2_buf_16
 set CTS_CLUSTER_SIZE   8
 set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW       0.15
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner;
+# the tree is built at the slow corner, where the same edges are slower.
+set CTS_MAX_SINK_SLEW  0.20
 set SRAM_CLOCK_ADVANCE 0.5
-set SRAM_CLOCK_BUFFER  sg13g2_buf_8
 set SRAM_TAP_REACH     150.0
-set SRAM_TAP_STRONG    {sg13g2_buf_8 sg13g2_buf_16}
+# No far tap, however strong: a macro clock pin at the end of a long tree net
+# breaks the clock-pin slew limit.
+set SRAM_TAP_STRONG    {}
+set SRAM_CLOCK_BUFFER  sg13g2_buf_8
 set HOLD_MARGIN        0.1
 set SETUP_MARGIN       0.0
 # The closing repair aims past zero by the gap between the flow's extraction
 # and sign-off's on the worst paths, and takes the process's cut resistances
 # (ohms a cut), as sign-off's extraction does.
 set ECO_SETUP_MARGIN   0.45
+set ECO_LIMIT_MARGIN   15
 set CUT_RESISTANCE     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ------------------------------------------------------------------------------

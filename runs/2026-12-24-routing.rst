@@ -114,3 +114,58 @@ tracks), none over raw capacity. Detailed routing went from 75,552
 violations to 0 in 573 s. Repair on extracted wires ended at WNS 0.000 ns
 and hold +0.100 ns (the flow's extraction), with 0 routing violations and
 0 antenna violations.
+
+5 First whole sign-off run (r10, ``full1``)
+===========================================
+
+The layout of commit b829702 (the netlist of the loader change, r10) went
+through ``make gds`` in 5 minutes and the whole ``signoff run
+signoff/galangal_icp.toml --record`` in 60 minutes. Summary lines:
+
+.. code-block:: text
+
+   PASS  lock design size bench placement grid structure antenna macros
+         coverage crossings equiv corners mutants constrained exceptions
+         sdc gatesim rtl routing lvs drc goals
+   FAIL  parasitics  19 of 136019 loaded nets have no or partial
+                     parasitics: clknet_10_1_0_clk, ... and 14 more
+   FAIL  electrical  slew 3 pins over (2.53 ns, at most 2.507);
+                     capacitance 6 pins over, A_DOUT[42] of bank 3
+                     96.16 fF (at most 64)
+   FAIL  slack       setup/func/slow -0.26066 ns, u_loader.pcx[1] to
+                     gen_lane[1].u_lane.u_transform.px[14]; 5 endpoints
+   FAIL  clocks      slew/typ 551.88 ps (at most 150), 323 of 12494 pins;
+                     port_skew/func/slow/clk 0.59359 ns (at most 0.5)
+   ERROR power, ir   the parasitics do not fit the layout (instance
+                     gen_lane\[0\]...u_bank_1.u_macro_clock_buffer:A not
+                     found)
+   SIGNOFF FAIL galangal_icp (not signed off): 23 passed
+
+The RTL checks of this run read the working tree while it ran, in which
+the lane change below was made after the bench had run; the layout checks
+read the r10 layout.
+
+Diagnosis and fixes, each tried in a trial build of its own (``it3`` to
+``it11``) judged by ``signoff run --only slack,electrical,parasitics,clocks``
+on a copy of the configuration that names the trial's files:
+
+* The SRAM clock buffers were named with plain brackets, which read back
+  differently from the SPEF: their nets lost parasitics and power and IR
+  could not run. Macro clock pins now hang on a tree net in reach without
+  a buffer; a buffer is added only where no tap is in reach, under a name
+  without brackets.
+* The window centre ``pcx`` crossed the die through an inverter with
+  478 fF: each lane now registers its own copy (RTL change, commit
+  36b417a). Trial ``it3``: slack passed, setup +0.279 ns, hold +0.074 ns.
+* Capture flops were still behind the buffers that timing-driven
+  placement had put on the bank outputs: those buffers are now taken out
+  before the flops move (548 flops, 213 buffers).
+* Clock-pin slew: the tree builder legalized the leaf buffers of the
+  channel registers outside the channel regions, beyond the inner bank
+  rows, on nets of up to 1.1 mm (0.6 ns). These buffers now move to the
+  middle of their loads and join the region (234 buffers), and the tree
+  aims at 0.20 ns at the slow corner. Trial ``it7``: 10 clock pins over
+  0.2 ns at slow, all SRAM clock pins on far tap nets; trial ``it8`` with
+  taps in reach only: clocks passed.
+* Capacitance a few percent over the limit at two buffers: the closing
+  stage keeps 15% in hand on slew and load (trial ``it9``: passed).

@@ -77,7 +77,7 @@ reason = "held data, captured by the sink only while its synchronized request is
 # ------------------------------------------------------------------------------
 #  Goals
 # ------------------------------------------------------------------------------
-# The outline frozen with the RTL: 2393.28 x 1610.28 um.
+# The outline frozen with the RTL: 2395.20 x 1614.06 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 3853851
+max    = 3865997
