@@ -128,7 +128,17 @@ proc tap_loads {net} {
     }
     return $loads
 }
-proc best_tap {taps want x0 y0} {
+# A tap behind the macro, over its pin edge and within its width, is out:
+# its wire would go round the macro however near it stands.
+proc behind_macro {tap macro y0} {
+    lassign $tap net latency x y
+    if {$x <= [$macro xMin] || $x >= [$macro xMax]} { return 0 }
+    if {$y0 - [$macro yMin] < [$macro yMax] - $y0} {
+        return [expr {$y > $y0}]
+    }
+    return [expr {$y < $y0}]
+}
+proc best_tap {taps want x0 y0 macro} {
     global SRAM_TAP_REACH SRAM_TAP_STRONG CTS_CLUSTER_SIZE
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best {}
@@ -140,6 +150,7 @@ proc best_tap {taps want x0 y0} {
         set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
         # the library's fanout limit binds the tree's nets too
         if {[tap_loads $net] >= $CTS_CLUSTER_SIZE} continue
+        if {[behind_macro $tap $macro $y0]} continue
         if {$distance < $nearest_distance} { set nearest_distance $distance; set nearest $tap }
         if {$distance > $SRAM_TAP_REACH && ($master ni $SRAM_TAP_STRONG || $distance > 4 * $SRAM_TAP_REACH)} continue
         set cost [expr {abs($latency - $want) + $distance / 1000.0}]
@@ -154,6 +165,7 @@ set mean_latency [expr {[tcl::mathop::+ {*}[dict values $latency_of]] / [dict si
 set dbu [$block getDbUnitsPerMicron]
 set taps_of {}
 set plan {}
+set macro_boxes {}
 dict for {macro clock_net} $sram_clocks {
     if {![dict exists $taps_of $clock_net]} {
         dict set taps_of $clock_net [tree_taps [$block findNet $clock_net]]
@@ -169,7 +181,8 @@ dict for {macro clock_net} $sram_clocks {
     set box [[$inst findITerm A_CLK] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set tap [best_tap [dict get $taps_of $clock_net] $target $px $py]
+    dict set macro_boxes [plain_name $macro] [$inst getBBox]
+    set tap [best_tap [dict get $taps_of $clock_net] $target $px $py [$inst getBBox]]
     if {$tap eq ""} { error "cts: no tree net found for $macro" }
 
     # The clock pin takes 4 fF, so it hangs on a tap net in reach itself: a
@@ -220,7 +233,7 @@ dict for {macro entry} $plan {
     set actual [dict get $macro_latency $macro]
     if {abs($actual - $target) > 0.1} {
         set want [expr {[lindex $tap 1] - ($actual - $target)}]
-        set other [best_tap [dict get $taps_of $clock_net] $want $px $py]
+        set other [best_tap [dict get $taps_of $clock_net] $want $px $py [dict get $macro_boxes $macro]]
         # a pin without a buffer moves only to a tap in reach
         set direct [expr {[[$clock_pin getMTerm] getName] eq "A_CLK"}]
         if {$other ne "" && !($direct && [tap_distance $other $px $py] > $SRAM_TAP_REACH)} {
