@@ -51,10 +51,12 @@ the covering test or run exists and passes today.
        other's blocked edge.
      - high
      - The two point-buffer macros of a lane are mirrored about a 60 um
-       channel that opens east.
-     - Global route of the trial netlist; floorplan check of orientation
-       and channel.
-     - open
+       channel that opens east, at the west edge beside the lane's inner
+       bank row (specification 8.2).
+     - Global and detailed routing of the full netlist (runs r8 onwards, 0
+       violations); floorplan check of orientation and channel in CI; the
+       whole run full2 (routing, DRC, LVS).
+     - pass (full2)
    * - R4
      - At ``LANES`` = 1 one lane cannot hold a full window.
      - medium
@@ -79,7 +81,8 @@ the covering test or run exists and passes today.
      - Functional budgets hold in both modes; ``scan_out`` is gated by
        ``scan_en``; bypassed resets bounded in ``shift``.
      - ``signoff run --early`` on the stitched netlist; the whole run.
-     - early run passes
+     - pass: early run in CI; sdc, constrained, crossings and slack in
+       both modes in the whole run full2
    * - R7
      - The cell estimate assumes a full-adder cell the library lacks.
      - medium
@@ -93,14 +96,16 @@ the covering test or run exists and passes today.
      - medium
      - Both figures reported; bank-side stages in the channels; SRAM input
        hold designed.
-     - Trial global route with density map; placed hold at both corners.
-     - open
+     - Trial global route with density map; placed hold at both corners;
+       hold at every corner in the whole run.
+     - pass: channel regions and capture flops at the macro pins
+       (runs/2026-12-24-routing.rst); hold met at all corners in full2
    * - R9
      - IR drop fed over whole TopMetal1 pins shows almost nothing.
      - medium
      - The block is fed only at the assumed TopMetal2 crossings.
      - Sign-off ``ir`` with those sources.
-     - open
+     - @R9@
    * - C1
      - ``rst_n`` falls between edges with ``pose_valid`` and ``pts_tready``
        high: the next edge hands over a pose of zeros and takes a point

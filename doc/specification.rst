@@ -562,6 +562,12 @@ placement tools count the macros in, which reads about 75%. Both figures
 are reported by the flow. The trial outline is computed from the trial
 netlist, and the outline is fixed at RTL freeze.
 
+The RTL is frozen. The outline computed from the frozen netlist at 66% and
+3:2 is a core of 2376.00 x 1591.38 um (65.99%), and with the margins a die
+of 2395.20 x 1614.06 um, 3,865,997 um2. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and moves only
+the utilization.
+
 8.2 Floorplan
 -------------
 

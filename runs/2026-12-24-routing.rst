@@ -169,3 +169,42 @@ on a copy of the configuration that names the trial's files:
   taps in reach only: clocks passed.
 * Capacitance a few percent over the limit at two buffers: the closing
   stage keeps 15% in hand on slew and load (trial ``it9``: passed).
+
+6 Second whole sign-off run (``full2``)
+=======================================
+
+Commit 03e635f, rebuilt from scratch with ``make gds`` (5.5 minutes at 8
+threads) and signed off with ``signoff run signoff/galangal_icp.toml
+--record`` (60 minutes, DRC the longest at 3,599 s). Excerpt:
+
+.. code-block:: text
+
+   PASS  lock design size placement bench grid antenna structure macros
+         crossings coverage parasitics corners slack equiv mutants
+         exceptions constrained sdc gatesim power rtl ir routing lvs drc
+         goals
+   FAIL  electrical  capacitance/func/slow_1p08V_125C: 1 pins over;
+                     gen_lane[1].u_lane.u_grid.store_data[40]/Q 302.8 fF
+                     (at most 300); the same in shift
+   FAIL  clocks      port_skew/func/slow_1p08V_125C/clk: 0.53394 ns (at
+                     most 0.5), gen_lane[0].u_lane.u_grid.capture_0[29]/CLK
+                     at 2.781, mean 2.247; 1 of 311 port registers over
+   figures: setup_slack_ns=0.07535 hold_slack_ns=0.072056 power_mw=90.922
+            die_area_um2=3.866e+06 synth_cells=1.1775e+05
+   SIGNOFF FAIL galangal_icp (not signed off): 27 passed; failed: clocks,
+   electrical
+
+Other figures of the run: clock-pin slew at typical 95.8 ps (at most 150);
+static drop 0.77% on VDD (9.18 mV) and 0.51% on VSS, fed at the 98 assumed
+TopMetal2 crossing points of each net; coverage 99.61% of lines and 98.98%
+of branches.
+
+The project's own checks on this layout: scan shift through all 16 chains
+(pass), four-state reset on the synthesized and final netlists (pass), and
+the layout facts, which failed: 36,417 TopMetal2 shapes (134/22), the fill
+that the platform's rules put on TopMetal2. The finish stage now removes it
+(commit 866c151), and the check then passes.
+
+A patch ECO that gave ``store_data[40]`` the drive-2 scan flop did not
+legalize with the other cells locked (DPL-0036) and was dropped. The two
+misses stay open in ``signoff/pending``.
