@@ -105,7 +105,8 @@ the covering test or run exists and passes today.
      - medium
      - The block is fed only at the assumed TopMetal2 crossings.
      - Sign-off ``ir`` with those sources.
-     - @R9@
+     - pass: 0.77% on VDD and 0.51% on VSS in full2, fed at the 98
+       assumed crossing points of each net
    * - C1
      - ``rst_n`` falls between edges with ``pose_valid`` and ``pts_tready``
        high: the next edge hands over a pose of zeros and takes a point
