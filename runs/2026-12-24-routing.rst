@@ -208,3 +208,29 @@ that the platform's rules put on TopMetal2. The finish stage now removes it
 A patch ECO that gave ``store_data[40]`` the drive-2 scan flop did not
 legalize with the other cells locked (DPL-0036) and was dropped. The two
 misses stay open in ``signoff/pending``.
+
+7 Third whole sign-off run (``full3``)
+======================================
+
+Commit 866c151: the full2 layout with the TopMetal2 fill taken out (only the
+finish and GDS stages ran again), signed off with ``--record`` in 60
+minutes, after ``signoff/pending`` listed the two misses of full2. Excerpt:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+       gen_lane[1].u_lane.u_grid.store_data[40]$_DFF_PP0_/Q 302.8 fF
+       (at most 300) [open: ...]
+   OPEN  clocks       15 of 16 items passed
+     fail port_skew/func/slow_1p08V_125C/clk: 0.53394 ns (at most 0.5)
+       [open: ...]
+   PASS  drc          3 of 3 items passed, 3598 s
+   figures: setup_slack_ns=0.07535 hold_slack_ns=0.072056 power_mw=90.922
+            die_area_um2=3.866e+06 synth_cells=1.1775e+05
+   SIGNOFF OPEN galangal_icp (not signed off): 27 passed; open: clocks,
+   electrical
+
+Every other check passed as in full2. The layout facts now pass (no
+TopMetal2 shape). ``runs/signoff.csv`` holds this run's figures, written by
+``signoff run --record``.

@@ -9,22 +9,44 @@ Run table
 Each row is a run that decided something, on the full-size design at
 ``LANES`` = 2 and 7.81 ns. Timing is the flow's own report at the slow
 corner (1.08 V, 125 C) with 5% OCV and 0.235 ns setup uncertainty, on
-estimated parasitics. Overflow is the share of the die that global routing
-reports over capacity. Area is the layout tool's design area (cells and
-macros) and its utilization of the core.
+estimated parasitics up to the clock tree and on the flow's extraction
+after routing; sign-off rows give the sign-off command's figures. Overflow
+is the share of the die that global routing reports over capacity. The last
+column gives the layout tool's design area (cells and macros) and its
+utilization of the core, or the result that decided the run.
 
 ====================  ===========  ========  =======  ========  ========  =========  ====================
-Run                   Stage        WNS (ns)  TNS      Hold      Overflow  DRC        Area
+Run                   Stage        WNS (ns)  TNS      Hold      Overflow  DRC        Area or result
 ====================  ===========  ========  =======  ========  ========  =========  ====================
 r1 trial floorplan    placement    0.000     0.000    -0.68     n/a       n/a        2.94 mm2, 78%
 r2 trial floorplan    clock tree   0.000     0.000    +0.10     20%       n/a        2.96 mm2, 78%
 r3 detailed route     route        -3.05     n/a      n/a       20%       976,513    stopped after 4 passes
 r4 Metal1 signals     clock tree   0.000     0.000    +0.10     13% (a)   n/a        2.96 mm2, 78%
 r5 shared tie cells   clock tree   0.000     0.000    +0.10     16%       n/a        2.97 mm2, 79%
+r6 channel regions    route        -4.995    -73.567  -1.276    0 (b)     0          slack1: -4.26 (c)
+r7 near SRAM taps     global rt    n/a       n/a      n/a       4% (raw)  n/a        GRT-1285, stopped
+r8 points moved       route        0.000     0.000    +0.10     0 (b)     0          slack2: -0.535 (c)
+r10 full1             sign-off     -0.261    -0.599   +0.102    0 (b)     0          full1: 23 passed
+it3 lane centre copy  sign-off (d) +0.279    0.000    +0.074    0 (b)     0          slack, parasitics pass
+it11 clock slew       sign-off (d) -0.031    -0.161   +0.085    0 (b)     0          power, ir pass
+full2 (03e635f)       sign-off     +0.075    0.000    +0.072    0 (b)     0          full2: 27 passed
+full3 (866c151)       sign-off     +0.075    0.000    +0.072    0 (b)     0          full3: 27 passed
 ====================  ===========  ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
 global routing layers Metal2 to Metal5, as the route stage's first check
 does, so its figure compares with r2.
 
-The records of these runs are in ``2026-12-24-congestion.rst``.
+(b) No gcell over its raw capacity; a few thousand over the adjusted
+capacity, which detailed routing filled with no violation.
+
+(c) Sign-off setup slack at the slow corner (``signoff run --only
+slack,electrical``) on that layout, in ns.
+
+(d) ``signoff run --only`` on the trial's layout with a copy of the
+configuration that names the trial's files; sign-off rows give sign-off's
+own figures, other rows the flow's.
+
+The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
+onwards and of the whole sign-off runs in ``2026-12-24-routing.rst``.
+``signoff.csv`` holds the figures of the last whole run (``--record``).
