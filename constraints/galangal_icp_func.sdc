@@ -35,7 +35,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ------------------------------------------------------------------------------
 # scan_in is idle here but still reaches the scan flops' SCD pins, whose setup
 # the library checks whatever the select, so it takes the widest functional
-# budget. Chain 15 holds the ring_clk registers.
+# budget. Chain 15 holds the ring_clk registers. This functional budget is a
+# tighter constraint of the project's own; the specification's limits give
+# scan_in a budget in shift only.
 set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$core_edge -max 3.9 $scan_core
 set_input_delay {*}$core_edge -min 0.0 $scan_core

@@ -100,3 +100,10 @@ max    = 18
 [[goal]]
 figure = "bench_pose_latency_cycles"
 max    = 180
+
+# Outline, frozen with the RTL: die 2395.20 x 1614.06 um at 66% starting
+# utilization of the frozen netlist
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3865997

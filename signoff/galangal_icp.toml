@@ -26,6 +26,8 @@ sdc  = ["constraints/galangal_icp_shift.sdc"]
 # ------------------------------------------------------------------------------
 # In func scan_in still reaches the SCD pins of the scan flops, whose setup
 # the library checks whatever the select, so it keeps a budget there too.
+# This functional budget is a tighter constraint of the project's own: the
+# specification's limits give scan_in a budget in shift only.
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
@@ -73,11 +75,3 @@ reason = "request and acknowledge of the two four-phase handshakes, each through
 scheme = "qualified"
 from   = ["u_configuration_crossing.hold", "u_status_crossing.hold"]
 reason = "held data, captured by the sink only while its synchronized request is high, and kept until the acknowledge has fallen"
-
-# ------------------------------------------------------------------------------
-#  Goals
-# ------------------------------------------------------------------------------
-# The outline frozen with the RTL: 2395.20 x 1614.06 um.
-[[goal]]
-figure = "die_area_um2"
-max    = 3865997
