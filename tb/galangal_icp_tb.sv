@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module galangal_icp_tb;
+module galangal_icp_tb #(
+  parameter int LANES = 2
+);
 
   // =========================================================================
   // Cases
@@ -16,7 +18,6 @@ module galangal_icp_tb;
   localparam int POINT_CAPACITY = 16384;
   localparam int BEATS          = 1024;
   localparam int WINDOW_POINTS  = 1024;
-  localparam int LANES          = 2;
 
   localparam int GRID_A = 0;
   localparam int GRID_B = 1;
@@ -100,6 +101,10 @@ module galangal_icp_tb;
 
   function automatic int window_points(input int window);
     return int'(window_mem[window][47:32]);
+  endfunction
+
+  function automatic int min_points(input int points);
+    return points < WINDOW_POINTS ? points : WINDOW_POINTS;
   endfunction
 
   function automatic int window_config(input int window);
@@ -658,6 +663,244 @@ module galangal_icp_tb;
   end
 
   // =========================================================================
+  // Latency measurement
+  // =========================================================================
+
+  // The taps are driven only where tb/galangal_icp_probes.sv is bound into
+  // this bench. It names signals inside the RTL, so a run on a netlist
+  // leaves +latency_probes off and judges the status registers alone.
+  wire [LANES-1:0]    probe_read;
+  wire [LANES-1:0]    probe_accumulate;
+  wire [LANES*96-1:0] probe_diagonal;
+  wire [LANES*11-1:0] probe_inliers;
+  wire                probe_commit;
+  wire                probe_singular;
+  wire                probe_window_end;
+  wire                probe_reset_n;
+
+  bit     latency_probed;
+  bit     pass_open;
+  longint pass_first_read;
+  longint pass_last_read;
+  int     probed_passes;
+  int     window_point_worst;
+  int     window_pose_worst;
+  int     window_pass_worst;
+  int     probed_point_latency;
+  int     probed_pose_latency;
+  int     probed_pass_cycles;
+
+  bit          lane_reading       [LANES];
+  bit          lane_accumulating  [LANES];
+  bit          lane_started       [LANES];
+  bit          lane_finished      [LANES];
+  longint      lane_first_read    [LANES];
+  longint      lane_last_read     [LANES];
+  longint      lane_first_arrival [LANES];
+  longint      lane_last_arrival  [LANES];
+  int          lane_reads         [LANES];
+  int          lane_arrivals      [LANES];
+  int          lane_sum_changes   [LANES];
+  logic [95:0] lane_diagonal      [LANES];
+
+  // Figures of the status registers, or of the probes where they are on
+  int measured_pass_cycles;
+  int measured_point_latency;
+  int measured_pose_latency;
+
+  function automatic void forget_passes();
+    pass_open = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_reading[lane]      = 1'b0;
+      lane_accumulating[lane] = 1'b0;
+      lane_started[lane]      = 1'b0;
+      lane_finished[lane]     = 1'b0;
+      lane_diagonal[lane]     = probe_diagonal[lane*96 +: 96];
+    end
+    window_point_worst   = 0;
+    window_pose_worst    = 0;
+    window_pass_worst    = 0;
+    probed_point_latency = 0;
+    probed_pose_latency  = 0;
+    probed_pass_cycles   = 0;
+  endfunction
+
+  function automatic void finish_lane(input int lane);
+    int latency;
+    latency = int'(lane_first_arrival[lane] - lane_first_read[lane]);
+    if (lane_arrivals[lane] != lane_reads[lane])
+      fail($sformatf("lane %0d: %0d points read, %0d reached the accumulators", lane,
+                     lane_reads[lane], lane_arrivals[lane]));
+    if (lane_last_arrival[lane] - lane_last_read[lane] != latency)
+      fail($sformatf("lane %0d: first point took %0d cycles, last point %0d", lane, latency,
+                     lane_last_arrival[lane] - lane_last_read[lane]));
+    if (lane_sum_changes[lane] != int'(probe_inliers[lane*11 +: 11]))
+      fail($sformatf("lane %0d: sums changed on %0d edges for %0d inliers", lane,
+                     lane_sum_changes[lane], probe_inliers[lane*11 +: 11]));
+    if (latency < 1 || latency > POINT_LATENCY_BOUND)
+      fail($sformatf("point latency of %0d cycles in lane %0d", latency, lane));
+    if (latency > window_point_worst)
+      window_point_worst = latency;
+    lane_finished[lane] = 1'b1;
+  endfunction
+
+  // A read seen now is registered into the SRAM on the next edge. An
+  // arrival at the accumulator stage or a change of the sums seen now
+  // happened on the last edge.
+  function automatic void observe_lane(input int lane);
+    logic [95:0] diagonal;
+    diagonal = probe_diagonal[lane*96 +: 96];
+
+    // point-buffer reads
+    if (probe_read[lane] && !lane_reading[lane]) begin
+      if (lane_started[lane])
+        fail($sformatf("lane %0d reads again before the pose of its pass was committed", lane));
+      if (!pass_open) begin
+        pass_open       = 1'b1;
+        pass_first_read = cycle + 1;
+        pass_last_read  = cycle + 1;
+      end
+      lane_started[lane]     = 1'b1;
+      lane_first_read[lane]  = cycle + 1;
+      lane_reads[lane]       = 0;
+      lane_arrivals[lane]    = 0;
+      lane_sum_changes[lane] = 0;
+    end
+    if (probe_read[lane]) begin
+      lane_reads[lane]++;
+      lane_last_read[lane] = cycle + 1;
+      if (cycle + 1 > pass_last_read)
+        pass_last_read = cycle + 1;
+    end
+    lane_reading[lane] = probe_read[lane];
+
+    // arrivals at the accumulator stage
+    if (probe_accumulate[lane]) begin
+      if (!lane_started[lane] || lane_finished[lane])
+        fail($sformatf("lane %0d accumulates on edge %0d outside its pass", lane, cycle));
+      if (lane_arrivals[lane] == 0)
+        lane_first_arrival[lane] = cycle;
+      lane_arrivals[lane]++;
+      lane_last_arrival[lane] = cycle;
+    end
+
+    // Every inlier adds nx*nx + ny*ny > 0 to the diagonal sums, so they
+    // change on exactly the edges that take an inlier. A change to zero is
+    // the clear at a pass start.
+    if (diagonal != lane_diagonal[lane] && diagonal != 96'd0) begin
+      if (!probe_accumulate[lane])
+        fail($sformatf("sums of lane %0d changed on edge %0d with no point at the accumulators",
+                       lane, cycle));
+      lane_sum_changes[lane]++;
+    end
+    lane_diagonal[lane] = diagonal;
+
+    if (lane_accumulating[lane] && !probe_accumulate[lane])
+      finish_lane(lane);
+    lane_accumulating[lane] = probe_accumulate[lane];
+  endfunction
+
+  function automatic void close_pass(input longint edge_number);
+    int pose_latency;
+    int pass_cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_started[lane] && !lane_finished[lane])
+        fail($sformatf("pose committed on edge %0d before the last update of lane %0d",
+                       edge_number, lane));
+      lane_started[lane]  = 1'b0;
+      lane_finished[lane] = 1'b0;
+    end
+    pose_latency = int'(edge_number - pass_last_read);
+    pass_cycles  = int'(edge_number - pass_first_read + 1);
+    if (pose_latency > POSE_LATENCY_BOUND)
+      fail($sformatf("pose latency of %0d cycles", pose_latency));
+    if (pose_latency > window_pose_worst)
+      window_pose_worst = pose_latency;
+    if (pass_cycles > window_pass_worst)
+      window_pass_worst = pass_cycles;
+    probed_passes++;
+    pass_open = 1'b0;
+  endfunction
+
+  // A pass ends on the edge that writes the new derived terms into the
+  // lanes, or for a singular solve on the edge at which the solver reports it.
+  always @(negedge clk) begin
+    if (latency_probed && monitor_on) begin
+      if (probe_reset_n !== 1'b1) begin
+        forget_passes();
+      end else begin
+        for (int lane = 0; lane < LANES; lane++)
+          observe_lane(lane);
+        if (probe_commit) begin
+          if (!pass_open)
+            fail("pose committed with no pass read");
+          close_pass(cycle + 1);
+        end else if (probe_singular && pass_open) begin
+          close_pass(cycle);
+        end
+        if (probe_window_end) begin
+          probed_point_latency = window_point_worst;
+          probed_pose_latency  = window_pose_worst;
+          probed_pass_cycles   = window_pass_worst;
+          window_point_worst   = 0;
+          window_pose_worst    = 0;
+          window_pass_worst    = 0;
+        end
+      end
+    end
+  end
+
+  // The pass of a window is its reads plus the pose latency, by the
+  // definitions of both figures. The window time at the ports lies between
+  // the passes times the reads and the passes times the iteration bound,
+  // plus 180 cycles for the start and end conversions.
+  task automatic check_latencies(input int window, input logic [159:0] word);
+    logic [15:0] pass_cycles;
+    logic [15:0] point_latency;
+    logic [15:0] pose_latency;
+    longint      window_cycles;
+    int          reads;
+    int          passes;
+    ring_read(PASS_CYCLES, pass_cycles);
+    ring_read(POINT_LATENCY, point_latency);
+    ring_read(POSE_LATENCY, pose_latency);
+    reads         = (min_points(window_points(window)) + LANES - 1) / LANES;
+    passes        = int'(word[145:142]);
+    window_cycles = last_handed_cycle - last_close_cycle;
+    $display("window %0d: %0d passes, registers pass %0d, point %0d, pose %0d, window %0d cycles",
+             window, passes, pass_cycles, point_latency, pose_latency, window_cycles);
+
+    if (point_latency == 0 || point_latency > POINT_LATENCY_BOUND)
+      fail($sformatf("POINT_LATENCY reads %0d", point_latency));
+    if (pose_latency < point_latency || pose_latency > POSE_LATENCY_BOUND)
+      fail($sformatf("POSE_LATENCY reads %0d", pose_latency));
+    if (pass_cycles != reads + pose_latency || pass_cycles > ITERATION_BOUND)
+      fail($sformatf("PASS_CYCLES reads %0d for %0d reads and a pose latency of %0d",
+                     pass_cycles, reads, pose_latency));
+    if (window_cycles < longint'(passes) * reads
+        || window_cycles > longint'(passes) * (reads + POSE_LATENCY_BOUND) + POSE_LATENCY_BOUND)
+      fail($sformatf("window took %0d cycles at the ports for %0d passes", window_cycles,
+                     passes));
+
+    measured_pass_cycles   = pass_cycles;
+    measured_point_latency = point_latency;
+    measured_pose_latency  = pose_latency;
+    if (latency_probed) begin
+      $display("window %0d: probes pass %0d, point %0d, pose %0d over %0d passes in all", window,
+               probed_pass_cycles, probed_point_latency, probed_pose_latency, probed_passes);
+      if (probed_pass_cycles == 0)
+        fail("the latency probes saw no pass");
+      if (probed_pass_cycles != pass_cycles || probed_point_latency != point_latency
+          || probed_pose_latency != pose_latency)
+        fail($sformatf("status registers (pass %0d, point %0d, pose %0d) differ from the probes",
+                       pass_cycles, point_latency, pose_latency));
+      measured_pass_cycles   = probed_pass_cycles;
+      measured_point_latency = probed_point_latency;
+      measured_pose_latency  = probed_pose_latency;
+    end
+  endtask
+
+  // =========================================================================
   // Sequences
   // =========================================================================
 
@@ -770,6 +1013,7 @@ module galangal_icp_tb;
     if (status[4:2] != {word[141], word[140], word[139]} || status[1] != 1'b0
         || status[0] != 1'b1 || status[5] != 1'b1)
       fail($sformatf("STATUS %04h after window %0d", status, window));
+    check_latencies(window, word);
   endtask
 
   task automatic start_up();
@@ -805,12 +1049,6 @@ module galangal_icp_tb;
     int worst_point;
     int worst_pose;
     logic [15:0] windows_before;
-    logic [15:0] pass_cycles;
-    logic [15:0] point_latency;
-    logic [15:0] pose_latency;
-    int reads;
-    int passes;
-    longint window_cycles;
     int windows[4];
 
     windows = '{FULL_ORIGIN_A, FULL_ORIGIN_B, FULL_CORNER, FULL_ROTATED};
@@ -825,34 +1063,12 @@ module galangal_icp_tb;
       ring_read(WINDOW_COUNT, windows_before);
       run_window(windows[k], 20000);
       check_status_of(windows[k], GRID_A, windows_before);
-      ring_read(PASS_CYCLES, pass_cycles);
-      ring_read(POINT_LATENCY, point_latency);
-      ring_read(POSE_LATENCY, pose_latency);
-
-      reads         = (window_points(windows[k]) + LANES - 1) / LANES;
-      passes        = int'(last_result[145:142]);
-      window_cycles = last_handed_cycle - last_close_cycle;
-      $display("window %0d: %0d passes, pass %0d, point %0d, pose %0d, window %0d cycles",
-               windows[k], passes, pass_cycles, point_latency, pose_latency, window_cycles);
-
-      if (point_latency == 0 || point_latency > POINT_LATENCY_BOUND)
-        fail($sformatf("point latency %0d", point_latency));
-      if (pose_latency < point_latency || pose_latency > POSE_LATENCY_BOUND)
-        fail($sformatf("pose latency %0d", pose_latency));
-      if (pass_cycles < reads + point_latency || pass_cycles > reads + pose_latency
-          || pass_cycles > ITERATION_BOUND)
-        fail($sformatf("pass of %0d cycles over %0d reads", pass_cycles, reads));
-      if (window_cycles < longint'(passes) * reads
-          || window_cycles > longint'(passes) * (reads + POSE_LATENCY_BOUND) + POSE_LATENCY_BOUND)
-        fail($sformatf("window took %0d cycles at the ports for %0d passes", window_cycles,
-                       passes));
-
-      if (pass_cycles > worst_iteration)
-        worst_iteration = pass_cycles;
-      if (point_latency > worst_point)
-        worst_point = point_latency;
-      if (pose_latency > worst_pose)
-        worst_pose = pose_latency;
+      if (measured_pass_cycles > worst_iteration)
+        worst_iteration = measured_pass_cycles;
+      if (measured_point_latency > worst_point)
+        worst_point = measured_point_latency;
+      if (measured_pose_latency > worst_pose)
+        worst_pose = measured_pose_latency;
     end
 
     $display("FIGURE iteration_cycles %0d", worst_iteration);
@@ -1500,7 +1716,8 @@ module galangal_icp_tb;
       seed = 1;
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
       watchdog_ns = 2.0e6;
-    random_state = 32'h9E3779B9 ^ seed;
+    latency_probed = $test$plusargs("latency_probes");
+    random_state   = 32'h9E3779B9 ^ seed;
     if (random_state == 0)
       random_state = 1;
 
@@ -1569,7 +1786,17 @@ module galangal_icp_tb;
     ring_field_mask[KEEP]    = 16'h00FF;
     ring_field_mask[8'h04]   = 16'h03FF;
 
-    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
+    forget_passes();
+    probed_passes          = 0;
+    measured_pass_cycles   = 0;
+    measured_point_latency = 0;
+    measured_pose_latency  = 0;
+
+    $display("test %s, seed %0d, clk %0.3f ns, %0d lanes", test_name, seed, clk_period_ns, LANES);
+    if (latency_probed)
+      $display("latency source: probes");
+    else
+      $display("latency source: status registers");
     case (test_name)
       "workload":     test_workload();
       "pose_ready":   test_pose_ready();
@@ -1587,8 +1814,12 @@ module galangal_icp_tb;
     wait_idle(40000, "end of test");
     if (expected_window.size() != 0)
       fail("results missing at the end");
+    if (latency_probed && probed_passes == 0)
+      fail("the latency probes saw no pass");
     $display("%0d results checked, %0d windows discarded by resets, %0d cycles", results_seen,
              windows_discarded, cycle);
+    if (latency_probed)
+      $display("%0d passes measured by the latency probes", probed_passes);
     $display("BENCH PASS");
     $finish;
   end

@@ -15,9 +15,11 @@ RUN_BENCH   := python3 tests/run_bench.py
 # The checks read what the flow has built and never start a flow stage, so
 # a missing database, netlist or GDS fails them.
 
-.PHONY: checks scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts
+.PHONY: checks scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
+        bench-probes lanes1 ring-map
 
-checks: scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts
+checks: scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
+        bench-probes lanes1 ring-map
 
 # ------------------------------------------------------------------------------
 #  Scan shift on the stitched netlist
@@ -75,3 +77,43 @@ LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 layout-facts:
 	$(LAYOUT_PYTHON) tests/layout_facts.py --gds $(LAYOUT_GDS) $(addprefix --netlist ,$(LAYOUT_NETLISTS))
+
+# ------------------------------------------------------------------------------
+#  Testbench with latency probes
+# ------------------------------------------------------------------------------
+# The probes reach into the RTL, so these runs take the RTL alone. Each run
+# of the design's bench is repeated with them.
+BENCH_RUNS  := python3 tests/bench_runs.py
+PROBE_BENCH := tb/galangal_icp_tb.sv tb/galangal_icp_probes.sv
+PROBE_RTL   ?= $(CHECK_RTL)
+
+bench-probes:
+	@mkdir -p $(CHECKS)/bench_probes
+	$(BENCH_RUNS) --name bench_probes --log-dir $(CHECKS)/bench_probes --source probes -- \
+	    $(SIMULATE_RTL) galangal_icp_tb $(PROBE_BENCH) $(PROBE_RTL) $(MODELS) +latency_probes
+
+# ------------------------------------------------------------------------------
+#  One lane
+# ------------------------------------------------------------------------------
+LANES1_TOP   := $(CHECKS)/lanes1/galangal_icp.v
+LANES1_BENCH ?= 1
+LANES1_ARGS  ?=
+
+lanes1:
+	@mkdir -p $(CHECKS)/lanes1
+	python3 tests/lanes1.py --top rtl/galangal_icp.v --top-copy $(LANES1_TOP)
+	$(BENCH_RUNS) --name lanes1 --log-dir $(CHECKS)/lanes1 --source probes -- \
+	    $(SIMULATE_RTL) galangal_icp_tb $(PROBE_BENCH) $(LANES1_TOP) $(filter-out rtl/galangal_icp.v,$(CHECK_RTL)) \
+	    $(MODELS) $(TOP_PARAMETER)LANES=$(LANES1_BENCH) +latency_probes $(LANES1_ARGS)
+
+# ------------------------------------------------------------------------------
+#  Ring register map
+# ------------------------------------------------------------------------------
+RING_MAP_DOC ?= doc/interface.rst
+
+ring-map:
+	@mkdir -p $(CHECKS)/ring_map
+	python3 tests/ring_map/ring_map.py --doc $(RING_MAP_DOC) --out $(CHECKS)/ring_map/map.hex
+	$(RUN_BENCH) --name ring_map --log $(CHECKS)/ring_map/ring_map.log -- \
+	    $(SIMULATE_RTL) ring_map_tb tests/ring_map/ring_map_tb.sv $(CHECK_RTL) $(MODELS) \
+	    +map=$(CHECKS)/ring_map/map.hex
