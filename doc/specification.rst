@@ -56,6 +56,63 @@ point latency (cycles)              16           17
 full-window iteration (cycles)      at most 692  at most 1,204
 ==================================  ===========  ===========
 
+The plan estimated about 105,000 cells at ``LANES`` = 2, about 45,000 for
+each lane with its macros and about 15,000 for the loader, histogram,
+solver and ring. Synthesis of the frozen RTL gives 117,750 cells. The count
+takes in every standard cell of the synthesized netlist (registers, logic,
+buffers, clock gates and tie cells) and leaves out the 12 macros.
+
+The counts below were made by ``flow/cell_count.py`` from the synthesized
+netlist ``build/galangal_icp/synth.v``. The netlist is flat, and only
+registers and macros keep their RTL path in it. Every other cell is
+counted in the unit whose registers, macros or output ports it drives. A
+cell that drives into several units is counted at the lowest level common
+to them (4,982 cells in all), which is the lane itself or the top level.
+Logic after the last registers of a unit, such as a combinational output,
+is therefore counted in the unit that it feeds. The sine table has no
+registers and is counted in the residual.
+
+Each lane divides as follows.
+
+============================  ================  ========  ========
+Unit                          Instance          Lane 0    Lane 1
+============================  ================  ========  ========
+lane control and clock gate   ``u_lane``        189       188
+point buffer                  ``u_points``      82        81
+transform                     ``u_transform``   8,503     8,503
+grid banks and bank mux       ``u_grid``        655       670
+delay lines                   ``u_*_delay``     476       477
+residual and sine table       ``u_residual``    8,665     8,354
+normal equations              ``u_sums``        24,807    24,843
+lane in all                                     43,377    43,116
+============================  ================  ========  ========
+
+The whole block divides as follows.
+
+============================  ==============================  ========
+Unit                          Instance                        Cells
+============================  ==============================  ========
+lanes 0 and 1                 ``gen_lane[*].u_lane``          86,493
+loader                        ``u_loader``                    959
+model loader                  ``u_model_loader``              532
+iteration control             ``u_control``                   1,591
+histogram                     ``u_histogram``                 4,423
+solver                        ``u_solver``                    18,491
+pose output                   ``u_pose_output``               524
+ring node                     ``u_ring_node``                 1,483
+configuration crossing        ``u_configuration_crossing``    1,422
+status crossing               ``u_status_crossing``           1,432
+reset synchronizers           ``u_core_reset``,               6
+                              ``u_ring_reset``
+shared at the top level                                       394
+block in all                                                  117,750
+============================  ==============================  ========
+
+The lanes come in under their estimate, and the overrun lies outside them.
+The solver alone takes 18,491 cells, most of them in its datapath
+(``u_solver.u_datapath``, 18,091 cells, of which the multiplier takes
+3,895, the scaling 2,118, the reciprocal 1,919 and the CORDIC 1,833).
+
 3 Number formats
 ================
 

@@ -1,10 +1,6 @@
 # ==============================================================================
-#  picture.tcl                       Picture of the final layout
+#  picture.tcl                       Floorplan picture of the final layout
 # ==============================================================================
-# Writes doc/layout.png from the final DEF with every layer shown: cells,
-# macros, pins, the supply straps and the wiring. Runs in openroad without
-# its window (QT_QPA_PLATFORM=offscreen, make picture), where the display
-# controls can't be set.
 
 source flow/settings.tcl
 source $MACRO_LIST
@@ -16,4 +12,114 @@ foreach lef $MACRO_LEF {
 }
 read_def [file join $BUILD_DIR final.def]
 
-save_image -resolution 2.0 doc/layout.png
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# ------------------------------------------------------------------------------
+#  Cells by unit
+# ------------------------------------------------------------------------------
+# Only registers keep their RTL path in the layout, so every other cell takes
+# the unit that flow/cell_count.py finds for it in the final netlist.
+close [file tempfile listing_path]
+exec python3 flow/cell_count.py --units $listing_path \
+    [file join $BUILD_DIR final.v] $STDCELL_LEF {*}$MACRO_LEF
+
+# The GUI draws highlight groups 0 to 7 in green, yellow, cyan, magenta, red,
+# dark green, dark magenta and blue. The legend repeats those colours, with
+# the dark ones lightened to stay legible on black. The small pose output
+# takes a bright colour so that it can be found.
+set unit_groups {
+    {^gen_lane\[0\]}                          0  #00ff00  "lane 0"
+    {^gen_lane\[1\]}                          1  #ffff00  "lane 1"
+    {^u_solver}                               2  #00ffff  "solver"
+    {^u_(model_)?loader}                      3  #ff00ff  "point and model loaders"
+    {^u_pose_output}                          4  #ff0000  "pose output"
+    {^u_(ring_|configuration_|status_)}       6  #c050c0  "ring node and crossings"
+    {^u_(histogram|control)}                  7  #6060ff  "histogram and control"
+}
+
+set highlights {}
+set listing [open $listing_path]
+while {[gets $listing line] >= 0} {
+    lassign $line name unit
+    set name [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    foreach {pattern group color title} $unit_groups {
+        if {[regexp $pattern $unit]} {
+            lappend highlights $name $group
+            break
+        }
+    }
+}
+close $listing
+file delete $listing_path
+
+# ------------------------------------------------------------------------------
+#  Macro labels
+# ------------------------------------------------------------------------------
+set macro_labels {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    regexp {lane[^0-9]*([0-9]+)} $name -> lane
+    if {[regexp {u_bank_([0-9]+)} $name -> bank]} {
+        set text "lane $lane bank $bank"
+    } else {
+        regexp {u_point_(low|high)} $name -> half
+        set text "lane $lane points $half"
+    }
+    set box [$inst getBBox]
+    lappend macro_labels \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+        $text
+}
+
+# ------------------------------------------------------------------------------
+#  Drawing
+# ------------------------------------------------------------------------------
+# Nets stay visible so that the pins are drawn, and their routing shapes are
+# hidden to leave the signal wiring out. Metal2 to Metal4 carry the pins and
+# show the SRAM arrays inside the macros. TopMetal1 holds the straps.
+set legend_pitch [expr {$die_width / 4.0}]
+set legend_rows  {-70.0 -130.0}
+set image_area   [list -60.0 -170.0 [expr {$die_width + 60.0}] [expr {$die_height + 60.0}]]
+
+set view {
+    gui::set_display_controls "*" visible false
+    foreach layer {Metal2 Metal3 Metal4 TopMetal1} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Layers/TopMetal1" color "#b0b0b0"
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Regions" visible true
+    gui::set_display_controls "Misc/Labels" visible true
+
+    foreach {name group} $highlights {
+        gui::highlight_inst $name $group
+    }
+    foreach {x y text} $macro_labels {
+        gui::add_label $x $y $text "center" "white" 16
+    }
+
+    set slot 0
+    foreach {pattern group color title} $unit_groups {
+        set x [expr {($slot % 4) * $legend_pitch}]
+        set y [lindex $legend_rows [expr {$slot / 4}]]
+        gui::add_label $x $y $title "left center" $color 16
+        incr slot
+    }
+    gui::add_label [expr {3 * $legend_pitch}] [lindex $legend_rows 1] \
+        "grey bands: channel regions" "left center" "#b0b0b0" 16
+
+    save_image -area $image_area -width 1600 doc/layout.png
+}
+gui::show $view false
