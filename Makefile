@@ -18,7 +18,7 @@ include tools/equivalence.mk
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC      := $(wildcard constraints/*.sdc)
-FLOW     := flow/settings.tcl flow/common.tcl
+FLOW     := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan clean FORCE
 
@@ -74,6 +74,21 @@ $(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD)/route.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(BUILD)/eco.odb))
 
+# Clock arrival of the port registers and macro clock pins against their
+# mean, at each corner and mode, after the tree and after closure.
+SPREAD_CORNERS := slow fast
+SPREAD_MODES   := func shift
+$(BUILD)/clock_spread_%.rpt: $(BUILD)/%.odb flow/clock_spread.tcl
+	@rm -f $(BUILD)/clock_spread_$*_*.part
+	$(foreach corner,$(SPREAD_CORNERS),$(foreach mode,$(SPREAD_MODES),\
+	    SPREAD_CORNER=$(corner) SPREAD_MODE=$(mode) SPREAD_DB=$< SPREAD_REPORT=$(BUILD)/clock_spread_$*_$(corner)_$(mode).part \
+	    SPREAD_PARASITICS=$(if $(filter cts,$*),placement,extraction) \
+	    $(LAYOUT_SIDE) flow/clock_spread.tcl > $(LOGS)/clock_spread_$*_$(corner)_$(mode).log 2>&1 &)) wait
+	cat $(foreach corner,$(SPREAD_CORNERS),$(foreach mode,$(SPREAD_MODES),$(BUILD)/clock_spread_$*_$(corner)_$(mode).part)) > $@
+	@grep '^spread' $@
+cts: $(BUILD)/clock_spread_cts.rpt
+eco: $(BUILD)/clock_spread_eco.rpt
+
 # ------------------------------------------------------------------------------
 #  GDS and hand-off views
 # ------------------------------------------------------------------------------
@@ -82,11 +97,9 @@ $(BUILD)/gds.sha: $(BUILD)/finish.odb FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.sha
 	klayout -zz -r flow/def2gds.py -rd build_dir=$(BUILD) -rd design=$(DESIGN) 2>&1 | tee $(LOGS)/gds.log
 	@test -s $@
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(BUILD)/clock_spread_cts.rpt $(BUILD)/clock_spread_eco.rpt
 
-VIEW_CORNERS := slow typ fast
-views: $(BUILD)/finish.odb
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(corner).log &&) true
+include views.mk
 
 # Picture of the final layout for the README.
 picture: $(BUILD)/finish.odb
@@ -102,8 +115,12 @@ early: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	$(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# The whole sign-off run and then the project's own checks, on a layout
+# rebuilt to the GDS. Both run, and either failing fails the target.
+SIGNOFF_ARGS ?=
 signoff: gds
-	signoff run signoff/$(DESIGN).toml
+	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

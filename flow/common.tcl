@@ -5,6 +5,12 @@
 source flow/settings.tcl
 source $MACRO_LIST
 
+# The layout tool's own steps stand behind procedures of neutral names.
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+    error "common: LAYOUT_HOOKS names no readable file"
+}
+source $::env(LAYOUT_HOOKS)
+
 # ------------------------------------------------------------------------------
 #  Libraries
 # ------------------------------------------------------------------------------
@@ -45,6 +51,102 @@ proc load_constraints {} {
     unset_case_analysis [get_ports scan_en]
     source $SET_RC
     set_dont_use $DONT_USE
+}
+
+# ------------------------------------------------------------------------------
+#  Parasitics at sign-off's RC corners
+# ------------------------------------------------------------------------------
+# Sign-off times the slow corner on maximum RC and the fast corner on minimum
+# RC, with the capacitance of one extraction scaled by RC_CORNER_SCALE. The
+# same scaling goes into copies of the rules file, one a corner, so that
+# every extraction after routing reads what sign-off reads at that corner.
+proc scaled_rules {source scale target} {
+    set in [open $source]
+    set out [open $target w]
+    set resistance 0
+    while {[gets $in line] >= 0} {
+        if {[string match "Metal *" $line]} { set resistance [string match "*RESOVER*" $line] }
+        set fields [regexp -all -inline {\S+} $line]
+        if {!$resistance && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields distance coupling fringe other
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $other]
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+proc corner_rules {corner} {
+    global RCX_RULES RC_CORNER_SCALE BUILD_DIR
+    set target [file join $BUILD_DIR rc_$corner.rules]
+    # sessions that run side by side each write a copy and rename it
+    scaled_rules $RCX_RULES [dict get $RC_CORNER_SCALE $corner] $target.[pid]
+    file rename -force $target.[pid] $target
+    return $target
+}
+
+# Cut resistances are the process's, as in sign-off.
+proc set_cut_resistance {} {
+    global CUT_RESISTANCE
+    foreach {layer ohms} $CUT_RESISTANCE {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Extraction at each loaded corner's RC corner, handed to the timer corner by
+# corner.
+proc extract_corners {corners {tag ""}} {
+    global BUILD_DIR
+    set_cut_resistance
+    foreach corner $corners {
+        extract_parasitics -ext_model_file [corner_rules $corner]
+        set spef [file join $BUILD_DIR rc_$tag$corner.spef]
+        write_spef $spef
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Route summary
+# ------------------------------------------------------------------------------
+# Router violations, nets left without wires, and the worst setup and hold
+# slack at each loaded corner, one "name value" line each, for the checks
+# that judge a routed stage.
+proc write_route_summary {file drc_report corners} {
+    set violations 0
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type*" $line]} { incr violations }
+    }
+    close $channel
+
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+
+    set out [open $file w]
+    puts $out "drc_violations $violations"
+    puts $out "unrouted_nets $unrouted"
+    foreach corner $corners {
+        foreach {name side} {setup max hold min} {
+            set worst ""
+            foreach end [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            if {$worst eq ""} { error "write_route_summary: no $name paths at $corner" }
+            puts $out [format "%s_%s %.4f" $name $corner $worst]
+        }
+    }
+    close $out
 }
 
 # ------------------------------------------------------------------------------

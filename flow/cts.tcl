@@ -40,6 +40,14 @@ adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 
+# The move left some buffers above the leaves it took away with weak drive
+# on long nets (a 0.67 ns edge before one port register in the first routed
+# layouts), so the tree is balanced again where it now stands.
+hook_balance_clock_tree -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SINK_SLEW
+adopt_region_cells
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 #  SRAM clock pins back on the tree
 # ------------------------------------------------------------------------------

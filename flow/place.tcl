@@ -254,7 +254,7 @@ report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_design_area
-report_failing_paths -format tsv -bits -max_count 200 -file [file join $BUILD_DIR place_failing.tsv]
+hook_report_late_ends [file join $BUILD_DIR place_failing.tsv]
 
 write_db  [file join $BUILD_DIR place.odb]
 write_def [file join $BUILD_DIR place.def]

@@ -58,13 +58,15 @@ set route_args [list \
     -top_routing_layer $ROUTE_LAYER_TOP]
 detailed_route {*}$route_args -output_drc [file join $BUILD_DIR route_drc_first.rpt]
 
-# Setup, hold, slew and load are repaired on extracted wires, in rounds that
-# route and extract again and are undone where they lose.
-repair_routed_timing \
-    -extract_args [list -ext_model_file $RCX_RULES] \
-    -route_args $route_args \
-    -setup_margin $SETUP_MARGIN \
-    -hold_margin $HOLD_MARGIN
+# Setup, slew and load are repaired on the slow corner's RC and hold on the
+# fast corner's, in rounds that route and extract again and are undone where
+# they lose. A last setup pass takes back what the hold cells cost.
+set_cut_resistance
+set rules_slow [corner_rules slow]
+set rules_fast [corner_rules fast]
+hook_repair_routed -rules $rules_slow -route_args $route_args -setup_margin $SETUP_MARGIN -skip_hold
+hook_repair_routed -rules $rules_fast -route_args $route_args -hold_margin $HOLD_MARGIN -hold_only
+hook_repair_routed -rules $rules_slow -route_args $route_args -setup_margin $SETUP_MARGIN -skip_hold
 
 # ------------------------------------------------------------------------------
 #  Fill cells and checks
@@ -75,13 +77,14 @@ check_placement
 detailed_route -check_only -output_drc [file join $BUILD_DIR route_drc.rpt]
 check_antennas -report_file [file join $BUILD_DIR antenna.rpt]
 
-extract_parasitics -for_timing -ext_model_file $RCX_RULES
+extract_corners {slow fast}
 set timing [file join $BUILD_DIR route_timing.rpt]
 report_checks -path_delay max -group_path_count $REPORT_PATHS -digits 3 > $timing
 report_checks -path_delay min -group_path_count $REPORT_PATHS -digits 3 >> $timing
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+write_route_summary [file join $BUILD_DIR route_summary.rpt] [file join $BUILD_DIR route_drc.rpt] {slow fast}
 
 write_db  [file join $BUILD_DIR route.odb]
 write_def [file join $BUILD_DIR route.def]

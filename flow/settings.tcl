@@ -119,12 +119,16 @@ set SRAM_TAP_STRONG    {}
 set SRAM_CLOCK_BUFFER  sg13g2_buf_8
 set HOLD_MARGIN        0.1
 set SETUP_MARGIN       0.0
-# The closing repair aims past zero by the gap between the flow's extraction
-# and sign-off's on the worst paths, and takes the process's cut resistances
-# (ohms a cut), as sign-off's extraction does.
-set ECO_SETUP_MARGIN   0.45
-set ECO_LIMIT_MARGIN   15
+# The closing repair aims past zero by what remains between the flow's
+# extraction at sign-off's RC corners and sign-off's own, on the same ends of
+# the first routed layout: at most 0.007 ns of setup read better by the flow
+# over the 200 worst ends, and loads within 2.4 fF of 300. The derivation is
+# in the specification's closure section.
+set ECO_SETUP_MARGIN   0.05
+set ECO_LIMIT_MARGIN   5
 set CUT_RESISTANCE     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Capacitance scale of sign-off's RC corners against the nominal rules
+set RC_CORNER_SCALE    {slow 1.12 typ 1.0 fast 0.88}
 
 # ------------------------------------------------------------------------------
 #  Routing

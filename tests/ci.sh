@@ -41,6 +41,9 @@ step model_test        python3 tests/test_model.py
 step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step reset_xcheck      make reset-xcheck
 step two_copies        make two-copies
+step bench_probes      make bench-probes
+step lanes1            make lanes1
+step ring_map          make ring-map
 
 # Flow at full size, as far as the level has been routed
 step synthesis         make synth
@@ -48,9 +51,17 @@ step floorplan         make floorplan
 step placement         make place
 step early             signoff run signoff/galangal_icp.toml --early build/galangal_icp/place.def --out build/ci/early
 step floorplan_check   make check-floorplan
-step equivalence       make equivalence
-step scan_shift        make scan-shift SCAN_STAGE=place
 step route             make route
+step route_check       python3 tests/route/route_check.py build/galangal_icp/route_summary.rpt
+
+# The route check must reject a summary with violations, open nets and
+# negative slack.
+step route_check_bad   bash -c 'out=$(python3 tests/route/route_check.py tests/route/bad_summary.rpt --pending /dev/null); status=$?; echo "$out"; [ $status -eq 1 ] && [ "$(grep -c "^FAIL" <<< "$out")" -eq 4 ]'
+
+# Checks on the routed netlist, the last of this flow
+step equivalence       make equivalence EQUIVALENCE_STAGE=route
+step scan_shift        make scan-shift SCAN_STAGE=route
+step layout_facts      python3 tests/layout_facts.py --netlist-only --netlist build/galangal_icp/synth.v --netlist build/checks/scan/route.v
 
 echo "open: $open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"

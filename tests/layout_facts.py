@@ -80,7 +80,9 @@ def wide_spacing(layout, top):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", required=True)
+    parser.add_argument("--gds")
+    parser.add_argument("--netlist-only", action="store_true",
+                        help="judge the netlists alone, for a run that builds no GDS")
     parser.add_argument("--top", default="galangal_icp")
     parser.add_argument("--netlist", action="append", default=[])
     args = parser.parse_args()
@@ -94,6 +96,15 @@ def main():
             continue
         count = len(re.findall(rf"\b{WITHDRAWN}\b", text))
         result(count == 0, "netlist_withdrawn", f"{count} mentions of {WITHDRAWN} in {path}")
+
+    if args.netlist_only:
+        if not args.netlist:
+            result(False, "netlist_withdrawn", "no netlist given")
+        print("SKIP  gds  no GDS in this run, so the GDS facts are not judged")
+        return 1 if failures else 0
+    if not args.gds:
+        result(False, "gds", "no GDS given")
+        return 1
 
     # layout
     layout = db.Layout()
