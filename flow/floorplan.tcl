@@ -43,7 +43,8 @@ puts [format "floorplan: the netlist sizes the core at %.2f x %.2f um" $sized_wi
 # The outline is frozen with the RTL: the core keeps the size that the frozen
 # netlist gave at CORE_UTIL_SPEC and CORE_ASPECT (65.99% by the
 # specification's definition, 3:2), and a later netlist only moves the
-# utilization. With the margins the die is 2395.20 x 1614.06 um, 3,865,997 um2.
+# utilization. With the margins the die is 2398.08 x 1598.94 um, 3,834,385 um2,
+# within the frozen die area of 3,865,997 um2.
 set core_width  2376.00
 set core_height 1591.38
 set core_area   [expr {$core_width * $core_height}]

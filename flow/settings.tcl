@@ -32,8 +32,12 @@ set DONT_USE      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg
 # scan netlist over the core area less the macros.
 set CORE_UTIL_SPEC     0.66
 set CORE_ASPECT        1.5
-set CORE_MARGIN_X      9.60
-set CORE_MARGIN_Y      11.34
+# The die is 3:2 to the placement grid: one row above and below the core,
+# and the side margins that bring the width nearest 1.5 times the height in
+# whole sites (2398.08 x 1598.94 um, 1.4998).
+set CORE_MARGIN_X      11.04
+set CORE_MARGIN_Y      3.78
+set DIE_ASPECT         1.5
 set SITE               CoreSite
 set ROW_HEIGHT         3.78
 set SITE_WIDTH         0.48

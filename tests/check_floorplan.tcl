@@ -68,6 +68,13 @@ foreach inst [$block getInsts] {
 }
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - $CORE_ASPECT) < 0.01}] outline_aspect [format "%.3f (target %.3f)" $aspect $CORE_ASPECT]
+
+# The die, which is the outline the chip sees, is 3:2 to within one site.
+set die_box    [$block getDieArea]
+set die_width  [um [$die_box dx]]
+set die_height [um [$die_box dy]]
+result [expr {abs($die_width - $DIE_ASPECT * $die_height) <= $SITE_WIDTH}] die_aspect \
+    [format "%.2f x %.2f um, %.4f (target %.3f to one site)" $die_width $die_height [expr {$die_width / $die_height}] $DIE_ASPECT]
 result [expr {abs($core_width - [dict get $figures core_width_um]) < 0.01 && abs($core_height - [dict get $figures core_height_um]) < 0.01}] \
     outline_size [format "%.2f x %.2f um" $core_width $core_height]
 
