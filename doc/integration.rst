@@ -9,72 +9,356 @@ Galangal-ICP integration notes
 1 Block
 =======
 
-``galangal_icp`` is a hardened block with two copies on the chip, one for
-the bond-head camera and one for the substrate camera. Both copies use the
-same GDS, LEF and Liberty views. The views delivered are the GDS, the LEF
-abstract, slow and fast Liberty timing models, the routed netlist, SPEF and
-the SDC of each mode, and the ring register map in the interface
-specification.
+``galangal_icp`` is a hardened block of 2395.20 x 1614.06 um. The chip
+places two copies, one for the bond-head camera and one for the substrate
+camera, and both use the same views. Each copy has its own streams and pose
+port, and the two share the register ring.
 
-2 Clocks
-========
+The figures in these notes come from the views run on the layout of the
+current flow (``make views``, then ``make check-views``). That layout is
+not yet signed off, and its open items stand in the README. A new layout
+needs both targets run again and its figures taken anew.
 
-The chip supplies two clocks at each copy.
-
-============  =========  ==============================================
-Clock         Period     Notes
-============  =========  ==============================================
-``clk``       7.81 ns    core clock, enters at the south edge
-``ring_clk``  50 ns      register ring clock, asynchronous to ``clk``
-============  =========  ==============================================
-
-In scan shift both clocks run at 50 ns. The block has no generated or
-divided clock, and no port carries a clock out.
-
-3 Resets
-========
-
-Both resets are active low and may be asserted at any time. Each must be
-held low for at least 200 ns with both clocks running. They are
-synchronized inside the block, so the chip needs no reset synchronizer for
-them. In scan modes ``test_mode`` bypasses the synchronizers, and the
-reset pins then drive the flops directly.
-
-4 Register ring
+2 Register ring
 ===============
 
-The two copies sit on the chip's daisy-chained ring. A copy is addressed
-by its place on the ring, as a hop count in the packet header (interface
-specification, section 5.1), so the copies need no strap or node number.
-The first copy after the host answers hop 0 and the next hop 1. Each copy
-adds one ``ring_clk`` cycle of latency to every word.
+The copies sit in series on the chip's daisy-chained ring. A copy has no
+strap or node number, because a packet addresses a node by its place on
+the ring (interface specification, section 5.1). A node serves a header
+with the served bit at 0 and the hop field at 0, and passes a header with a
+larger hop on with the hop less one. The ring is wired as follows, and the
+last column gives the hop that reaches the copy that the row feeds.
+
+============================  ============================  =====
+From                          To                            Hop
+============================  ============================  =====
+host ``ring_out``             first copy ``ring_in_*``      0
+first copy ``ring_out_*``     second copy ``ring_in_*``     1
+second copy ``ring_out_*``    host ``ring_in``
+============================  ============================  =====
+
+Each copy delays every word by one ``ring_clk`` cycle. A packet that
+returns to the host with the served bit at 0 addressed no node, for
+example hop 2 on this ring. After a ring reset the host must keep
+``ring_in_valid`` low for five ``ring_clk`` cycles. Both copies take
+``ring_clk`` and may share ``ring_rst_n``.
+
+A ring word crosses from one copy to the next within one ``ring_clk``
+cycle. At the slow corner the models give at most 3.93 ns from the clock
+pin to ``ring_out_data`` (20 fF) and a setup of at most 3.89 ns at
+``ring_in_valid``, so the chip's wire between the copies has about 42 ns,
+less the chip's ``ring_clk`` skew between the two clock pins.
+
+3 Clocks
+========
+
+The block has two clock pins, asynchronous to each other. It generates no
+clock and drives none out.
+
+============  ========  ========  =====  ======  ===============
+Clock         func      shift     Edge   Layer   Position (um)
+============  ========  ========  =====  ======  ===============
+``clk``       7.81 ns   50 ns     south  Metal4  x = 615.36
+``ring_clk``  50 ns     50 ns     north  Metal2  x = 584.64
+============  ========  ========  =====  ======  ===============
+
+The insertion delay from each clock pin to the register clock pins is
+given below for each corner, with the block's 5% derates. The mean is the
+arrival from which the port budgets of section 9.3 count. The figures were
+taken with a clock edge of zero transition at the pin, and the timing
+models give the insertion for other transitions as their clock tree arcs.
+
+=======  ============  =========  ========  =========
+Corner   Clock         Early      Mean      Late
+=======  ============  =========  ========  =========
+slow     ``clk``       2.016 ns   2.252 ns  2.929 ns
+slow     ``ring_clk``  1.275 ns   1.364 ns  1.443 ns
+typ      ``clk``       1.263 ns   1.420 ns  1.821 ns
+typ      ``ring_clk``  0.811 ns   0.867 ns  0.921 ns
+fast     ``clk``       0.839 ns   0.950 ns  1.194 ns
+fast     ``ring_clk``  0.549 ns   0.586 ns  0.635 ns
+=======  ============  =========  ========  =========
+
+The late ``clk`` figure is reached at the SRAM capture registers, and the
+SRAM clock pins take their clock about 0.5 ns ahead of them. The chip's
+clock tree must allow for this latency at the ``clk`` pin of each copy.
+Because the registers see the clock about 2.25 ns after the pin at the
+slow corner, the inputs need up to 1.82 ns of hold after the edge at the
+pin (``pts_tdata``), and 0.76 ns at the fast corner.
+
+4 Resets
+========
+
+Both resets are active low and asynchronous at assertion. Each enters a
+two-stage synchronizer in its own clock domain, and the chip needs no
+synchronizer for them. A reset must be held low for at least 200 ns (four
+``ring_clk`` cycles) with both clocks running. No port accepts a transfer
+while the logic behind it is in reset, and ``pose_data`` does not change
+while ``pose_valid`` is high.
+
+==============  =====  ======  ===============  =======================================
+Reset           Edge   Layer   Position (um)    Effect when asserted alone
+==============  =====  ======  ===============  =======================================
+``rst_n``       south  Metal2  x = 600.96       discards the window being loaded or
+                                                iterated and any result held on the
+                                                pose port, and clears model valid and
+                                                configuration valid, so points are
+                                                accepted only after a new model load
+                                                and the next configuration transfer.
+                                                The ring keeps running and answers
+                                                with the last status.
+``ring_rst_n``  north  Metal4  x = 569.28       returns every ring register to its
+                                                reset value and drops the ring words in
+                                                flight. The core keeps running, and a
+                                                window that has started keeps the
+                                                configuration it latched.
+==============  =====  ======  ===============  =======================================
+
+In ``shift`` (``test_mode`` at 1) the synchronizers are bypassed and the
+reset pins drive the registers directly. In ``func`` both ``test_mode``
+and ``scan_en`` must be 0.
 
 5 Pins
 ======
 
-The pins are placed by edge to follow the data flow.
+Signal pins are 0.20 x 0.72 um rectangles on the die edge. The east and
+west edges use Metal3. The north and south edges use Metal2 and Metal4,
+and a Metal2 pin and a Metal4 pin can stand at the same position, so each
+must be reached on its own layer. The table was written by
+``flow/pin_table.py`` from the final DEF.
 
-======  ==============================================================
-Edge    Pins
-======  ==============================================================
-west    ``pts_*`` (edge detector, abutting)
-east    ``pose_*`` (motion interface, across the die)
-north   ``mdl_*``, ``ring_*``, ``ring_clk``, ``ring_rst_n``
-south   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-        ``scan_out``
-======  ==============================================================
+=====  ==================  ====  ==============  ============================
+Edge   Port                Pins  Layers          Position along the edge (um)
+=====  ==================  ====  ==============  ============================
+north  ``mdl_tvalid``      1     Metal2          552.00
+north  ``mdl_tready``      1     Metal2          567.36
+north  ``ring_out_data``   16    Metal2, Metal4  567.36 to 576.00
+north  ``ring_out_valid``  1     Metal2          569.28
+north  ``ring_rst_n``      1     Metal4          569.28
+north  ``ring_in_valid``   1     Metal4          576.00
+north  ``ring_in_data``    16    Metal2, Metal4  576.96 to 583.68
+north  ``mdl_tlast``       1     Metal4          584.64
+north  ``ring_clk``        1     Metal2          584.64
+north  ``mdl_tdata``       64    Metal2, Metal4  585.60 to 615.36
+east   ``pose_data``       160   Metal3          865.20 to 1098.72
+east   ``pose_valid``      1     Metal3          882.84
+east   ``pose_ready``      1     Metal3          884.52
+south  ``scan_in``         16    Metal2, Metal4  20.16 to 605.76
+south  ``scan_out``        16    Metal2          333.12 to 369.60
+south  ``rst_n``           1     Metal2          600.96
+south  ``test_mode``       1     Metal2          605.76
+south  ``clk``             1     Metal4          615.36
+south  ``scan_en``         1     Metal2          615.36
+west   ``pts_tdata``       64    Metal3          1319.64 to 1390.20
+west   ``pts_tlast``       1     Metal3          1365.00
+west   ``pts_tready``      1     Metal3          1365.84
+west   ``pts_tvalid``      1     Metal3          1366.68
+=====  ==================  ====  ==============  ============================
 
-Port budgets are those of the sign-off limits: ``pts_*`` 3.1 ns,
-``mdl_*`` 3.5 ns, ``pose_*`` 3.9 ns, ring 20 ns, all counted from the
-mean clock arrival at the block's registers.
+Positions are measured from the lower left corner of the block, along x on
+the north and south edges and along y on the east and west edges. Both
+copies are placed unrotated, since the pin edges follow the chip's data
+flow. A copy mirrored about the horizontal axis needs the chip's TopMetal2
+straps of section 6.2 at the mirrored positions.
 
 6 Power
 =======
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), upright
-over the whole core. The block draws no TopMetal2 shape. The chip is
-assumed to join the straps from horizontal TopMetal2 straps, one VDD and
-one VSS strap in every 200 um of height. The block's IR-drop check feeds
-the grid only at those crossing points, so the drop along TopMetal1 is
-counted in the block. Its 3% limit is the block's share, and the chip's
-TopMetal2 and pads add their own drop on top.
+6.1 Supply pins
+---------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps,
+upright over the whole core. The block draws no TopMetal2 shape. The
+straps are listed below in block coordinates.
+
+=======  ==========  ==================================  ===================
+Net      Width       Strap centres (x, um)               Extent (y, um)
+=======  ==========  ==================================  ===================
+``VDD``  4.0 um      59.6 + 201.6 k, k = 0 to 11         about 11 to 1603
+``VDD``  4.0 um      2366.00, four segments              about 11 to 1603
+``VSS``  4.0 um      160.4 + 201.6 k, k = 0 to 10        about 11 to 1603
+``VSS``  4.0 um      2378.00                             about 11 to 1603
+``VSS``  4.0 um      1481.36, four segments              about 11 to 1603
+=======  ==========  ==================================  ===================
+
+The abstract gives every rectangle exactly.
+
+6.2 Chip straps and feed points
+-------------------------------
+
+The chip joins the pins from horizontal TopMetal2 straps through TopVia2
+arrays. The block's power and IR figures assume the strap positions
+below, in block coordinates.
+
+=======  ==================  =============================  ==============
+Net      Pitch of each net   Strap centres (y, um)          Feed points
+=======  ==================  =============================  ==============
+``VDD``  200 um              50 + 200 k                     98
+``VSS``  200 um              150 + 200 k                    98
+=======  ==================  =============================  ==============
+
+A feed point is each place where such a strap crosses a supply pin of its
+net. The block's static IR drop is judged with current entering only at
+these points, so the drop along TopMetal1 between the chip's straps is
+counted in the block. With these feeds the drop is 0.77% on ``VDD``
+(9.18 mV) and 0.51% on ``VSS`` (sign-off run full3), against the block's
+share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
+their own drop. A chip strap that misses a feed point, or a wider pitch,
+leaves these figures without cover.
+
+6.3 TopMetal2 spacing over the block
+------------------------------------
+
+The chip's straps over the block must keep the kit's rule TM2.bR: where a
+TopMetal2 line is wider than 5 um, every line that runs beside it for more
+than 50 um must keep 5 um of space. With the nets alternating every 100 um,
+straps up to 95 um wide keep this spacing between themselves, and any
+other TopMetal2 wire over the block must keep 5 um from a strap wider than
+5 um.
+
+7 Blockages
+===========
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block,
+with finer shapes only near the edges, where the pins are reached. The
+chip draws no wire on these layers over the block. TopMetal2 is free over
+the whole block for the chip's straps and wires, under the spacing of
+section 6.3.
+
+8 Antennas
+==========
+
+The block's own nets pass the antenna check. The nets that end on its pins
+are the chip's, and the abstract gives each signal pin what the chip's
+antenna check needs.
+
+=========  ====================  ==============================================
+Pins       LEF value             Origin
+=========  ====================  ==============================================
+inputs     ``ANTENNAGATEAREA``   gate area of the cells that the pin's net
+                                 drives inside, from the kit's cell LEF
+                                 (0.1092 to 1.6276 um2)
+outputs    ``ANTENNADIFFAREA``   diffusion area of the cell that drives the
+                                 pin, from the kit's cell LEF (0.6324 to
+                                 2.0154 um2)
+all        partial metal areas   the block's own wire between the pin and its
+                                 cell
+=========  ====================  ==============================================
+
+``make check-views`` recomputes the gate and diffusion areas from the
+final DEF and the kit's cell LEFs and compares them with the abstract. The
+chip must check and repair the antenna ratio of the nets to the pins
+itself, and check the merged GDS, because no check of the block sees the
+chip's side of those nets.
+
+9 Views
+=======
+
+9.1 Files
+---------
+
+``make views`` writes the views from the finished database into the
+``views`` folder of the build. The files below are build results and are
+not kept under version control.
+
+============================  =========================================  ====================
+File                          Contents                                   Corners and modes
+============================  =========================================  ====================
+``galangal_icp.gds``          the block's GDS, TopMetal2 empty           all
+``galangal_icp.lef``          abstract: pins, obstructions, antenna      all
+                              values
+``galangal_icp.v``            routed gate netlist                        all
+``galangal_icp_CORNER.lib``   timing model                               one corner each,
+                                                                         ``func``
+``galangal_icp_CORNER.spef``  parasitics of the routed layout            one corner each
+``galangal_icp_MODE.sdc``     constraints with every value resolved      ``func``, ``shift``
+============================  =========================================  ====================
+
+The corners are those of the block's sign-off. The parasitics come from
+one extraction with the platform's rules (first model) and the process's
+cut resistances, and each corner scales its capacitance as shown.
+
+=======  =======  ===========  ====================  ===================
+Corner   Supply   Temperature  Capacitance (C_UNIT)  Liberty
+=======  =======  ===========  ====================  ===================
+slow     1.08 V   125 C        1.12 (maximum RC)     ``slow_1p08V_125C``
+typ      1.20 V   25 C         1 (nominal)           ``typ_1p20V_25C``
+fast     1.32 V   -40 C        0.88 (minimum RC)     ``fast_1p32V_m40C``
+=======  =======  ===========  ====================  ===================
+
+Note that the kit's fast SRAM views are characterized at -55 C, and the
+fast model uses them as they are.
+
+9.2 Timing models
+-----------------
+
+Each model was written in a session with its corner alone loaded, from the
+functional constraints without their port driving cells, so that no
+driver delay is counted into the arcs. The model's delays are nominal, and
+the chip's own 5% derates apply to them as to any cell. Its setup and hold
+checks already include the block's derates, and leave the clock
+uncertainty to the chip. The insertion delays of section 3 stand in each
+model's comment.
+
+The models hold the functional mode only. In ``func`` the scan outputs are
+held at 0 and have no arcs. The shift mode at the chip is timed flat, with
+the netlist, the SPEF of the corner and the ``shift`` constraints. The
+exceptions between ``clk`` and ``ring_clk`` lie inside the block and are
+not in the models, which only makes them tighter.
+
+9.3 Constraints
+---------------
+
+The SDC of each mode stands alone: it sources no file, and every budget
+counts from a named register clock pin, the one nearest the mean clock
+arrival at the slow corner (``u_solver.u_datapath.factor[0][6]`` for
+``clk`` and ``u_status_crossing.sink_data[171]`` for ``ring_clk``). The
+budgets and their sources are given below. Every minimum delay is 0 ns.
+
+======================  ==========  =========  ==========  =====  ===========  ===============================
+Ports                   Clock       Input      Output      Load   Driver       Source
+======================  ==========  =========  ==========  =====  ===========  ===============================
+``pts_*``               clk         3.1 ns     3.1 ns      10 fF  buf_2        specification's limits
+``mdl_*``               clk         3.5 ns     3.5 ns      20 fF  buf_2        specification's limits
+``pose_*``              clk         3.9 ns     3.9 ns      50 fF  buf_2        specification's limits
+``ring_in_*``,          ring_clk    20 ns      20 ns       20 fF  buf_2        specification's limits
+``ring_out_*``
+``scan_in``,            clk,        20 ns      20 ns       20 fF  buf_2        specification's limits
+``scan_out``, shift     ring_clk
+``scan_in``, func       clk,        3.9 ns                        buf_4        the project's own: the library
+                        ring_clk                                               checks setup at the scan input
+                                                                               in every mode
+clocks, resets,                                                   buf_4        specification's limits
+``test_mode``,
+``scan_en``
+======================  ==========  =========  ==========  =====  ===========  ===============================
+
+The functional budgets hold in both modes. ``scan_in[15]`` and
+``scan_out[15]`` belong to ``ring_clk`` and the other scan ports to
+``clk``. The clock uncertainty is 235 ps for setup and 50 ps
+for hold, with 5% early and late derates. The resets are bounded at 7 ns
+in ``func`` and 10 ns in ``shift``, with no hold check, and the crossings
+between the clocks at 7 ns.
+
+9.4 Check
+---------
+
+``make check-views`` times the routed layout afresh at each corner, from
+an extraction of its own scaled as in section 9.1 and the functional
+constraints without driving cells. It compares the models' setup, hold
+and clock-to-output with that timing on a sample of every port group
+(``pts``, ``mdl``, ``pose``, ring and scan ports), at zero transition and
+at output loads of 0 and 50 fF. It also compares the SPEF with the fresh
+extraction, the LEF's pins with the DEF's (names, directions, layers,
+edges and rectangles), the antenna areas, and the netlist's ports. A
+missing view, report or section and a line that cannot be read fail the
+check.
+
+The tolerance on the timing is 5 ps. Both sides come from the same timer
+on the same parasitics at a point of the model's tables, so only the
+model's rounding and its merged slews on late clock-to-output arcs remain,
+up to 3 ps. A lost derate moves a clock-to-output arc by about 150 ps. On
+the views run 140 arcs a corner were compared, with a worst difference of
+2.90 ps at slow, 1.41 ps at typ and 1.09 ps at fast. The views take
+about a minute with four threads in seven sessions, none of which used
+more than 1.1 GB, and the check about the same.
