@@ -620,10 +620,18 @@ are reported by the flow. The trial outline is computed from the trial
 netlist, and the outline is fixed at RTL freeze.
 
 The RTL is frozen. The outline computed from the frozen netlist at 66% and
-3:2 is a core of 2376.00 x 1591.38 um (65.99%), and with the margins a die
-of 2395.20 x 1614.06 um, 3,865,997 um2. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, and moves only
-the utilization.
+3:2 is a core of 2376.00 x 1591.38 um (65.99%). The frozen die area is
+3,865,997 um2, a limit of this specification. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and moves
+only the utilization.
+
+The die, which is the outline the chip sees, is 3:2 to the placement grid.
+Its margins are derived from the core as follows. The vertical margin is
+one row (3.78 um), the least that keeps the die on the row grid. The die
+height is then 1598.94 um, and 1.5 times that is 2398.41 um. The nearest
+width with equal side margins in whole sites (0.48 um) is 2398.08 um, so
+each side margin is 11.04 um. The die as built is 2398.08 x 1598.94 um
+(aspect 1.4998), 3,834,385 um2.
 
 8.2 Floorplan
 -------------
@@ -663,3 +671,51 @@ TopMetal1 pins.
 Every flop is a scan flop. Sixteen chains are balanced by location. The
 ``ring_clk`` flops form their own chain, no chain mixes clocks, and no
 chain ends on a synchronizer's first stage.
+
+8.5 Timing closure
+------------------
+
+Sign-off times the slow corner on maximum RC and the fast corner on minimum
+RC, which are the nominal extraction with every capacitance scaled by 1.12
+and 0.88. After routing, the flow extracts with rules files scaled the same
+way, one for each corner. Setup, slew and load are repaired on the slow
+corner's RC and hold on the fast corner's, and each corner is reported on
+its own parasitics.
+
+The closing repair aims past zero by what remains between the flow and
+sign-off on the same ends. That gap was measured on the 200 worst setup
+ends at slow, the 200 worst hold ends at fast and the 20 heaviest nets of
+two routed layouts, as the flow's figure less sign-off's (a positive slack
+gap means the flow reads the end better than sign-off does).
+
+==========  =======================  =========  ========  =========
+Layout      Check                    Median     90%       Worst
+==========  =======================  =========  ========  =========
+full3       setup, slow (ns)         -0.004     0.005     0.007
+full3       hold, fast (ns)          0.001      0.017     0.033
+full3       load, slow (fF)          -0.87      1.34      2.36
+n1          setup, slow (ns)         0.002      0.008     0.013
+n1          hold, fast (ns)          0.001      0.003     0.007
+n1          load, slow (fF)          -1.25      3.62      4.96
+==========  =======================  =========  ========  =========
+
+The margins are set from the worst of these. The setup margin is 0.05 ns,
+about four times the worst setup gap of 0.013 ns, to cover ends outside
+the 200 measured. The limit margin is 5%, three times the worst load gap
+(4.96 fF on 300 fF, 1.7%). The hold margin stays at 0.1 ns, three times
+the worst hold gap of 0.033 ns. Before the RC corners were used, the same
+comparison on full3 read setup up to 0.256 ns better in the flow, and
+the flow then needed a setup margin of 0.45 ns, 6% of the period.
+
+The port registers' clocks must arrive within 3% of the period or 0.5 ns
+of their mean, whichever is larger, which is 0.5 ns for ``clk`` in
+``func``. The tree is built with a skew aim of 0.15 ns and balanced again
+after the channel leaf buffers are moved. The SRAM clock pins are not on
+port paths, because every macro output is captured in flops beside its
+pins, so the 0.5 ns advance of each macro's clock is taken against its own
+capture flops and spends none of the window. Some capture flops are port
+registers themselves, and they hang on ordinary leaves of the tree. On
+layout n1 the port registers of ``clk`` lay within 0.21 ns of the mean at
+slow (the worst a capture flop of lane 0), which leaves 0.29 ns of the
+window, and the macro clock pins lay between 0.05 and 0.34 ns after the
+mean.
