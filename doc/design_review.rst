@@ -36,7 +36,7 @@ the covering test or run exists and passes today.
      - Model test of the fixed-point solve against double precision at
        four positions and a straight edge; bench windows near the image
        corners.
-     - pass
+     - pass: model test and bench in CI and in the whole run full4
    * - R2
      - A registered ``pose_ready`` repeats a transfer; a registered
        ``pts_tready`` takes the beat after ``tlast`` while iterating.
@@ -45,7 +45,7 @@ the covering test or run exists and passes today.
        stream has a registered ready and one skid entry.
      - Bench runs with ``pose_ready`` high and toggling; back-to-back
        windows with ``pts_tvalid`` held across ``tlast``.
-     - pass
+     - pass: bench in CI and in full4
    * - R3
      - Stacked point-buffer macros leave one macro's pins under the
        other's blocked edge.
@@ -55,15 +55,18 @@ the covering test or run exists and passes today.
        bank row (specification 8.2).
      - Global and detailed routing of the full netlist (runs r8 onwards, 0
        violations); floorplan check of orientation and channel in CI; the
-       whole run full2 (routing, DRC, LVS).
-     - pass (full2)
+       whole runs full2 to full4 (routing, DRC, LVS).
+     - pass (full4)
    * - R4
      - At ``LANES`` = 1 one lane cannot hold a full window.
      - medium
      - Point-buffer depth is 1,024 / ``LANES`` per lane (four macros at one
        lane), depth select after the registered read.
-     - Elaboration at ``LANES`` = 1; trial synthesis at ``LANES`` = 1.
-     - open
+     - Reference model at one lane against every committed result, and
+       every bench run with latency probes on the top at ``LANES`` = 1
+       (``make lanes1``, in CI).
+     - pass: 144 results equal, 12 of 12 bench runs, 1,185-cycle
+       iteration against 1,204; no trial synthesis at one lane was run
    * - R5
      - An asynchronous reset clears pose data while ``pose_valid`` is still
        high, and a crossing captures cleared data.
@@ -73,7 +76,7 @@ the covering test or run exists and passes today.
        (specification 6.2, 7).
      - Bench runs with each reset in each cycle of a pose transfer and of
        a configuration and status transfer.
-     - pass
+     - pass: bench in CI and in full4
    * - R6
      - ``scan_out`` toggles in ``func`` without a budget; functional
        outputs toggle in ``shift`` without one.
@@ -82,7 +85,7 @@ the covering test or run exists and passes today.
        ``scan_en``; bypassed resets bounded in ``shift``.
      - ``signoff run --early`` on the stitched netlist; the whole run.
      - pass: early run in CI; sdc, constrained, crossings and slack in
-       both modes in the whole run full2
+       both modes in the whole run full4
    * - R7
      - The cell estimate assumes a full-adder cell the library lacks.
      - medium
@@ -99,7 +102,7 @@ the covering test or run exists and passes today.
      - Trial global route with density map; placed hold at both corners;
        hold at every corner in the whole run.
      - pass: channel regions and capture flops at the macro pins
-       (runs/2026-12-24-routing.rst); hold met at all corners in full2
+       (runs/2026-12-24-routing.rst); hold met at all corners in full4
    * - R9
      - IR drop fed over whole TopMetal1 pins shows almost nothing.
      - medium
@@ -118,7 +121,7 @@ the covering test or run exists and passes today.
        one edge later (specification 6.2).
      - Bench run with ``rst_n`` asserted in each cycle of a pose transfer
        and of a point stream.
-     - pass
+     - pass: bench in CI and in the whole run full4
    * - C2
      - Two copies on one ring answer the same address, so neither can be
        configured or read alone.
@@ -126,7 +129,7 @@ the covering test or run exists and passes today.
      - Ring packets are addressed by hop count, decremented by each node
        (interface 5.1).
      - Bench packet for hop 1 that passes the node with its hop reduced.
-     - pass
+     - pass: bench in CI and in the whole run full4
    * - C3
      - A model load that straddles a window's ``tlast`` leaves the window
        iterating on a half-replaced grid.
@@ -135,7 +138,7 @@ the covering test or run exists and passes today.
        progress, and no load starts while a window is complete or
        iterating (specification 5.4).
      - Bench run with a model load started while a window fills.
-     - pass
+     - pass: bench in CI and in the whole run full4
    * - C4
      - A core reset shorter than a ring cycle hides the request's fall, so
        the stale acknowledge answers the next request.
@@ -145,4 +148,4 @@ the covering test or run exists and passes today.
        minimum reset is 200 ns (specification 6.2, 7.2).
      - Bench runs with each reset at its minimum length in each cycle of a
        transfer between the clocks.
-     - pass
+     - pass: bench in CI and in the whole run full4
