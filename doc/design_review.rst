@@ -108,7 +108,7 @@ the covering test or run exists and passes today.
      - medium
      - The block is fed only at the assumed TopMetal2 crossings.
      - Sign-off ``ir`` with those sources.
-     - pass: 0.77% on VDD and 0.51% on VSS in full2, fed at the 98
+     - pass: 0.64% on VDD and 0.44% on VSS in full4, fed at the 98
        assumed crossing points of each net
    * - C1
      - ``rst_n`` falls between edges with ``pose_valid`` and ``pts_tready``

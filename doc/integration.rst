@@ -9,15 +9,16 @@ Galangal-ICP integration notes
 1 Block
 =======
 
-``galangal_icp`` is a hardened block of 2395.20 x 1614.06 um. The chip
+``galangal_icp`` is a hardened block of 2398.08 x 1598.94 um. The chip
 places two copies, one for the bond-head camera and one for the substrate
 camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
-The figures in these notes come from the views run on the layout of the
-current flow (``make views``, then ``make check-views``). That layout is
-not yet signed off, and its open items stand in the README. A new layout
-needs both targets run again and its figures taken anew.
+The figures in these notes come from the views run (``make views``, then
+``make check-views``) on the layout of the whole sign-off run full4 (commit
+5ab2679). The views were made from a layout byte-identical to that run's.
+The README gives the sign-off status. A new layout needs both targets run
+again and its figures taken anew.
 
 2 Register ring
 ===============
@@ -44,10 +45,11 @@ example hop 2 on this ring. After a ring reset the host must keep
 ``ring_clk`` and may share ``ring_rst_n``.
 
 A ring word crosses from one copy to the next within one ``ring_clk``
-cycle. At the slow corner the models give at most 3.93 ns from the clock
-pin to ``ring_out_data`` (20 fF) and a setup of at most 3.89 ns at
-``ring_in_valid``, so the chip's wire between the copies has about 42 ns,
-less the chip's ``ring_clk`` skew between the two clock pins.
+cycle. At the slow corner the models give at most 4.32 ns from the clock
+pin to ``ring_out_data`` (20 fF) and a setup of at most 3.84 ns at
+``ring_in_data`` (3.46 ns at ``ring_in_valid``), so the chip's wire between
+the copies has about 42 ns, less the chip's ``ring_clk`` skew between the
+two clock pins.
 
 3 Clocks
 ========
@@ -58,8 +60,8 @@ clock and drives none out.
 ============  ========  ========  =====  ======  ===============
 Clock         func      shift     Edge   Layer   Position (um)
 ============  ========  ========  =====  ======  ===============
-``clk``       7.81 ns   50 ns     south  Metal4  x = 615.36
-``ring_clk``  50 ns     50 ns     north  Metal2  x = 584.64
+``clk``       7.81 ns   50 ns     south  Metal4  x = 617.28
+``ring_clk``  50 ns     50 ns     north  Metal2  x = 586.56
 ============  ========  ========  =====  ======  ===============
 
 The insertion delay from each clock pin to the register clock pins is
@@ -71,20 +73,21 @@ models give the insertion for other transitions as their clock tree arcs.
 =======  ============  =========  ========  =========
 Corner   Clock         Early      Mean      Late
 =======  ============  =========  ========  =========
-slow     ``clk``       2.016 ns   2.252 ns  2.929 ns
-slow     ``ring_clk``  1.275 ns   1.364 ns  1.443 ns
-typ      ``clk``       1.263 ns   1.420 ns  1.821 ns
-typ      ``ring_clk``  0.811 ns   0.867 ns  0.921 ns
-fast     ``clk``       0.839 ns   0.950 ns  1.194 ns
-fast     ``ring_clk``  0.549 ns   0.586 ns  0.635 ns
+slow     ``clk``       2.004 ns   2.202 ns  2.762 ns
+slow     ``ring_clk``  1.281 ns   1.357 ns  1.522 ns
+typ      ``clk``       1.261 ns   1.392 ns  1.733 ns
+typ      ``ring_clk``  0.827 ns   0.880 ns  0.985 ns
+fast     ``clk``       0.835 ns   0.933 ns  1.165 ns
+fast     ``ring_clk``  0.572 ns   0.615 ns  0.679 ns
 =======  ============  =========  ========  =========
 
 The late ``clk`` figure is reached at the SRAM capture registers, and the
-SRAM clock pins take their clock about 0.5 ns ahead of them. The chip's
+SRAM clock pins take their clock 0.3 to 0.4 ns ahead of them. The chip's
 clock tree must allow for this latency at the ``clk`` pin of each copy.
-Because the registers see the clock about 2.25 ns after the pin at the
-slow corner, the inputs need up to 1.82 ns of hold after the edge at the
-pin (``pts_tdata``), and 0.76 ns at the fast corner.
+Because the registers see the clock about 2.20 ns after the pin at the
+slow corner, the inputs need up to 1.75 ns of hold after the edge at the
+pin (``pts_tdata``), and 0.74 ns at the fast corner. These are the largest
+hold checks of the models at zero transition.
 
 4 Resets
 ========
@@ -99,7 +102,7 @@ while ``pose_valid`` is high.
 ==============  =====  ======  ===============  =======================================
 Reset           Edge   Layer   Position (um)    Effect when asserted alone
 ==============  =====  ======  ===============  =======================================
-``rst_n``       south  Metal2  x = 600.96       discards the window being loaded or
+``rst_n``       south  Metal2  x = 602.88       discards the window being loaded or
                                                 iterated and any result held on the
                                                 pose port, and clears model valid and
                                                 configuration valid, so points are
@@ -107,7 +110,7 @@ Reset           Edge   Layer   Position (um)    Effect when asserted alone
                                                 and the next configuration transfer.
                                                 The ring keeps running and answers
                                                 with the last status.
-``ring_rst_n``  north  Metal4  x = 569.28       returns every ring register to its
+``ring_rst_n``  north  Metal4  x = 568.32       returns every ring register to its
                                                 reset value and drops the ring words in
                                                 flight. The core keeps running, and a
                                                 window that has started keeps the
@@ -130,29 +133,29 @@ must be reached on its own layer. The table was written by
 =====  ==================  ====  ==============  ============================
 Edge   Port                Pins  Layers          Position along the edge (um)
 =====  ==================  ====  ==============  ============================
-north  ``mdl_tvalid``      1     Metal2          552.00
-north  ``mdl_tready``      1     Metal2          567.36
-north  ``ring_out_data``   16    Metal2, Metal4  567.36 to 576.00
+north  ``ring_rst_n``      1     Metal4          568.32
+north  ``ring_out_data``   16    Metal2, Metal4  569.28 to 577.92
 north  ``ring_out_valid``  1     Metal2          569.28
-north  ``ring_rst_n``      1     Metal4          569.28
-north  ``ring_in_valid``   1     Metal4          576.00
-north  ``ring_in_data``    16    Metal2, Metal4  576.96 to 583.68
-north  ``mdl_tlast``       1     Metal4          584.64
-north  ``ring_clk``        1     Metal2          584.64
-north  ``mdl_tdata``       64    Metal2, Metal4  585.60 to 615.36
-east   ``pose_data``       160   Metal3          865.20 to 1098.72
-east   ``pose_valid``      1     Metal3          882.84
-east   ``pose_ready``      1     Metal3          884.52
-south  ``scan_in``         16    Metal2, Metal4  20.16 to 605.76
-south  ``scan_out``        16    Metal2          333.12 to 369.60
-south  ``rst_n``           1     Metal2          600.96
+north  ``mdl_tready``      1     Metal4          576.00
+north  ``mdl_tvalid``      1     Metal2          576.00
+north  ``ring_in_valid``   1     Metal4          577.92
+north  ``ring_in_data``    16    Metal2, Metal4  578.88 to 585.60
+north  ``mdl_tlast``       1     Metal4          586.56
+north  ``ring_clk``        1     Metal2          586.56
+north  ``mdl_tdata``       64    Metal2, Metal4  587.52 to 617.28
+east   ``pose_data``       160   Metal3          855.96 to 1086.96
+east   ``pose_valid``      1     Metal3          875.28
+east   ``pose_ready``      1     Metal3          876.12
+south  ``scan_in``         16    Metal2, Metal4  20.16 to 609.60
+south  ``scan_out``        16    Metal2          335.04 to 368.64
+south  ``rst_n``           1     Metal2          602.88
 south  ``test_mode``       1     Metal2          605.76
-south  ``clk``             1     Metal4          615.36
-south  ``scan_en``         1     Metal2          615.36
-west   ``pts_tdata``       64    Metal3          1319.64 to 1390.20
-west   ``pts_tlast``       1     Metal3          1365.00
-west   ``pts_tready``      1     Metal3          1365.84
-west   ``pts_tvalid``      1     Metal3          1366.68
+south  ``clk``             1     Metal4          617.28
+south  ``scan_en``         1     Metal2          617.28
+west   ``pts_tdata``       64    Metal3          1312.08 to 1382.64
+west   ``pts_tlast``       1     Metal3          1357.44
+west   ``pts_tready``      1     Metal3          1358.28
+west   ``pts_tvalid``      1     Metal3          1359.12
 =====  ==================  ====  ==============  ============================
 
 Positions are measured from the lower left corner of the block, along x on
@@ -174,11 +177,11 @@ straps are listed below in block coordinates.
 =======  ==========  ==================================  ===================
 Net      Width       Strap centres (x, um)               Extent (y, um)
 =======  ==========  ==================================  ===================
-``VDD``  4.0 um      59.6 + 201.6 k, k = 0 to 11         about 11 to 1603
-``VDD``  4.0 um      2366.00, four segments              about 11 to 1603
-``VSS``  4.0 um      160.4 + 201.6 k, k = 0 to 10        about 11 to 1603
-``VSS``  4.0 um      2378.00                             about 11 to 1603
-``VSS``  4.0 um      1481.36, four segments              about 11 to 1603
+``VDD``  4.0 um      61.04 + 201.6 k, k = 0 to 11        about 3.6 to 1596
+``VDD``  4.0 um      2366.00, four segments              about 3.6 to 1596
+``VSS``  4.0 um      161.84 + 201.6 k, k = 0 to 10       about 3.2 to 1595
+``VSS``  4.0 um      2379.44                             about 3.2 to 1595
+``VSS``  4.0 um      1481.36, four segments              about 3.2 to 1595
 =======  ==========  ==================================  ===================
 
 The abstract gives every rectangle exactly.
@@ -188,20 +191,21 @@ The abstract gives every rectangle exactly.
 
 The chip joins the pins from horizontal TopMetal2 straps through TopVia2
 arrays. The block's power and IR figures assume the strap positions
-below, in block coordinates.
+below, in block coordinates. The offsets count from the die's lower left
+corner, not from the core's.
 
 =======  ==================  =============================  ==============
 Net      Pitch of each net   Strap centres (y, um)          Feed points
 =======  ==================  =============================  ==============
-``VDD``  200 um              50 + 200 k                     98
-``VSS``  200 um              150 + 200 k                    98
+``VDD``  200 um              50 + 200 k, k = 0 to 7         98
+``VSS``  200 um              150 + 200 k, k = 0 to 7        98
 =======  ==================  =============================  ==============
 
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.77% on ``VDD``
-(9.18 mV) and 0.51% on ``VSS`` (sign-off run full3), against the block's
+counted in the block. With these feeds the drop is 0.64% on ``VDD``
+(7.69 mV) and 0.44% on ``VSS`` (sign-off run full4), against the block's
 share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
 their own drop. A chip strap that misses a feed point, or a wider pitch,
 leaves these figures without cover.
@@ -239,7 +243,7 @@ inputs     ``ANTENNAGATEAREA``   gate area of the cells that the pin's net
                                  drives inside, from the kit's cell LEF
                                  (0.1092 to 1.6276 um2)
 outputs    ``ANTENNADIFFAREA``   diffusion area of the cell that drives the
-                                 pin, from the kit's cell LEF (0.6324 to
+                                 pin, from the kit's cell LEF (0.7086 to
                                  2.0154 um2)
 all        partial metal areas   the block's own wire between the pin and its
                                  cell
@@ -311,8 +315,8 @@ not in the models, which only makes them tighter.
 
 The SDC of each mode stands alone: it sources no file, and every budget
 counts from a named register clock pin, the one nearest the mean clock
-arrival at the slow corner (``u_solver.u_datapath.factor[0][6]`` for
-``clk`` and ``u_status_crossing.sink_data[171]`` for ``ring_clk``). The
+arrival at the slow corner (``gen_lane[1].u_lane.u_transform.py[14]`` for
+``clk`` and ``u_ring_node.init_ty[11]`` for ``ring_clk``). The
 budgets and their sources are given below. Every minimum delay is 0 ns.
 
 ======================  ==========  =========  ==========  =====  ===========  ===============================
@@ -357,8 +361,8 @@ check.
 The tolerance on the timing is 5 ps. Both sides come from the same timer
 on the same parasitics at a point of the model's tables, so only the
 model's rounding and its merged slews on late clock-to-output arcs remain,
-up to 3 ps. A lost derate moves a clock-to-output arc by about 150 ps. On
-the views run 140 arcs a corner were compared, with a worst difference of
-2.90 ps at slow, 1.41 ps at typ and 1.09 ps at fast. The views take
-about a minute with four threads in seven sessions, none of which used
-more than 1.1 GB, and the check about the same.
+up to about 3 ps. A lost derate moves a clock-to-output arc by about
+150 ps. On the views run 140 arcs a corner were compared, with a worst
+difference of 3.17 ps at slow, 1.88 ps at typ and 1.58 ps at fast. The
+views take about a minute with four threads in seven sessions, none of
+which used more than 1.1 GB, and the check about the same.
