@@ -23,7 +23,7 @@ file mkdir $views $work
 
 # Sign-off extracts once and times the slow corner on maximum and the fast
 # corner on minimum RC by scaling every capacitance (the SPEF's C_UNIT).
-set CAP_SCALE [dict map {corner scale} $RC_CORNER_SCALE {format %g $scale}]
+set CAP_SCALE [dict map {rc_corner rc_scale} $RC_CORNER_SCALE {format %g $rc_scale}]
 
 # ------------------------------------------------------------------------------
 #  Layout and libraries of one corner
