@@ -15,9 +15,9 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``) on the layout of the whole sign-off run full4 (commit
-5ab2679). The views were made from a layout byte-identical to that run's.
-The README gives the sign-off status. A new layout needs both targets run
+``make check-views``, with the view scripts of commit 49bdd97) on the layout
+of the whole sign-off run full4, built from a clean checkout of commit
+5ab2679. The README gives the sign-off status. A new layout needs both targets run
 again and its figures taken anew.
 
 2 Register ring

@@ -57,3 +57,32 @@ the slow corner's RC and stopped at +0.0137 ns, and the flow read the
 worst ends up to 13 ps better than sign-off (section 3 of the closure
 record). Not checked in this run: metal density (sign-off's DRC note says
 so), the inside of the kit's SRAMs (black boxes in DRC and LVS).
+
+2 rel1: the release bars on the same layout (commit a40adf3)
+============================================================
+
+A clone of commit a40adf3 beside the locked limits, with its build folder
+the one of full4, ran ``signoff run signoff/galangal_icp.toml --release``.
+The flow's stamps matched, so nothing was rebuilt and the layout is full4's.
+During the run the clone took commit 49bdd97, which changes only the view
+script that sign-off does not read. The run took 24 minutes. Its closing
+lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    ...
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=90.5 period_ns=7.81 setup_slack_ns=0.009749 hold_slack_ns=0.098037 ...
+    SIGNOFF PASS galangal_icp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Against full4, ``lock`` now compared the locked limits, and ``record`` found
+the figures within 2% of ``runs/signoff.csv``. The figures are the same as
+full4's. ``make views check-views`` on the same layout with the view
+scripts of 49bdd97 passed (every sampled Liberty arc within 3.17 ps of the
+layout's own timing, 368 LEF pins equal to the DEF's). An earlier views
+build in that clone stopped at the slow model, because the scale loop of
+``flow/views.tcl`` overwrote the session's corner; that was fixed in
+49bdd97 before the views above were built.

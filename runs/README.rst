@@ -34,6 +34,7 @@ full3 (866c151)       sign-off     +0.075    0.000    +0.072    0 (b)     0     
 corr0 on full3        correlation  (e)       n/a      n/a       n/a       n/a        gap 0.256 to 0.007 ns
 n1 RC corners, 3:2    eco          +0.014    0.000    +0.100    0 (b)     0          so_n1: 5 of 5 pass (d)
 full4 (5ab2679)       sign-off     +0.010    0.000    +0.098    0 (b)     0          full4: PASS, 28
+rel1 (a40adf3)        sign-off     +0.010    0.000    +0.098    0 (b)     0          --release: PASS, 30
 ====================  ===========  ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -56,6 +57,6 @@ case, with nominal and then corner RC (``2026-12-24-closure.rst``).
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
-``2026-12-24-closure.rst``, and those of full4 and the release run in
+``2026-12-24-closure.rst``, and those of full4 and rel1 in
 ``2026-12-25-release.rst``.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
