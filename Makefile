@@ -20,7 +20,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 SDC      := $(wildcard constraints/*.sdc)
 FLOW     := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan check-clock check-clock-bad costs clean FORCE
 
 all: gds
 
@@ -69,25 +69,63 @@ endef
 
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/power_sources.tcl,$(BUILD)/synth.v))
 $(eval $(call layout_stage,place,flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place.odb))
-$(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/cts.odb))
-$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD)/route.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl flow/macro_clock.tcl,$(BUILD)/place.odb))
+$(eval $(call layout_stage,route,flow/route.tcl flow/macro_clock.tcl,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl flow/macro_clock.tcl,$(BUILD)/route.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(BUILD)/eco.odb))
 
 # Clock arrival of the port registers and macro clock pins against their
-# mean, at each corner and mode, after the tree and after closure.
+# mean, and of each SRAM against its capture flops, at each corner and mode,
+# after the tree and after closure. A session that finds a clock outside its
+# window fails, and the report is then left as .rpt.new.
 SPREAD_CORNERS := slow fast
 SPREAD_MODES   := func shift
-$(BUILD)/clock_spread_%.rpt: $(BUILD)/%.odb flow/clock_spread.tcl
-	@rm -f $(BUILD)/clock_spread_$*_*.part
-	$(foreach corner,$(SPREAD_CORNERS),$(foreach mode,$(SPREAD_MODES),\
+$(BUILD)/clock_spread_%.rpt: $(BUILD)/%.odb flow/clock_spread.tcl flow/macro_clock.tcl
+	@rm -f $(BUILD)/clock_spread_$*_*.part $@
+	pids=""; $(foreach corner,$(SPREAD_CORNERS),$(foreach mode,$(SPREAD_MODES),\
 	    SPREAD_CORNER=$(corner) SPREAD_MODE=$(mode) SPREAD_DB=$< SPREAD_REPORT=$(BUILD)/clock_spread_$*_$(corner)_$(mode).part \
 	    SPREAD_PARASITICS=$(if $(filter cts,$*),placement,extraction) \
-	    $(LAYOUT_SIDE) flow/clock_spread.tcl > $(LOGS)/clock_spread_$*_$(corner)_$(mode).log 2>&1 &)) wait
-	cat $(foreach corner,$(SPREAD_CORNERS),$(foreach mode,$(SPREAD_MODES),$(BUILD)/clock_spread_$*_$(corner)_$(mode).part)) > $@
-	@grep '^spread' $@
+	    $(LAYOUT_SIDE) flow/clock_spread.tcl > $(LOGS)/clock_spread_$*_$(corner)_$(mode).log 2>&1 & pids="$$pids $$!";)) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(foreach corner,$(SPREAD_CORNERS),$(foreach mode,$(SPREAD_MODES),$(BUILD)/clock_spread_$*_$(corner)_$(mode).part)) > $@.new; \
+	grep '^spread\|^advance' $@.new; \
+	if [ $$status -ne 0 ]; then echo "clock spread: a clock is outside its window, see $@.new"; exit 1; fi; \
+	mv $@.new $@
 cts: $(BUILD)/clock_spread_cts.rpt
 eco: $(BUILD)/clock_spread_eco.rpt
+
+# The clock check of the layout that CI builds: spread and SRAM clock
+# advance after the tree and after routing. check-clock-bad runs the same
+# session on a copy of the tree without the advance (tests/clock/bad_tree.tcl)
+# and passes only if that copy fails with every macro outside its window.
+check-clock: $(BUILD)/clock_spread_cts.rpt $(BUILD)/clock_spread_route.rpt
+
+CLOCK_BAD := build/checks/clock_bad
+check-clock-bad: $(BUILD)/cts.odb
+	@mkdir -p $(CLOCK_BAD)
+	BAD_SOURCE=$< BAD_TARGET=$(CLOCK_BAD)/bad.odb $(LAYOUT) tests/clock/bad_tree.tcl > $(CLOCK_BAD)/bad_tree.log 2>&1
+	@test -s $(CLOCK_BAD)/bad.odb
+	status=0; SPREAD_CORNER=slow SPREAD_MODE=func SPREAD_DB=$(CLOCK_BAD)/bad.odb SPREAD_REPORT=$(CLOCK_BAD)/spread.part \
+	    SPREAD_PARASITICS=placement $(LAYOUT) flow/clock_spread.tcl > $(CLOCK_BAD)/spread.log 2>&1 || status=$$?; \
+	grep '^advance' $(CLOCK_BAD)/spread.part; \
+	test $$status -ne 0 && grep -q '^advance clk .* 12 macros outside' $(CLOCK_BAD)/spread.part
+
+# What the SRAM clock advance costs and gains, on a finished layout: SRAM
+# input setup and hold, read-path setup and hold, the clock reconvergence
+# credit of the read paths, hold buffers and clock buffers, one session for
+# each corner and mode (flow/macro_costs.tcl). COST_DB and COST_OUT name
+# another layout and folder; the stage is not rebuilt for it.
+COST_DB  ?= $(BUILD)/finish.odb
+COST_OUT ?= $(BUILD)/macro_costs
+costs:
+	@test -s $(COST_DB) || { echo "costs: no database $(COST_DB)"; exit 1; }
+	@mkdir -p $(COST_OUT)
+	pids=""; for corner in slow fast; do for mode in func shift; do \
+	    COST_CORNER=$$corner COST_MODE=$$mode COST_DB=$(COST_DB) COST_REPORT=$(COST_OUT)/$${corner}_$${mode}.txt \
+	    $(LAYOUT_SIDE) flow/macro_costs.tcl > $(COST_OUT)/$${corner}_$${mode}.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "costs: a session failed, see $(COST_OUT)/*.log"; exit 1; fi
+	@for part in slow_func slow_shift fast_func fast_shift; do echo "== $$part"; cat $(COST_OUT)/$$part.txt; done
 
 # ------------------------------------------------------------------------------
 #  GDS and hand-off views

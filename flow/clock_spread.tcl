@@ -5,7 +5,11 @@
 # SPREAD_PARASITICS (placement or extraction) and SPREAD_REPORT. Lists the
 # clock arrival of every register on a port path and of every macro clock
 # pin against the mean over the port registers of its clock, and ends with
-# one summary line a clock. This is the flow's view before sign-off.
+# one summary line a clock. Then each SRAM's clock against the mean clock of
+# its own capture flops (flow/macro_clock.tcl), with one summary line. This
+# is the flow's view before sign-off. The session fails where a clock's port
+# registers leave their window, and where an SRAM's advance leaves its
+# window at the slow corner in func, the case that the window is set for.
 
 source flow/common.tcl
 set corner $env(SPREAD_CORNER)
@@ -15,6 +19,8 @@ read_db $env(SPREAD_DB)
 set ::clock_tree_built 1
 read_sdc constraints/galangal_icp_$mode.sdc
 set_propagated_clock [all_clocks]
+# wire values for the estimate, as in the stages
+source $SET_RC
 if {$env(SPREAD_PARASITICS) eq "extraction"} {
     extract_corners [list $corner] spread_${mode}_
 } else {
@@ -103,5 +109,22 @@ foreach clock {clk ring_clk} {
     if {$worst > $window} { incr failed }
     puts $report [format "spread  %-8s %-5s %-6s %.3f ns from the mean, %s the window of %.3f ns" $clock $corner $mode $worst $verdict $window]
 }
+
+# ------------------------------------------------------------------------------
+#  SRAM clock advance
+# ------------------------------------------------------------------------------
+source flow/macro_clock.tcl
+lassign [macro_advance_lines [macro_advances clk] $SRAM_CLOCK_ADVANCE $SRAM_ADVANCE_WINDOW] lines outside advances
+puts $report [format "sram clk  corner %s  mode %s  aim %.3f ns  window %.3f ns" $corner $mode $SRAM_CLOCK_ADVANCE $SRAM_ADVANCE_WINDOW]
+puts $report [join $lines \n]
+set judged [expr {$corner eq "slow" && $mode eq "func"}]
+puts $report [format "advance clk      %-5s %-6s %.3f to %.3f ns, %d macros outside %.3f +- %.3f ns%s" \
+    $corner $mode [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances] $outside \
+    $SRAM_CLOCK_ADVANCE $SRAM_ADVANCE_WINDOW [expr {$judged ? "" : " (not judged here)"}]]
 close $report
 puts "clock_spread: $failed clocks out of their window"
+if {$judged && $outside} {
+    puts "clock_spread: $outside SRAM clocks outside their advance window"
+    incr failed
+}
+if {$failed} { exit 1 }

@@ -27,8 +27,111 @@ set rules_fast [corner_rules fast]
 # ------------------------------------------------------------------------------
 #  Clock pins
 # ------------------------------------------------------------------------------
-# Clock pins whose slew the routed wires raised are mended first.
+# Clock pins whose slew the routed wires raised are mended first, which
+# also brings back the port registers that the routed wires put late. The
+# balance counts the SRAM clock pins among the sinks and slows shared
+# buffers above a branch's tap to close their advance (on trial t1 it moved
+# one branch 0.2 ns later), so the branches are tuned to their own targets
+# again once the port registers' clocks below are trimmed, as after routing
+# (flow/macro_clock.tcl).
+source flow/macro_clock.tcl
 hook_balance_clock_tree -rules $rules_slow -route_args $route_args -max_slew $CTS_MAX_SINK_SLEW
+
+# ------------------------------------------------------------------------------
+#  Port register clocks
+# ------------------------------------------------------------------------------
+# With the SRAM branches in the tree, the routed balance above keeps its
+# rounds for clk only where setup does not lose, and on the first such
+# layouts it kept none: the port registers of lane 0's bank block then came
+# up to 0.37 ns after the mean of the port registers at the slow corner,
+# against 0.21 ns on release 1.0. Each port register of clk later than the
+# mean by over PORT_CLOCK_AIM has the slowest buffer stage of its clock path
+# made one size larger, and the change is routed, up to PORT_CLOCK_ROUNDS
+# times.
+# Port registers are those that the inputs reach and those that reach the
+# outputs, in either mode: the clocks, scan_en and test_mode aside, which
+# the modes hold by case analysis.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk ring_clk scan_en test_mode}} { lappend inputs $port }
+    }
+    set outputs [all_outputs]
+    set found {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {![get_property $pin is_port]} { dict set found [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {![get_property $pin is_port]} { dict set found [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+    return [dict keys $found]
+}
+
+proc trim_port_clocks {route_args} {
+    global PORT_CLOCK_AIM PORT_CLOCK_ROUNDS
+    set block [ord::get_db_block]
+    set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set registers [port_registers]
+    for {set round 1} {$round <= $PORT_CLOCK_ROUNDS} {incr round} {
+        set arrivals {}
+        foreach name $registers {
+            set cell [get_cells $name]
+            set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+            if {[llength $pin] != 1} continue
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} { lappend arrivals [list $pin $arrival] }
+        }
+        if {[llength $arrivals] == 0} { error "eco: no port register clocks found" }
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+        set drivers {}
+        set worst 0.0
+        foreach entry $arrivals {
+            lassign $entry pin arrival
+            set worst [expr {max($worst, $arrival - $mean)}]
+            if {$arrival - $mean <= $PORT_CLOCK_AIM} continue
+            # the slowest buffer stage on the register's clock path that can grow
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set slowest ""
+            set slowest_delay 0.0
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || $driver eq ""} break
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match sg13g2_buf_* $master]} break
+                set input [$inst findITerm A]
+                set delay [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] \
+                                 - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+                if {[dict exists $next_size $master] && ![string match sram_clock_branch_* [$inst getName]]
+                    && $delay > $slowest_delay} {
+                    set slowest $inst
+                    set slowest_delay $delay
+                }
+                set net [$input getNet]
+            }
+            if {$slowest eq ""} continue
+            dict set drivers [$slowest getName] [dict get $next_size [[$slowest getMaster] getName]]
+        }
+        puts [format "eco: port clocks round %d: %d registers, mean %.3f ns, latest %+.3f ns, %d drivers to enlarge" \
+            $round [llength $arrivals] $mean $worst [dict size $drivers]]
+        if {[dict size $drivers] == 0} break
+        global_route -start_incremental
+        dict for {name size} $drivers {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $size]
+        }
+        adopt_region_cells
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+        extract_corners {slow fast}
+    }
+}
+trim_port_clocks $route_args
+
+# The SRAM branches are tuned to their targets on the tree as it now stands.
+tune_routed_branches eco $route_args
 
 # ------------------------------------------------------------------------------
 #  Setup, limits and hold
@@ -42,6 +145,53 @@ hook_repair_routed -rules $rules_fast -route_args $route_args -closing -hold_onl
     -hold_margin $HOLD_MARGIN
 hook_repair_routed -rules $rules_slow -route_args $route_args -closing -skip_hold \
     -setup_margin $ECO_SETUP_MARGIN -limit_margin $ECO_LIMIT_MARGIN
+
+# ------------------------------------------------------------------------------
+#  Hold ends that the repair leaves
+# ------------------------------------------------------------------------------
+# The hold repair can leave a few ends under its margin (RSZ-0064): on the
+# first layouts with SRAM clock branches it left point-buffer data inputs at
+# 0.031 ns at the fast corner, three rounds running. Each end still under
+# the margin on the fast corner's RC, and whose setup has room for it, gets
+# a delay cell beside its pin, and the cells are routed incrementally, for
+# up to HOLD_MEND_ROUNDS rounds. Placed where the tool chose, one such cell
+# drove a long wire to an SRAM data pin at 0.78 ns of slew (trial t6).
+proc mend_hold {route_args} {
+    global HOLD_MARGIN HOLD_MEND_CELL HOLD_MEND_ROUNDS HOLD_MEND_LIMIT HOLD_MEND_SETUP_ROOM
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= $HOLD_MEND_ROUNDS} {incr round} {
+        extract_corners {slow fast}
+        set pins {}
+        foreach path [find_timing_paths -scenes fast -path_delay min -group_path_count $HOLD_MEND_LIMIT \
+                          -endpoint_path_count 1 -slack_max [expr {$HOLD_MARGIN - 0.005}] -sort_by_slack] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            # only where setup has room for the cell at the slow corner
+            if {[get_property $pin slack_max] < $HOLD_MEND_SETUP_ROOM} continue
+            lappend pins [get_full_name $pin]
+        }
+        puts "eco: hold round $round: [llength $pins] ends under [expr {$HOLD_MARGIN - 0.005}] ns at the fast corner"
+        if {[llength $pins] == 0} break
+        global_route -start_incremental
+        set dbu [$block getDbUnitsPerMicron]
+        foreach pin [lsort -unique $pins] {
+            # beside the pin, so that the weak delay cell drives no long wire
+            set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $HOLD_MEND_CELL -load_pins [get_pins $pin] -location [list $x $y] \
+                -buffer_name hold_mend -net_name hold_mend_net
+            incr total
+        }
+        adopt_region_cells
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+    puts "eco: $total delay cells put before hold ends"
+}
+mend_hold $route_args
 
 # ------------------------------------------------------------------------------
 #  Fill cells and checks

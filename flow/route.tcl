@@ -58,12 +58,23 @@ set route_args [list \
     -top_routing_layer $ROUTE_LAYER_TOP]
 detailed_route {*}$route_args -output_drc [file join $BUILD_DIR route_drc_first.rpt]
 
-# Setup, slew and load are repaired on the slow corner's RC and hold on the
-# fast corner's, in rounds that route and extract again and are undone where
-# they lose. A last setup pass takes back what the hold cells cost.
 set_cut_resistance
 set rules_slow [corner_rules slow]
 set rules_fast [corner_rules fast]
+
+# ------------------------------------------------------------------------------
+#  SRAM clock branches on extracted wires
+# ------------------------------------------------------------------------------
+# The branches were tuned on placement estimates, and the routed wires move
+# a branch and its capture flops by up to 0.1 ns against each other. They
+# are tuned again on the slow corner's extraction, in the same rounds
+# (flow/macro_clock.tcl), and each change is routed before it is judged.
+source flow/macro_clock.tcl
+tune_routed_branches route $route_args
+
+# Setup, slew and load are repaired on the slow corner's RC and hold on the
+# fast corner's, in rounds that route and extract again and are undone where
+# they lose. A last setup pass takes back what the hold cells cost.
 hook_repair_routed -rules $rules_slow -route_args $route_args -setup_margin $SETUP_MARGIN -skip_hold
 hook_repair_routed -rules $rules_fast -route_args $route_args -hold_margin $HOLD_MARGIN -hold_only
 hook_repair_routed -rules $rules_slow -route_args $route_args -setup_margin $SETUP_MARGIN -skip_hold

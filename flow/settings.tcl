@@ -115,13 +115,43 @@ set CTS_MAX_SKEW       0.15
 # Sign-off holds register clock pins to 150 ps of slew at the typical corner;
 # the tree is built at the slow corner, where the same edges are slower.
 set CTS_MAX_SINK_SLEW  0.20
-set SRAM_CLOCK_ADVANCE 0.5
-set SRAM_TAP_REACH     150.0
-# No far tap, however strong: a macro clock pin at the end of a long tree net
-# breaks the clock-pin slew limit.
-set SRAM_TAP_STRONG    {}
-set SRAM_CLOCK_BUFFER  sg13g2_buf_8
+# SRAM clock branches (flow/macro_clock.tcl): each macro's clock comes
+# SRAM_CLOCK_ADVANCE ahead of the mean clock of its capture flops, within
+# SRAM_ADVANCE_WINDOW at the slow corner; the window is derived in the
+# specification's closure section. Macros whose clock pins stand within
+# SRAM_PAIR_SPAN share a branch, which has one buffer for each
+# SRAM_BRANCH_SEGMENT of way from its tap. A branch's delay at the slow
+# corner is taken as SRAM_BRANCH_STAGE a buffer and SRAM_BRANCH_WIRE a
+# micron of way (fitted to the first trial branches within 0.03 ns); a
+# branch that misses its target by more than SRAM_BRANCH_AIM is built again
+# with that model scaled to what it showed, up to SRAM_BRANCH_ROUNDS times,
+# and its buffers then take the size of SRAM_BRANCH_SIZES that comes nearest.
+set SRAM_CLOCK_ADVANCE  0.5
+set SRAM_ADVANCE_WINDOW 0.15
+set SRAM_PAIR_SPAN      150.0
+set SRAM_BRANCH_SEGMENT 350.0
+set SRAM_BRANCH_STAGE   0.14
+set SRAM_BRANCH_WIRE    1.0e-4
+set SRAM_BRANCH_AIM     0.05
+set SRAM_BRANCH_ROUNDS  5
+set SRAM_CLOCK_BUFFER   sg13g2_buf_8
+# Tree buffers strong enough to drive a branch beside their own loads; each
+# drives one branch at most. With buf_4 taps allowed, a branch on a buf_4
+# put a lane 0 port register 0.30 ns after the mean (trial t5).
+set SRAM_TAP_DRIVERS    {sg13g2_buf_8 sg13g2_buf_16}
+set SRAM_BRANCH_SIZES   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set HOLD_MARGIN        0.1
+# Port registers of clk later than their mean by over PORT_CLOCK_AIM at the
+# slow corner get a stronger clock driver after routing (flow/eco.tcl).
+set PORT_CLOCK_AIM     0.20
+set PORT_CLOCK_ROUNDS  5
+# Hold ends that the closing repair leaves under HOLD_MARGIN get a delay cell
+# each (flow/eco.tcl), the worst HOLD_MEND_LIMIT of them a round, where their
+# setup slack is at least HOLD_MEND_SETUP_ROOM.
+set HOLD_MEND_CELL     sg13g2_dlygate4sd1_1
+set HOLD_MEND_ROUNDS   3
+set HOLD_MEND_LIMIT    100
+set HOLD_MEND_SETUP_ROOM 0.5
 set SETUP_MARGIN       0.0
 # The closing repair aims past zero by what remains between the flow's
 # extraction at sign-off's RC corners and sign-off's own, on the same ends of

@@ -34,6 +34,16 @@ modes    = ["func"]
 input_ns = [0.0, 3.9]
 
 # ------------------------------------------------------------------------------
+#  Goals of the project
+# ------------------------------------------------------------------------------
+# Release 1.1's own target: setup slack of at least 0.10 ns (the worst,
+# which is at the slow corner in func), kept in hand beyond the closing
+# margin. This is the project's target, not a limit of the specification.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.10
+
+# ------------------------------------------------------------------------------
 #  Memories
 # ------------------------------------------------------------------------------
 [[macro]]

@@ -54,6 +54,11 @@ step floorplan_check   make check-floorplan
 step route             make route
 step route_check       python3 tests/route/route_check.py build/galangal_icp/route_summary.rpt
 
+# Clock spread and SRAM clock advance after the tree and after routing; the
+# check must reject a tree without the advance.
+step clock_check       make check-clock
+step clock_check_bad   make check-clock-bad
+
 # The route check must reject a summary with violations, open nets and
 # negative slack.
 step route_check_bad   bash -c 'out=$(python3 tests/route/route_check.py tests/route/bad_summary.rpt --pending /dev/null); status=$?; echo "$out"; [ $status -eq 1 ] && [ "$(grep -c "^FAIL" <<< "$out")" -eq 4 ]'
