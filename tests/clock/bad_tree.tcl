@@ -12,6 +12,7 @@ source flow/macro_clock.tcl
 load_libraries {slow}
 read_db $env(BAD_SOURCE)
 set block [ord::get_db_block]
+protect_branches 0
 
 set moved 0
 dict for {name entry} [branch_state] {
