@@ -478,9 +478,10 @@ proc tune_branches {branches refresh update} {
             set shown [expr {[branch_clock $insts] - [tap_latency [$block findNet $tap_net]]}]
             remove_branch $insts $cells
             lassign [dict get $best $name] best_error best_tap best_stages
-            if {$best_error < abs($error) - 0.02} {
+            if {$best_error < abs($error) - 0.02 && ![feeds_branch [$block findNet $best_tap]]} {
                 # a build that came out worse than an earlier one: the
-                # earlier one is built again, and the branch stays so
+                # earlier one is built again, and the branch stays so,
+                # unless another branch has taken its tap since
                 set tap [$block findNet $best_tap]
                 lassign [[[$tap getFirstOutput] getInst] getLocation] tx ty
                 lassign [branch_point $insts] bx by
