@@ -36,7 +36,7 @@ the covering test or run exists and passes today.
      - Model test of the fixed-point solve against double precision at
        four positions and a straight edge; bench windows near the image
        corners.
-     - pass: model test and bench in CI and in the whole run full4
+     - pass: model test and bench in CI and in the whole runs full4 and full5
    * - R2
      - A registered ``pose_ready`` repeats a transfer; a registered
        ``pts_tready`` takes the beat after ``tlast`` while iterating.
@@ -45,7 +45,7 @@ the covering test or run exists and passes today.
        stream has a registered ready and one skid entry.
      - Bench runs with ``pose_ready`` high and toggling; back-to-back
        windows with ``pts_tvalid`` held across ``tlast``.
-     - pass: bench in CI and in full4
+     - pass: bench in CI and in full4 and full5
    * - R3
      - Stacked point-buffer macros leave one macro's pins under the
        other's blocked edge.
@@ -55,8 +55,8 @@ the covering test or run exists and passes today.
        bank row (specification 8.2).
      - Global and detailed routing of the full netlist (runs r8 onwards, 0
        violations); floorplan check of orientation and channel in CI; the
-       whole runs full2 to full4 (routing, DRC, LVS).
-     - pass (full4)
+       whole runs full2 to full5 (routing, DRC, LVS).
+     - pass (full4, full5)
    * - R4
      - At ``LANES`` = 1 one lane cannot hold a full window.
      - medium
@@ -76,7 +76,7 @@ the covering test or run exists and passes today.
        (specification 6.2, 7).
      - Bench runs with each reset in each cycle of a pose transfer and of
        a configuration and status transfer.
-     - pass: bench in CI and in full4
+     - pass: bench in CI and in full4 and full5
    * - R6
      - ``scan_out`` toggles in ``func`` without a budget; functional
        outputs toggle in ``shift`` without one.
@@ -85,7 +85,7 @@ the covering test or run exists and passes today.
        ``scan_en``; bypassed resets bounded in ``shift``.
      - ``signoff run --early`` on the stitched netlist; the whole run.
      - pass: early run in CI; sdc, constrained, crossings and slack in
-       both modes in the whole run full4
+       both modes in the whole runs full4 and full5
    * - R7
      - The cell estimate assumes a full-adder cell the library lacks.
      - medium
@@ -102,13 +102,14 @@ the covering test or run exists and passes today.
      - Trial global route with density map; placed hold at both corners;
        hold at every corner in the whole run.
      - pass: channel regions and capture flops at the macro pins
-       (runs/2026-12-24-routing.rst); hold met at all corners in full4
+       (runs/2026-12-24-routing.rst); hold met at all corners in full4 and full5
    * - R9
      - IR drop fed over whole TopMetal1 pins shows almost nothing.
      - medium
      - The block is fed only at the assumed TopMetal2 crossings.
      - Sign-off ``ir`` with those sources.
-     - pass: 0.64% on VDD and 0.44% on VSS in full4, fed at the 98
+     - pass: 0.64% on VDD and 0.44% on VSS in full4, 0.62% and 0.45% in
+       full5, fed at the 98
        assumed crossing points of each net
    * - C1
      - ``rst_n`` falls between edges with ``pose_valid`` and ``pts_tready``
@@ -121,7 +122,7 @@ the covering test or run exists and passes today.
        one edge later (specification 6.2).
      - Bench run with ``rst_n`` asserted in each cycle of a pose transfer
        and of a point stream.
-     - pass: bench in CI and in the whole run full4
+     - pass: bench in CI and in the whole runs full4 and full5
    * - C2
      - Two copies on one ring answer the same address, so neither can be
        configured or read alone.
@@ -129,7 +130,7 @@ the covering test or run exists and passes today.
      - Ring packets are addressed by hop count, decremented by each node
        (interface 5.1).
      - Bench packet for hop 1 that passes the node with its hop reduced.
-     - pass: bench in CI and in the whole run full4
+     - pass: bench in CI and in the whole runs full4 and full5
    * - C3
      - A model load that straddles a window's ``tlast`` leaves the window
        iterating on a half-replaced grid.
@@ -138,7 +139,7 @@ the covering test or run exists and passes today.
        progress, and no load starts while a window is complete or
        iterating (specification 5.4).
      - Bench run with a model load started while a window fills.
-     - pass: bench in CI and in the whole run full4
+     - pass: bench in CI and in the whole runs full4 and full5
    * - C4
      - A core reset shorter than a ring cycle hides the request's fall, so
        the stale acknowledge answers the next request.
@@ -148,4 +149,4 @@ the covering test or run exists and passes today.
        minimum reset is 200 ns (specification 6.2, 7.2).
      - Bench runs with each reset at its minimum length in each cycle of a
        transfer between the clocks.
-     - pass: bench in CI and in the whole run full4
+     - pass: bench in CI and in the whole runs full4 and full5

@@ -15,10 +15,10 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``, with the view scripts of commit 49bdd97) on the layout
-of the whole sign-off run full4, built from a clean checkout of commit
-5ab2679. The README gives the sign-off status. A new layout needs both targets run
-again and its figures taken anew.
+``make check-views``, with the view scripts of commit 1bf1c81) on the layout
+of the whole sign-off run full5 (release 1.1), built from a clean clone of
+commit 1bf1c81. The README gives the sign-off status. A new layout needs
+both targets run again and its figures taken anew.
 
 2 Register ring
 ===============
@@ -73,21 +73,26 @@ models give the insertion for other transitions as their clock tree arcs.
 =======  ============  =========  ========  =========
 Corner   Clock         Early      Mean      Late
 =======  ============  =========  ========  =========
-slow     ``clk``       2.004 ns   2.202 ns  2.762 ns
-slow     ``ring_clk``  1.281 ns   1.357 ns  1.522 ns
-typ      ``clk``       1.261 ns   1.392 ns  1.733 ns
-typ      ``ring_clk``  0.827 ns   0.880 ns  0.985 ns
-fast     ``clk``       0.835 ns   0.933 ns  1.165 ns
-fast     ``ring_clk``  0.572 ns   0.615 ns  0.679 ns
+slow     ``clk``       1.581 ns   2.102 ns  2.571 ns
+slow     ``ring_clk``  1.288 ns   1.401 ns  1.497 ns
+typ      ``clk``       1.013 ns   1.336 ns  1.613 ns
+typ      ``ring_clk``  0.828 ns   0.903 ns  0.964 ns
+fast     ``clk``       0.685 ns   0.904 ns  1.084 ns
+fast     ``ring_clk``  0.566 ns   0.624 ns  0.669 ns
 =======  ============  =========  ========  =========
 
-The late ``clk`` figure is reached at the SRAM capture registers, and the
-SRAM clock pins take their clock 0.3 to 0.4 ns ahead of them. The chip's
-clock tree must allow for this latency at the ``clk`` pin of each copy.
-Because the registers see the clock about 2.20 ns after the pin at the
-slow corner, the inputs need up to 1.75 ns of hold after the edge at the
-pin (``pts_tdata``), and 0.74 ns at the fast corner. These are the largest
-hold checks of the models at zero transition.
+The SRAM clock pins take their clock from branches of their own, 0.43 to
+0.55 ns ahead of the flops that capture their data at the slow corner
+(specification, section 8.5), which widens the spread between the early
+and the late figure. The chip's clock tree must allow for this latency at
+the ``clk`` pin of each copy. Because the registers see the clock about
+2.10 ns after the pin at the slow corner, the inputs need up to 1.61 ns of
+hold after the edge at the pin (``scan_in``, whose functional budget is the
+project's own; ``mdl_tdata`` 1.57 ns), and 0.70 ns at the fast corner.
+These are the largest hold checks of the models at zero transition. The
+figures are those of the views of release 1.1 (the layout of the whole
+sign-off run full5), built by ``make views`` and checked by
+``make check-views``.
 
 4 Resets
 ========
@@ -204,8 +209,8 @@ Net      Pitch of each net   Strap centres (y, um)          Feed points
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.64% on ``VDD``
-(7.69 mV) and 0.44% on ``VSS`` (sign-off run full4), against the block's
+counted in the block. With these feeds the drop is 0.62% on ``VDD``
+(7.41 mV) and 0.45% on ``VSS`` (sign-off run full5), against the block's
 share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
 their own drop. A chip strap that misses a feed point, or a wider pitch,
 leaves these figures without cover.

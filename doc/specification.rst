@@ -710,12 +710,90 @@ the flow then needed a setup margin of 0.45 ns, 6% of the period.
 The port registers' clocks must arrive within 3% of the period or 0.5 ns
 of their mean, whichever is larger, which is 0.5 ns for ``clk`` in
 ``func``. The tree is built with a skew aim of 0.15 ns and balanced again
-after the channel leaf buffers are moved. The SRAM clock pins are not on
-port paths, because every macro output is captured in flops beside its
-pins, so the 0.5 ns advance of each macro's clock is taken against its own
-capture flops and spends none of the window. Some capture flops are port
-registers themselves, and they hang on ordinary leaves of the tree. On
-layout n1 the port registers of ``clk`` lay within 0.21 ns of the mean at
-slow (the worst a capture flop of lane 0), which leaves 0.29 ns of the
-window, and the macro clock pins lay between 0.05 and 0.34 ns after the
-mean.
+after the channel leaf buffers are moved, and once more after routing.
+After that balance, a port register of ``clk`` that comes more than
+0.20 ns after the mean at the slow corner has the slowest buffer stage of
+its clock path made one size larger, and the change is routed, for up to
+five rounds. The SRAM clock pins are not on port paths, because every
+macro output is captured in flops beside its pins, so the SRAM clock
+advance below spends none of the window. Some capture flops are port
+registers themselves.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock arrives 0.5 ns ahead of the mean clock of the flops that
+capture its read data, within plus or minus 0.15 ns, at the slow corner in
+``func``. The read is the longest path of the block: ``A_CLK`` to
+``A_DOUT`` takes 6.73 ns of the 7.81 ns period at the slow corner, and the
+advance gives it time that the macro's inputs have to spare.
+
+The leaves of a balanced tree all stand within the skew aim of each other,
+so no leaf gives the advance. Each pair of macros whose clock pins face
+each other across a channel (two pairs in each lane's bank block, and each
+lane's two point buffers) has a branch of its own instead: a string of
+buffers, one for about every 350 um of way, from a tree net early enough
+that its latency and the branch's delay meet the target. The tap is an
+ungated tree net whose driver is a buf_8 or buf_16 and which feeds no other
+branch, so that the branch's load does not slow the registers under it.
+The branches are built after the tree's balance, tuned on placement
+estimates in the clock-tree stage, tuned again on the slow corner's
+extraction after routing and after the closing stage's balance (each
+change routed before it is judged), and are kept dont_touch through the
+repairs. The clock-tree stage fails when a macro lies outside its window,
+and so do the clock spread reports after the tree and after closure, and
+CI's clock check on the layout that CI routes.
+
+The window follows from what the advance costs and gains, measured on
+release 1.0 (macro clocks 0.0 to 0.58 ns after their capture flops) and on
+release 1.1 (``runs/2026-12-25-advance.rst``):
+
+- SRAM input setup at the slow corner pays the advance one for one. Its
+  least slack on release 1.0 was 1.61 ns (``A_WEN``). At the top of the
+  window, 0.65 ns, and with the 0.3 ns by which some 1.0 macros were late,
+  at least 0.6 ns would remain, six times the setup goal. On release 1.1
+  the least is 1.15 ns (``A_REN``).
+- The capture flops' hold at the fast corner pays the advance as it stands
+  at that corner, which is 0.19 to 0.25 ns for the 0.43 to 0.55 ns at
+  the slow corner. The read paths' hold slack at the fast corner was
+  1.64 ns on 1.0 and is 1.46 ns on 1.1: no bound within the window.
+- SRAM input hold at the fast corner gains from the advance: on 1.1 its
+  least slack is 0.10 ns (``A_DIN``) with 77 hold buffers that feed SRAM
+  inputs alone, against 0.10 ns with 108 on 1.0. Below the window, the
+  advance at the fast corner would fall towards the 0.1 ns hold margin's
+  worth, and the SRAM inputs would need the hold buffers back.
+- The read path's setup gains the advance one for one. On 1.0 the worst
+  read ended at +0.0097 ns with its macro 0.58 ns late; at the bottom of
+  the window, 0.35 ns, the reads would have about 0.9 ns, clear of the next
+  class of paths (the lane multipliers at +0.12 to +0.25 ns on 1.0).
+
+Neither bound is therefore near a limit; the window of plus or minus
+0.15 ns is the tolerance that the tuning holds through routing, where a
+branch and its capture flops moved by up to 0.1 ns against each other
+between the placement estimate and the extraction. A read's launch and
+capture clocks share the tree down to the net where its branch, or the
+clock gate of the capture flops' lane, leaves the tree, whichever is
+higher. For eight macros that point is unchanged, and so is the clock
+reconvergence credit (5% OCV on the part that is not shared); the branches
+of lane 0's banks 1 and 3 and of its point buffers leave one level higher
+than lane 0's clock gate, and those four reads lose 0.017 ns of credit at
+the slow corner (0.076 to 0.059 ns) and 0.007 ns at the fast corner.
+
+As built on release 1.1 (the whole sign-off run full5), the advance of
+each macro at the slow corner in ``func``, from the clock spread reports
+after the tree (placement estimates) and after closure (extraction):
+
+=====================  ================  =======  ============  ============
+Branch (macros)        Tap               Buffers  After tree    Final
+=====================  ================  =======  ============  ============
+lane 0 banks 0 and 2   ``clknet_7_2_0``  2        0.478, 0.468  0.483, 0.504
+lane 0 banks 1 and 3   ``clknet_5_2_0``  3        0.506, 0.506  0.541, 0.553
+lane 0 point buffers   ``clknet_3_0__f`` 6        0.488, 0.511  0.454, 0.467
+lane 1 banks 0 and 2   ``clknet_5_0_0``  4        0.440, 0.439  0.476, 0.487
+lane 1 banks 1 and 3   ``clknet_6_4_0``  3        0.527, 0.526  0.496, 0.529
+lane 1 point buffers   ``clknet_6_0_0``  3        0.543, 0.568  0.427, 0.451
+=====================  ================  =======  ============  ============
+
+Figures are in ns, high or outer macro first (point buffers: high, low).
+At the fast corner the advance is 0.19 to 0.25 ns, not judged against the
+window.

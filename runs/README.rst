@@ -35,6 +35,17 @@ corr0 on full3        correlation  (e)       n/a      n/a       n/a       n/a   
 n1 RC corners, 3:2    eco          +0.014    0.000    +0.100    0 (b)     0          so_n1: 5 of 5 pass (d)
 full4 (5ab2679)       sign-off     +0.010    0.000    +0.098    0 (b)     0          full4: PASS, 28
 rel1 (a40adf3)        sign-off     +0.010    0.000    +0.098    0 (b)     0          --release: PASS, 30
+t1 first SRAM branch  eco          n/a       n/a      n/a       0 (b)     0          4 macros outside
+so_t2 delay model     sign-off (d) +0.162    0.000    +0.098    0 (b)     0          port regs 0.544: FAIL
+t3 no rebuild-as-was  route        n/a       n/a      n/a       0 (b)     0          12 macros within
+so_t5 one branch/tap  sign-off (d) +0.173    0.000    +0.023    0 (b)     0          hold left by repair
+so_t6 hold mending    sign-off (d) n/a       n/a      n/a       0 (b)     0          slew 0.78 ns: FAIL
+so_t8 strong taps     sign-off (d) +0.178    0.000    +0.098    0 (b)     0          port regs 0.415 ns
+t9 balance put back   eco          n/a       n/a      n/a       0 (b)     0          no clk round kept
+so_t10 port trim      sign-off (d) +0.179    0.000    +0.095    0 (b)     0          port 0.177, 1 outside
+t13 tune after trim   eco          n/a       n/a      n/a       0 (b)     0          12 within, 0.46-0.52
+full5 (1bf1c81)       sign-off     +0.175    0.000    +0.100    0 (b)     0          full5: PASS, 28
+t14 balance by total  eco          n/a       n/a      n/a       0 (b)     0          clk round undone
 ====================  ===========  ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -57,6 +68,9 @@ case, with nominal and then corner RC (``2026-12-24-closure.rst``).
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
-``2026-12-24-closure.rst``, and those of full4 and rel1 in
-``2026-12-25-release.rst``.
+``2026-12-24-closure.rst``, those of full4 and rel1 in
+``2026-12-25-release.rst``, and those of the SRAM clock advance (t1 to t14,
+full5 and rel2) in ``2026-12-25-advance.rst``. Trials t1 to t13 started from
+the placed database of full4, t14 from the routed database of full5; a
+trial without a sign-off row gives the flow's own figures.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
