@@ -78,7 +78,8 @@ at the fast corner in three rounds (RSZ-0064). t6 added a delay cell before
 each hold end that the repair leaves: 33 cells took the flow's worst hold
 to +0.096 ns, but one cell, placed where the tool chose, drove a long wire
 to an SRAM data pin at 0.78 ns of slew. The cells now stand beside their
-pins.
+pins. No later layout left a hold end to mend (t8 onwards and full5: no
+cell), so the cells beside the pins have not yet been seen on a layout.
 
 t7 to t13: strong taps, routed balance, port register clocks
 ------------------------------------------------------------
@@ -96,7 +97,8 @@ back: it undid its round for ``clk`` (setup lost 14 ps) and changed only
 t10 added a trim after the balance: a port register of ``clk`` more than
 0.20 ns after the mean has the slowest buffer stage of its clock path made
 one size larger, and the change is routed. The latest port register went
-from 0.495 to 0.211 ns after the mean in five rounds. so_t10: setup +0.179
+from 0.496 to 0.238 ns after the mean in three rounds (0.211 ns in five,
+from t11 on). so_t10: setup +0.179
 ns, hold +0.095 ns, clock-pin slew 91.5 ps, port registers 0.170 ns in func
 and 0.177 ns at worst (shift). The trim also moved the capture flops of
 lane 0's outer banks, which left one macro at 0.346 ns, so the branches
@@ -248,4 +250,22 @@ slow corner and setup from 158 to 44 ps. The change was not kept.
 rel2: release bars
 ------------------
 
-(closing lines below)
+``signoff run signoff/galangal_icp.toml --release`` in a clone of commit
+ad59b97 that stood beside the locked files, with its ``build`` folder on
+full5's layout, took 28 minutes. The closing lines::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 435 s
+    PASS  clocks       16 of 16 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 1687 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+        note: density was not checked
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS galangal_icp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared the run's figures with ``runs/signoff.csv`` as full5
+wrote it, and ``lock`` the locked limits, testbench and test inputs with
+the project's. Not checked in either run: metal density and the kit's
+extra DRC rules (sign-off's notes say so), and the inside of the kit's
+SRAMs (black boxes in DRC and LVS).

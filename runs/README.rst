@@ -46,6 +46,7 @@ so_t10 port trim      sign-off (d) +0.179    0.000    +0.095    0 (b)     0     
 t13 tune after trim   eco          n/a       n/a      n/a       0 (b)     0          12 within, 0.46-0.52
 full5 (1bf1c81)       sign-off     +0.175    0.000    +0.100    0 (b)     0          full5: PASS, 28
 t14 balance by total  eco          n/a       n/a      n/a       0 (b)     0          clk round undone
+rel2 (ad59b97)        sign-off     +0.175    0.000    +0.100    0 (b)     0          --release: PASS, 30
 ====================  ===========  ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the

@@ -29,12 +29,15 @@ stage and their checks changed.
 Release 1.1 is the layout built by `make signoff` from a clean clone of
 commit 1bf1c81 (run full5: every stage from committed files, the whole
 sign-off run with `--record`, then `make checks`), judged again by
-`signoff run signoff/galangal_icp.toml --release` in a clone beside the
-locked files (run rel2, same layout; its result stands in section 4 of
-`runs/2026-12-25-advance.rst`). The verdict of full5 is **SIGNOFF PASS**
-with 28 checks. Nothing is open in
-`signoff/pending`. `runs/2026-12-25-advance.rst` holds the trials, the
-costs of the advance and the closing lines of both reports.
+`signoff run signoff/galangal_icp.toml --release` at commit ad59b97 in a
+clone beside the locked files (run rel2, same layout and constraints). The
+verdict is **SIGNOFF PASS**: 30 checks pass, lock and record among them,
+and frozen, rebuilt, levels and faults are not applicable (nothing frozen,
+no committed view to rebuild, no hardened sub-block, no project-specific
+fault listed). Nothing is open in `signoff/pending`. CI (`.ci/run`) passed
+20 of 20 steps on commits 1bf1c81 and ad59b97. `runs/2026-12-25-advance.rst`
+holds the trials, the costs of the advance and the closing lines of both
+reports.
 
 | Target | Specification or goal | Release 1.1 | Run | Release 1.0 (full4) |
 |---|---|---|---|---|
@@ -52,7 +55,7 @@ costs of the advance and the closing lines of both reports.
 | DRC, LVS, antennas, routing | clean, no waiver | pass; 0 router violations; DRC without metal density (not checked by sign-off) | full5 | pass |
 | Pass, point and pose latency | at most 692, 18 and 180 cycles | 672, 16, 160 | full5 bench; `make bench-probes` (CI) | same |
 | Cells, coverage, mutants | as 1.0 (RTL frozen) | 117,750 cells; 99.61% lines, 98.98% branches; 26 of 30 and 18 of 20 killed | full5 | same |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | full5 | PASS, 28 checks |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass; with the release bars 30 | full5; rel2 | PASS, 28 checks; rel1 30 |
 
 The worst setup end is now a reset recovery check, `u_core_reset.stage[2]`
 to the reset pins of lane 1's bank capture flops (+0.175 ns); the worst
@@ -88,6 +91,9 @@ Open items and weaknesses, written down plainly:
   the final advances lie between 0.427 and 0.553 ns. Lane 1's point
   buffers (0.427 and 0.451 ns) were built again in every round of the
   closing stage's tuning without coming nearer (`runs/2026-12-25-advance.rst`).
+- The closing stage puts a delay cell beside each hold end that the hold
+  repair leaves (seen needed on trial t5); since the strong-tap trials no
+  layout has left one, so the step has not run on the released layout.
 - The advance is judged at the slow corner in func only. At the fast corner
   it is 0.19 to 0.25 ns, which the window does not cover.
 - The reads of lane 0's banks 1 and 3 and of its point buffers lose
