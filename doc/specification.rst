@@ -418,24 +418,24 @@ The lane pipeline never stalls once a pass starts. Cycle 0 is the clock
 edge that registers the point-buffer read address into the SRAM. The
 table gives the stage in which each step is registered.
 
-=======  ==========================================================
-Cycle    Stage
-=======  ==========================================================
-0        point-buffer address registered into the SRAM
-1        point word captured in flops at the macro pins
-2        relative coordinates p', magnitude test
-3 to 4   transform products (two stages)
-5        transform sums, grid quantization, in-grid test, dx and dy
-6        bank address and enable registered beside the bank pins
-7        bank read (the macro samples the address)
-8        cell captured in flops at the macro pins
-9        bank select and half-word select
-10       sine and cosine lookup
-11 to 12 residual products and sum, Jacobian products and sums
-13       direction, trim and candidate tests, histogram bin
-14 to 15 14 outer-product and right-hand-side terms (two stages)
-16       48-bit accumulator update
-=======  ==========================================================
+========  ==========================================================
+Cycle     Stage
+========  ==========================================================
+0         point-buffer address registered into the SRAM
+1         point word captured in flops at the macro pins
+2         relative coordinates p', magnitude test
+3 to 4    transform products (two stages)
+5         transform sums, grid quantization, in-grid test, dx and dy
+6         bank address and enable registered beside the bank pins
+7         bank read (the macro samples the address)
+8         cell captured in flops at the macro pins
+9         bank select and half-word select
+10        sine and cosine lookup
+11 to 12  residual products and sum, Jacobian products and sums
+13        direction, trim and candidate tests, histogram bin
+14 to 15  14 outer-product and right-hand-side terms (two stages)
+16        48-bit accumulator update
+========  ==========================================================
 
 The point latency is therefore 16 cycles at ``LANES`` = 2, and 17 at
 ``LANES`` = 1, where the depth select of the four point-buffer macros adds
@@ -484,18 +484,18 @@ The pose latency runs from the edge that registers the last point's read
 address to the edge that writes the new derived terms into the lanes. The
 budget is 180 cycles.
 
-============================================  ========
-Step                                          Cycles
-============================================  ========
-pipeline drain to the last accumulator update 16
-control, from the last update to the solve    2
-lane-sum combine, scaling and first pivot     3
-LDL decomposition and both substitutions      119
-pose update                                   6
-rotation angle and derived terms              14
-margin                                        20
-total                                         180
-============================================  ========
+==============================================  ========
+Step                                            Cycles
+==============================================  ========
+pipeline drain to the last accumulator update   16
+control, from the last update to the solve      2
+lane-sum combine, scaling and first pivot       3
+LDL decomposition and both substitutions        119
+pose update                                     6
+rotation angle and derived terms                14
+margin                                          20
+total                                           180
+==============================================  ========
 
 The solve itself takes 142 cycles whatever the data, and a singular solve
 ends earlier. Starting a window takes 14 cycles and ending one 12.
@@ -783,16 +783,16 @@ As built on release 1.1 (the whole sign-off run full5), the advance of
 each macro at the slow corner in ``func``, from the clock spread reports
 after the tree (placement estimates) and after closure (extraction):
 
-=====================  ================  =======  ============  ============
-Branch (macros)        Tap               Buffers  After tree    Final
-=====================  ================  =======  ============  ============
-lane 0 banks 0 and 2   ``clknet_7_2_0``  2        0.478, 0.468  0.483, 0.504
-lane 0 banks 1 and 3   ``clknet_5_2_0``  3        0.506, 0.506  0.541, 0.553
-lane 0 point buffers   ``clknet_3_0__f`` 6        0.488, 0.511  0.454, 0.467
-lane 1 banks 0 and 2   ``clknet_5_0_0``  4        0.440, 0.439  0.476, 0.487
-lane 1 banks 1 and 3   ``clknet_6_4_0``  3        0.527, 0.526  0.496, 0.529
-lane 1 point buffers   ``clknet_6_0_0``  3        0.543, 0.568  0.427, 0.451
-=====================  ================  =======  ============  ============
+=====================  =====================  =======  ============  ============
+Branch (macros)        Tap                    Buffers  After tree    Final
+=====================  =====================  =======  ============  ============
+lane 0 banks 0 and 2   ``clknet_7_2_0_clk``   2        0.478, 0.468  0.483, 0.504
+lane 0 banks 1 and 3   ``clknet_5_2_0_clk``   3        0.506, 0.506  0.541, 0.553
+lane 0 point buffers   ``clknet_3_0__f_clk``  6        0.488, 0.511  0.454, 0.467
+lane 1 banks 0 and 2   ``clknet_5_0_0_clk``   4        0.440, 0.439  0.476, 0.487
+lane 1 banks 1 and 3   ``clknet_6_4_0_clk``   3        0.527, 0.526  0.496, 0.529
+lane 1 point buffers   ``clknet_6_0_0_clk``   3        0.543, 0.568  0.427, 0.451
+=====================  =====================  =======  ============  ============
 
 Figures are in ns, high or outer macro first (point buffers: high, low).
 At the fast corner the advance is 0.19 to 0.25 ns, not judged against the

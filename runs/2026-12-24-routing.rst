@@ -85,15 +85,15 @@ the total, so trials moved the point buffers off the line.
 Each trial ran floorplan, placement and clock tree at 4 threads, and a
 global route that reports and goes on (``FLOW_TRIAL`` files).
 
-==========================  ==========  ==========  ===========================
-Trial                       WNS at CTS  Over-tracks GRT-9012 (raw capacity)
-==========================  ==========  ==========  ===========================
-gap 100 um, east 60 um      -0.031      10,874      none
-gap 80 um, east 60 um       0.000       15,645      none
-points moved, gap 40 um     0.000       15,219      2% of the die, up to 163%
-points moved, gap 80 um     0.000       7,983       2% of the die, up to 180%
-points moved, gap 120 um    0.000       4,052       none
-==========================  ==========  ==========  ===========================
+==========================  ==========  ===========  ===========================
+Trial                       WNS at CTS  Over-tracks  GRT-9012 (raw capacity)
+==========================  ==========  ===========  ===========================
+gap 100 um, east 60 um      -0.031      10,874       none
+gap 80 um, east 60 um       0.000       15,645       none
+points moved, gap 40 um     0.000       15,219       2% of the die, up to 163%
+points moved, gap 80 um     0.000       7,983        2% of the die, up to 180%
+points moved, gap 120 um    0.000       4,052        none
+==========================  ==========  ===========  ===========================
 
 Over-tracks is the sum of usage over adjusted capacity in the congestion
 report. A detailed route of the trial with points moved and an 80 um gap

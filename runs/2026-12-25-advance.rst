@@ -2,9 +2,9 @@
 .. 2026-12-25-advance.rst : SRAM clock advance, trials and release 1.1
 .. ===========================================================================
 
-==============================
+================================
 SRAM clock advance (release 1.1)
-==============================
+================================
 
 Release 1.0 signs off with setup slack of +9.7 ps at the slow corner. Its
 50 or so worst ends are SRAM reads into their capture flops: the macro
@@ -134,17 +134,17 @@ SRAM inputs by pin class, the least of each. Read paths are those from the
 macros' clock pins to their capture flops; their reconvergence credit is
 read from the worst read path of each macro.
 
-===========================================  ==========  ==========  ==========  ==========
-Figure                                       1.0 slow    1.1 slow    1.0 fast    1.1 fast
-===========================================  ==========  ==========  ==========  ==========
-SRAM input setup, func (least, class)        1.605 WEN   1.153 REN   5.451 DIN   5.338 REN
-SRAM input setup, shift                      43.795 WEN  43.343 REN  47.640 DIN  47.528 REN
-SRAM input hold, func and shift              0.196 DIN   0.310 DIN   0.101 DIN   0.102 DIN
-read path setup, func                        0.010       0.714       4.745       5.071
-read path setup, shift                       42.200      42.904      46.935      47.261
-read path hold, func and shift               4.513       4.145       1.638       1.458
-reconvergence credit, read paths             0.059-0.076 0.059-0.077 0.026-0.034 0.027-0.034
-===========================================  ==========  ==========  ==========  ==========
+===========================================  ============  ============  ============  ============
+Figure                                       1.0 slow      1.1 slow      1.0 fast      1.1 fast
+===========================================  ============  ============  ============  ============
+SRAM input setup, func (least, class)        1.605 WEN     1.153 REN     5.451 DIN     5.338 REN
+SRAM input setup, shift                      43.795 WEN    43.343 REN    47.640 DIN    47.528 REN
+SRAM input hold, func and shift              0.196 DIN     0.310 DIN     0.101 DIN     0.102 DIN
+read path setup, func                        0.010         0.714         4.745         5.071
+read path setup, shift                       42.200        42.904        46.935        47.261
+read path hold, func and shift               4.513         4.145         1.638         1.458
+reconvergence credit, read paths             0.059-0.076   0.059-0.077   0.026-0.034   0.027-0.034
+===========================================  ============  ============  ============  ============
 
 - SRAM input setup at slow pays the advance: the least falls from 1.605 to
   1.153 ns (``A_REN``); ``A_DIN`` and ``A_WEN`` gained, because their

@@ -15,9 +15,9 @@ is the share of the die that global routing reports over capacity. The last
 column gives the layout tool's design area (cells and macros) and its
 utilization of the core, or the result that decided the run.
 
-====================  ===========  ========  =======  ========  ========  =========  ====================
+====================  ============ ========  =======  ========  ========  =========  ====================
 Run                   Stage        WNS (ns)  TNS      Hold      Overflow  DRC        Area or result
-====================  ===========  ========  =======  ========  ========  =========  ====================
+====================  ============ ========  =======  ========  ========  =========  ====================
 r1 trial floorplan    placement    0.000     0.000    -0.68     n/a       n/a        2.94 mm2, 78%
 r2 trial floorplan    clock tree   0.000     0.000    +0.10     20%       n/a        2.96 mm2, 78%
 r3 detailed route     route        -3.05     n/a      n/a       20%       976,513    stopped after 4 passes
@@ -47,7 +47,7 @@ t13 tune after trim   eco          n/a       n/a      n/a       0 (b)     0     
 full5 (1bf1c81)       sign-off     +0.175    0.000    +0.100    0 (b)     0          full5: PASS, 28
 t14 balance by total  eco          n/a       n/a      n/a       0 (b)     0          clk round undone
 rel2 (ad59b97)        sign-off     +0.175    0.000    +0.100    0 (b)     0          --release: PASS, 30
-====================  ===========  ========  =======  ========  ========  =========  ====================
+====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
 global routing layers Metal2 to Metal5, as the route stage's first check
