@@ -35,7 +35,8 @@ verdict is **SIGNOFF PASS**: 30 checks pass, lock and record among them,
 and frozen, rebuilt, levels and faults are not applicable (nothing frozen,
 no committed view to rebuild, no hardened sub-block, no project-specific
 fault listed). Nothing is open in `signoff/pending`. CI (`.ci/run`) passed
-20 of 20 steps on commits 1bf1c81 and ad59b97. `runs/2026-12-25-advance.rst`
+20 of 20 steps on commits 1bf1c81, ad59b97 and c1a9f16 (the last in
+10 minutes at 8 threads); later commits change documents only. `runs/2026-12-25-advance.rst`
 holds the trials, the costs of the advance and the closing lines of both
 reports.
 
