@@ -20,7 +20,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 SDC      := $(wildcard constraints/*.sdc)
 FLOW     := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan check-clock check-clock-bad costs clean FORCE
+.PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan check-regions check-regions-bad check-clock check-clock-bad costs unit-report clean FORCE
 
 all: gds
 
@@ -127,6 +127,22 @@ costs:
 	if [ $$status -ne 0 ]; then echo "costs: a session failed, see $(COST_OUT)/*.log"; exit 1; fi
 	@for part in slow_func slow_shift fast_func fast_shift; do echo "== $$part"; cat $(COST_OUT)/$$part.txt; done
 
+# Cell area of each RTL unit by half, spine and region, routed length of
+# the lanes' SRAM and sum nets, and power by unit, on one layout
+# (flow/unit_report.tcl). UNIT_POWER and UNIT_FIGURES name sign-off's
+# instance power table and report, and without them their sections say so.
+UNIT_DB      ?= $(BUILD)/finish.odb
+UNIT_OUT     ?= $(BUILD)/unit_report.txt
+UNIT_POWER   ?=
+UNIT_FIGURES ?=
+unit-report:
+	@test -s $(UNIT_DB) || { echo "unit-report: no database $(UNIT_DB)"; exit 1; }
+	@mkdir -p $(dir $(UNIT_OUT))
+	UNIT_DB=$(UNIT_DB) UNIT_REPORT=$(UNIT_OUT) UNIT_POWER=$(UNIT_POWER) UNIT_FIGURES=$(UNIT_FIGURES) \
+	    $(LAYOUT_SIDE) flow/unit_report.tcl > $(basename $(UNIT_OUT)).log 2>&1 \
+	    || { echo "unit-report: failed, see $(basename $(UNIT_OUT)).log"; tail -n 3 $(basename $(UNIT_OUT)).log; exit 1; }
+	@cat $(UNIT_OUT)
+
 # ------------------------------------------------------------------------------
 #  GDS and hand-off views
 # ------------------------------------------------------------------------------
@@ -152,6 +168,31 @@ early: $(BUILD)/place.odb
 
 check-floorplan: $(BUILD)/place.odb
 	$(LAYOUT) tests/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(LAYOUT) tests/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions_place.log
+
+# The region check on release 1.1's placement, where lane 1 fills the west
+# strip, must fail. That placement is rebuilt here from the same netlist
+# with the floorplan and placement scripts of release 1.1's commit.
+REGIONS_BAD   := $(abspath build/checks/regions_bad)
+RELEASE_1_1   := 1bf1c81
+check-regions-bad: $(BUILD)/synth.v $(BUILD)/macros.tcl
+	rm -rf $(REGIONS_BAD)
+	mkdir -p $(REGIONS_BAD)/tree/signoff $(REGIONS_BAD)/galangal_icp/logs
+	git archive $(RELEASE_1_1) flow tools constraints | tar -x -C $(REGIONS_BAD)/tree
+	cp $(BUILD)/synth.v $(BUILD)/macros.tcl $(REGIONS_BAD)/galangal_icp/
+	printf 'set BUILD_DIR  %s\nset MACRO_LIST %s\nset NETLIST    %s\n' $(REGIONS_BAD)/galangal_icp \
+	    $(REGIONS_BAD)/galangal_icp/macros.tcl $(REGIONS_BAD)/galangal_icp/synth.v > $(REGIONS_BAD)/build.tcl
+	cd $(REGIONS_BAD)/tree && for stage in floorplan place; do \
+	    FLOW_TRIAL=$(REGIONS_BAD)/build.tcl LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/$$stage.tcl \
+	        > $(REGIONS_BAD)/galangal_icp/logs/$$stage.log 2>&1 || exit 1; done
+	status=0; FLOW_TRIAL=$(REGIONS_BAD)/build.tcl CHECK_DB=$(REGIONS_BAD)/galangal_icp/place.odb \
+	    $(LAYOUT) tests/check_regions.tcl > $(REGIONS_BAD)/check.log 2>&1 || status=$$?; \
+	grep '^PASS\|^FAIL' $(REGIONS_BAD)/check.log; \
+	test $$status -eq 1 && grep -q '^FAIL  lane_1 ' $(REGIONS_BAD)/check.log
+
+# Region shares on the final layout, for make checks
+check-regions: $(BUILD)/finish.odb
+	CHECK_DB=$(BUILD)/finish.odb $(LAYOUT) tests/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions_final.log
 
 # The whole sign-off run and then the project's own checks, on a layout
 # rebuilt to the GDS. Both run, and either failing fails the target.

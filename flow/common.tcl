@@ -186,6 +186,63 @@ proc adopt_region_cells {} {
     puts "adopt_region_cells: $count cells joined the channel regions"
 }
 
+# A clock net whose registers stand partly in a channel region and partly
+# outside it runs round the macros between them: on the first placement by
+# regions one leaf of buf_2 drove two model-load registers south of lane 1's
+# inner bank row and one in its channel over 1,134 um of wire, at 422 ps of
+# slew at the typical corner. The channel's registers of such a net get a
+# buffer of the same size of their own, at their middle.
+proc split_channel_clock_nets {pattern} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach region [$block getRegions] {
+        if {[llength [$region getGroups]] == 0} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        set inside {}
+        set outside 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set bbox [[$iterm getInst] getBBox]
+            set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            set home -1
+            foreach box $boxes index [lsearch -all $boxes *] {
+                lassign $box x0 y0 x1 y1
+                if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set home $index; break }
+            }
+            if {$home < 0} { incr outside; continue }
+            dict lappend inside $home [list $iterm $cx $cy]
+        }
+        if {$outside == 0 || [dict size $inside] == 0} continue
+        dict for {home loads} $inside {
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach load $loads {
+                lassign $load iterm cx cy
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set sx [expr {$sx + $cx}]
+                set sy [expr {$sy + $cy}]
+            }
+            set x [expr {$sx / [llength $loads] / $dbu}]
+            set y [expr {$sy / [llength $loads] / $dbu}]
+            insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins $pins] \
+                -location [list $x $y] -buffer_name clkbuf_channel -net_name clknet_channel
+            incr count
+        }
+    }
+    puts "split_channel_clock_nets: $count clock nets split at the channel regions"
+}
+
 # Clock buffers whose loads all stand in one channel region move to the
 # middle of their loads and join the region. The tree builder legalizes its
 # cells as any cell of no group, outside the regions, which put the leaf

@@ -32,9 +32,11 @@ clock_tree_synthesis \
     -sink_clustering_size $CTS_CLUSTER_SIZE \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -max_skew $CTS_MAX_SKEW \
+    -max_slew $CTS_SLEW_AIM \
     -max_sink_slew $CTS_MAX_SINK_SLEW
 
 set_propagated_clock [all_clocks]
+split_channel_clock_nets clkbuf_*
 pull_clock_buffers_into_regions clkbuf_*
 adopt_region_cells
 detailed_placement

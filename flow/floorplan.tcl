@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/units.tcl
 load_libraries {slow}
 read_verilog $NETLIST
 link_design $DESIGN
@@ -286,16 +287,19 @@ proc select_logic {macros captures} {
     concat $selects $between
 }
 
-proc channel_region {name box members} {
+proc region_boxes {name boxes members} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
     puts "floorplan: [llength $members] cells kept in $name"
 }
+proc channel_region {name box members} { region_boxes $name [list $box] $members }
 
 foreach lane {0 1} side {south north} {
     set lane_banks  [lmap entry $banks  {expr {[lindex $entry 0] == $lane ? [lindex $entry 2] : [continue]}}]
@@ -306,6 +310,66 @@ foreach lane {0 1} side {south north} {
     set members  [concat $captures [select_logic $lane_banks $captures]]
     channel_region bank_channel_$lane  [list $bank_block_x0 [lindex $bank_span 0] $bank_block_x1 [lindex $bank_span 1]] $members
     channel_region point_channel_$lane [list $core_x0 [lindex $point_span 0] $point_x1 [lindex $point_span 1]] [pin_registers $lane_points]
+}
+
+# ------------------------------------------------------------------------------
+#  Lane, spine and edge regions
+# ------------------------------------------------------------------------------
+# Each lane's logic is held in its own half, the histogram, iteration
+# control and solver on the spine between the lanes, the pose output at the
+# spine's east end, and the loaders, ring node and crossings at the
+# north-west corner by their pins (flow/units.tcl). Cells already in a
+# channel region stay there. A lane's model-load registers stay in its
+# region too: lane 0's stand at its region's edge nearest the model loader.
+set plan  [plan_regions]
+set units [cell_units]
+set members {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set region [unit_region [dict get $units [$inst getName]]]
+    if {$region ne ""} { dict lappend members $region $inst }
+}
+# The placer gives each region its own boxes, so a lane region leaves out
+# the channel regions inside it.
+proc cut_boxes {boxes cut} {
+    lassign $cut cx0 cy0 cx1 cy1
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx1 <= $x0 || $cx0 >= $x1 || $cy1 <= $y0 || $cy0 >= $y1} {
+            lappend pieces $box
+            continue
+        }
+        if {$cy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $cy0] }
+        if {$cy1 < $y1} { lappend pieces [list $x0 $cy1 $x1 $y1] }
+        set low  [expr {max($y0, $cy0)}]
+        set high [expr {min($y1, $cy1)}]
+        if {$cx0 > $x0} { lappend pieces [list $x0 $low $cx0 $high] }
+        if {$cx1 < $x1} { lappend pieces [list $cx1 $low $x1 $high] }
+    }
+    return $pieces
+}
+set channels {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend channels [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+}
+foreach region {lane_0 lane_1 core pose edge} {
+    set boxes [dict get $plan $region]
+    foreach channel $channels { set boxes [cut_boxes $boxes $channel] }
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set cells 0.0
+    foreach inst [dict get $members $region] {
+        set master [$inst getMaster]
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    region_boxes $region $boxes [dict get $members $region]
+    puts [format "floorplan: %s holds %.0f um2 of cells in %.0f um2" $region $cells $area]
 }
 
 # ------------------------------------------------------------------------------

@@ -457,6 +457,13 @@ proc branch_errors {branches} {
     return $errors
 }
 
+proc try_branch_sizes {insts cells sizes target update} {
+    set block [ord::get_db_block]
+    foreach cell $cells size $sizes { [$block findInst $cell] swapMaster [[ord::get_db] findMaster $size] }
+    uplevel #0 $update
+    expr {[branch_clock $insts] - $target}
+}
+
 proc tune_branches {branches refresh update} {
     global SRAM_BRANCH_AIM SRAM_BRANCH_ROUNDS SRAM_BRANCH_SIZES
     set block [ord::get_db_block]
@@ -516,19 +523,41 @@ proc tune_branches {branches refresh update} {
         set cells [lrange $cells 1 end]
         if {[llength $cells] == 0} continue
         set built [[$block findInst [lindex $cells 0]] getMaster]
-        set best_master $built
+        set best_sizes [lrepeat [llength $cells] [$built getName]]
         set best_error [expr {abs($error)}]
+        set uniform {}
         foreach size $SRAM_BRANCH_SIZES {
-            set master [[ord::get_db] findMaster $size]
-            foreach cell $cells { [$block findInst $cell] swapMaster $master }
-            uplevel #0 $update
-            set trial [expr {[branch_clock $insts] - $target}]
+            set trial [try_branch_sizes $insts $cells [lrepeat [llength $cells] $size] $target $update]
             puts [format "macro_clock: branch %s with %s: %+.3f ns from the target" $name $size $trial]
-            if {abs($trial) < $best_error - 0.02} { set best_error [expr {abs($trial)}]; set best_master $master }
+            lappend uniform $trial
+            if {abs($trial) < $best_error - 0.02} {
+                set best_error [expr {abs($trial)}]
+                set best_sizes [lrepeat [llength $cells] $size]
+            }
         }
-        foreach cell $cells { [$block findInst $cell] swapMaster $best_master }
+        # Where two neighbouring sizes fall on either side of the target, the
+        # buffers nearest the tap take the smaller one and the rest the
+        # larger, one more at a time: one size for all moves a long branch
+        # by up to 0.46 ns (lane 1's east banks on the first placement by
+        # regions).
+        for {set index 0} {$index < [llength $SRAM_BRANCH_SIZES] - 1} {incr index} {
+            if {[lindex $uniform $index] * [lindex $uniform $index+1] >= 0} continue
+            set small [lindex $SRAM_BRANCH_SIZES $index]
+            set large [lindex $SRAM_BRANCH_SIZES $index+1]
+            for {set count 1} {$count < [llength $cells]} {incr count} {
+                set sizes [concat [lrepeat $count $small] [lrepeat [expr {[llength $cells] - $count}] $large]]
+                set trial [try_branch_sizes $insts $cells $sizes $target $update]
+                puts [format "macro_clock: branch %s with %d of %s and %d of %s: %+.3f ns from the target" \
+                    $name $count $small [expr {[llength $cells] - $count}] $large $trial]
+                if {abs($trial) < $best_error - 0.02} {
+                    set best_error [expr {abs($trial)}]
+                    set best_sizes $sizes
+                }
+            }
+        }
+        foreach cell $cells size $best_sizes { [$block findInst $cell] swapMaster [[ord::get_db] findMaster $size] }
         uplevel #0 $update
-        if {$best_master ne $built} { dict set resized $name $built }
+        if {$best_sizes ne [lrepeat [llength $cells] [$built getName]]} { dict set resized $name $built }
     }
     if {[dict size $resized]} {
         uplevel #0 $refresh
@@ -538,7 +567,7 @@ proc tune_branches {branches refresh update} {
             set cells [lrange [lindex [dict get $branches $name] 1] 1 end]
             if {abs([dict get $after $name]) < abs([dict get $before $name])} {
                 puts [format "macro_clock: branch %s takes %s: %+.3f ns from the target" $name \
-                    [[[$block findInst [lindex $cells 0]] getMaster] getName] [dict get $after $name]]
+                    [lsort -unique [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]] [dict get $after $name]]
                 continue
             }
             foreach cell $cells { [$block findInst $cell] swapMaster $built }

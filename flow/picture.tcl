@@ -4,13 +4,16 @@
 
 source flow/settings.tcl
 source $MACRO_LIST
+source flow/units.tcl
+set layout  [expr {[info exists env(PICTURE_DEF)] ? $env(PICTURE_DEF) : [file join $BUILD_DIR final.def]}]
+set picture [expr {[info exists env(PICTURE_FILE)] ? $env(PICTURE_FILE) : "doc/layout.png"}]
 
 read_lef $TECH_LEF
 read_lef $STDCELL_LEF
 foreach lef $MACRO_LEF {
     read_lef $lef
 }
-read_def [file join $BUILD_DIR final.def]
+read_def $layout
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -22,10 +25,8 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 #  Cells by unit
 # ------------------------------------------------------------------------------
 # Only registers keep their RTL path in the layout, so every other cell takes
-# the unit that flow/cell_count.py finds for it in the final netlist.
-close [file tempfile listing_path]
-exec python3 flow/cell_count.py --units $listing_path \
-    [file join $BUILD_DIR final.v] $STDCELL_LEF {*}$MACRO_LEF
+# the unit of the cells that it drives (flow/units.tcl).
+set units [cell_units]
 
 # The GUI draws highlight groups 0 to 7 in green, yellow, cyan, magenta, red,
 # dark green, dark magenta and blue. The legend repeats those colours, with
@@ -42,21 +43,16 @@ set unit_groups {
 }
 
 set highlights {}
-set listing [open $listing_path]
-while {[gets $listing line] >= 0} {
-    lassign $line name unit
-    set name [string map {[ \\[ ] \\]} $name]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set unit [dict get $units [$inst getName]]
     foreach {pattern group color title} $unit_groups {
         if {[regexp $pattern $unit]} {
-            lappend highlights $name $group
+            lappend highlights [$inst getName] $group
             break
         }
     }
 }
-close $listing
-file delete $listing_path
 
 # ------------------------------------------------------------------------------
 #  Macro labels
@@ -120,6 +116,6 @@ set view {
     gui::add_label [expr {3 * $legend_pitch}] [lindex $legend_rows 1] \
         "grey bands: channel regions" "left center" "#b0b0b0" 16
 
-    save_image -area $image_area -width 1600 doc/layout.png
+    save_image -area $image_area -width 1600 $picture
 }
 gui::show $view false

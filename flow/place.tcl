@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/units.tcl
 load_libraries {slow}
 read_db [file join $BUILD_DIR floorplan.odb]
 load_constraints
@@ -106,8 +107,72 @@ tie_macro_pins $TIE_GROUP_SIZE $TIE_GROUP_SPAN
 # ------------------------------------------------------------------------------
 #  Global placement
 # ------------------------------------------------------------------------------
+# The placer closes a region that holds cells to every other cell, so the
+# tie cells above and the cells of no unit region (the top level and the
+# reset synchronizers) join the region that most of their neighbours are in
+# first. After global placement the lane, spine and edge regions are taken
+# out again: the clock tree, the repairs and the legalizer put their new
+# cells in no region, and would find no free rows. The cells then move
+# only locally, and the region check reads where they end. The placer's own
+# timing repairs are left out for the same reason (their buffers belong to
+# no region), and the setup repair after the design repair below stands in
+# for them.
+proc join_unit_regions {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach name {lane_0 lane_1 core pose edge} {
+        dict set groups $name [$block findGroup $name]
+    }
+    set units [cell_units]
+    set left {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
+        set region [unit_region [dict get $units [$inst getName]]]
+        if {$region ne ""} {
+            [dict get $groups $region] addInst $inst
+        } else {
+            lappend left $inst
+        }
+    }
+    set joined 0
+    foreach inst $left {
+        set count {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set group [[$other getInst] getGroup]
+                if {$group ne "NULL" && [$group getName] in {lane_0 lane_1 core pose edge}} {
+                    dict incr count [$group getName]
+                }
+            }
+        }
+        set best core
+        set most 0
+        dict for {name number} $count {
+            if {$number > $most} { set best $name; set most $number }
+        }
+        [dict get $groups $best] addInst $inst
+        incr joined
+    }
+    puts "place: $joined cells of no unit joined the region of their neighbours"
+}
+
+proc leave_unit_regions {} {
+    set block [ord::get_db_block]
+    foreach name {lane_0 lane_1 core pose edge} {
+        set group [$block findGroup $name]
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy [$block findRegion $name]
+    }
+}
+
 set block [ord::get_db_block]
-global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED
+join_unit_regions
+global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED -keep_resize_below_overflow 0
+leave_unit_regions
 
 # ------------------------------------------------------------------------------
 #  Capture flops at the macro outputs
@@ -235,8 +300,17 @@ if {[llength $reset_buffers]} {
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+# The shared tie cells are kept as they stand. Without that, the repairs
+# behind the tree put some of them back as a tie cell of each pin beside
+# the macro's far edge: on the first placement by regions, one drove
+# 1,975 um of wire round a bank to its BIST pin at 0.394 ns of slew at the
+# fast corner, where the SRAM allows 0.38.
 foreach inst [$block getInsts] {
-    if {[string match macro_tie_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+    if {[string match macro_tie_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+    }
 }
 adopt_region_cells
 detailed_placement

@@ -50,6 +50,26 @@ set BANK_EDGE_OFFSET   60.0
 set MACRO_HALO_X       20.16
 set MACRO_HALO_Y       3.78
 
+# Regions by data flow. The spine, pose and edge regions hold their units'
+# placed cell area at 72%, the utilization that the placed block reaches
+# outside the channels: the histogram, iteration control, solver, ring node
+# and both crossings (500,000 um2) over the spine's width less the pose
+# output's, the pose output (13,500 um2) over the spine's height, and the
+# two loaders (39,800 um2) over the corner's width of 606.24 um, in whole
+# rows and sites. The lanes take the rest of their halves. The spine lies
+# SPINE_SHIFT south of the centre line, so that lane 1, which gives up the
+# north-west corner to the loaders, has as much room as lane 0. The ring
+# node stands on the spine beside the crossings and the units that it
+# configures, because its registers fan out to hundreds of wires and its
+# ring port has 34.
+set SPINE_HEIGHT       404.46
+set SPINE_SHIFT        18.90
+set POSE_WIDTH         49.92
+set EDGE_HEIGHT        94.50
+set SPINE_UNITS        {u_solver u_histogram u_control u_configuration_crossing u_status_crossing u_ring_node u_ring_reset}
+set POSE_UNITS         {u_pose_output}
+set EDGE_UNITS         {u_loader u_model_loader}
+
 set PIN_MACRO_MARGIN   20.0
 set PIN_MACRO_REACH    100.0
 set PIN_CORNER_MARGIN  20.0
@@ -114,7 +134,12 @@ set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW       0.15
 # Sign-off holds register clock pins to 150 ps of slew at the typical corner;
 # the tree is built at the slow corner, where the same edges are slower.
+# The leaves aim at CTS_SLEW_AIM, not the libraries' 84 ps: on the first
+# placement by regions that aim sized 1,686 of the tree's buffers buf_4
+# (clock-pin slew 65 ps at the typical corner, clock power 18.4 mW), where
+# release 1.1 had 236 (91 ps, 16.1 mW).
 set CTS_MAX_SINK_SLEW  0.20
+set CTS_SLEW_AIM       0.14
 # SRAM clock branches (flow/macro_clock.tcl): each macro's clock comes
 # SRAM_CLOCK_ADVANCE ahead of the mean clock of its capture flops, within
 # SRAM_ADVANCE_WINDOW at the slow corner; the window is derived in the
@@ -137,8 +162,12 @@ set SRAM_BRANCH_ROUNDS  5
 set SRAM_CLOCK_BUFFER   sg13g2_buf_8
 # Tree buffers strong enough to drive a branch beside their own loads; each
 # drives one branch at most. With buf_4 taps allowed, a branch on a buf_4
-# put a lane 0 port register 0.30 ns after the mean (trial t5).
-set SRAM_TAP_DRIVERS    {sg13g2_buf_8 sg13g2_buf_16}
+# put a lane 0 port register 0.30 ns after the mean (trial t5), which the
+# closing stage's trim now brings back (0.19 ns on trial t21). The tree
+# that aims at CTS_SLEW_AIM has too few nets on buf_8 and buf_16 at the
+# latencies that the branches need: without buf_4 taps, four macros missed
+# their window on trial t20.
+set SRAM_TAP_DRIVERS    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set SRAM_BRANCH_SIZES   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set HOLD_MARGIN        0.1
 # Port registers of clk later than their mean by over PORT_CLOCK_AIM at the

@@ -19,7 +19,7 @@ RUN_BENCH   := python3 tests/run_bench.py
         bench-probes lanes1 ring-map
 
 checks: scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
-        bench-probes lanes1 ring-map
+        bench-probes lanes1 ring-map check-regions
 
 # ------------------------------------------------------------------------------
 #  Scan shift on the stitched netlist

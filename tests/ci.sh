@@ -51,6 +51,7 @@ step floorplan         make floorplan
 step placement         make place
 step early             signoff run signoff/galangal_icp.toml --early build/galangal_icp/place.def --out build/ci/early
 step floorplan_check   make check-floorplan
+step regions_check_bad make check-regions-bad
 step route             make route
 step route_check       python3 tests/route/route_check.py build/galangal_icp/route_summary.rpt
 
