@@ -71,7 +71,7 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl flow/pdn.t
 $(eval $(call layout_stage,place,flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl flow/macro_clock.tcl,$(BUILD)/place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl flow/macro_clock.tcl,$(BUILD)/cts.odb))
-$(eval $(call layout_stage,eco,flow/eco.tcl flow/macro_clock.tcl,$(BUILD)/route.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl flow/macro_clock.tcl flow/clock_sizing.tcl,$(BUILD)/route.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl,$(BUILD)/eco.odb))
 
 # Clock arrival of the port registers and macro clock pins against their

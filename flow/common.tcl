@@ -191,7 +191,10 @@ proc adopt_region_cells {} {
 # regions one leaf of buf_2 drove two model-load registers south of lane 1's
 # inner bank row and one in its channel over 1,134 um of wire, at 422 ps of
 # slew at the typical corner. The channel's registers of such a net get a
-# buffer of the same size of their own, at their middle.
+# buffer of the same size of their own, at their middle, and the net's
+# driver, which then drives that buffer round the macros (593 um on trial
+# t24, 240 ps at its own registers with a buf_2), becomes a buf_8.
+# Placement estimates do not see the way round the macros.
 proc split_channel_clock_nets {pattern} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -238,6 +241,9 @@ proc split_channel_clock_nets {pattern} {
             insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins [get_pins $pins] \
                 -location [list $x $y] -buffer_name clkbuf_channel -net_name clknet_channel
             incr count
+        }
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
         }
     }
     puts "split_channel_clock_nets: $count clock nets split at the channel regions"

@@ -128,6 +128,19 @@ proc trim_port_clocks {route_args} {
         extract_corners {slow fast}
     }
 }
+# ------------------------------------------------------------------------------
+#  Clock tree sizing
+# ------------------------------------------------------------------------------
+# Tree buffers come down one size a round where clock-pin slew, the port
+# registers' window, the SRAM clock advance and setup allow
+# (flow/clock_sizing.tcl). The smaller tree is later, so the port budgets,
+# which follow the tree, are read again.
+source flow/clock_sizing.tcl
+size_clock_tree $route_args [file join $BUILD_DIR clock_sizing.rpt]
+load_constraints
+set_propagated_clock [all_clocks]
+extract_corners {slow fast}
+
 trim_port_clocks $route_args
 
 # The SRAM branches are tuned to their targets on the tree as it now stands.

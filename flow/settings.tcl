@@ -174,6 +174,13 @@ set HOLD_MARGIN        0.1
 # slow corner get a stronger clock driver after routing (flow/eco.tcl).
 set PORT_CLOCK_AIM     0.20
 set PORT_CLOCK_ROUNDS  5
+# Clock buffers are made one size smaller a round after the routed balance
+# (flow/clock_sizing.tcl), for up to CLOCK_SIZE_ROUNDS rounds, where clock
+# pins keep CLOCK_SIZE_SLEW_MARGIN under CTS_MAX_SINK_SLEW and the worst
+# setup slack at the slow corner loses at most CLOCK_SIZE_SETUP_LOSS.
+set CLOCK_SIZE_ROUNDS      3
+set CLOCK_SIZE_SLEW_MARGIN 0.02
+set CLOCK_SIZE_SETUP_LOSS  0.02
 # Hold ends that the closing repair leaves under HOLD_MARGIN get a delay cell
 # each (flow/eco.tcl), the worst HOLD_MEND_LIMIT of them a round, where their
 # setup slack is at least HOLD_MEND_SETUP_ROOM.
