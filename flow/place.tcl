@@ -115,8 +115,7 @@ tie_macro_pins $TIE_GROUP_SIZE $TIE_GROUP_SPAN
 # cells in no region, and would find no free rows. The cells then move
 # only locally, and the region check reads where they end. The placer's own
 # timing repairs are left out for the same reason (their buffers belong to
-# no region), and the setup repair after the design repair below stands in
-# for them.
+# no region), and a setup repair below stands in for them.
 proc join_unit_regions {} {
     set block [ord::get_db_block]
     set groups {}
@@ -253,6 +252,15 @@ proc place_capture_flops {} {
 place_capture_flops
 
 # ------------------------------------------------------------------------------
+#  Setup repair
+# ------------------------------------------------------------------------------
+# In place of the placer's own repairs (above). It runs before the chains
+# are stitched: after them it rebuilt the gates at the scan outputs and cut
+# the chains to 3,668 of 12,558 flops (trials t15 to t26).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_MARGIN
+
+# ------------------------------------------------------------------------------
 #  Scan chains
 # ------------------------------------------------------------------------------
 set chains [scan_stitch]
@@ -300,7 +308,6 @@ if {[llength $reset_buffers]} {
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
 # The shared tie cells are kept as they stand. Without that, the repairs
 # behind the tree put some of them back as a tie cell of each pin beside
 # the macro's far edge: on the first placement by regions, one drove
