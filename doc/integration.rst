@@ -15,9 +15,10 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``, with the view scripts of commit 1bf1c81) on the layout
-of the whole sign-off run full5 (release 1.1), built from a clean clone of
-commit 1bf1c81. The README gives the sign-off status. A new layout needs
+``make check-views``, with the view scripts of commit ee92c16) on the layout
+of the whole sign-off run full7 (release 1.2), built from a clean clone of
+commit ee92c16. Release 1.1's figures (run full5), where they differ, are
+given beside them. The README gives the sign-off status. A new layout needs
 both targets run again and its figures taken anew.
 
 2 Register ring
@@ -49,7 +50,9 @@ cycle. At the slow corner the models give at most 4.32 ns from the clock
 pin to ``ring_out_data`` (20 fF) and a setup of at most 3.84 ns at
 ``ring_in_data`` (3.46 ns at ``ring_in_valid``), so the chip's wire between
 the copies has about 42 ns, less the chip's ``ring_clk`` skew between the
-two clock pins.
+two clock pins. These ring figures were taken from release 1.1's views and
+were not taken again for release 1.2, whose ring node stands on the spine
+rather than in the north-east of the core.
 
 3 Clocks
 ========
@@ -73,25 +76,28 @@ models give the insertion for other transitions as their clock tree arcs.
 =======  ============  =========  ========  =========
 Corner   Clock         Early      Mean      Late
 =======  ============  =========  ========  =========
-slow     ``clk``       1.581 ns   2.102 ns  2.571 ns
-slow     ``ring_clk``  1.288 ns   1.401 ns  1.497 ns
-typ      ``clk``       1.013 ns   1.336 ns  1.613 ns
-typ      ``ring_clk``  0.828 ns   0.903 ns  0.964 ns
-fast     ``clk``       0.685 ns   0.904 ns  1.084 ns
-fast     ``ring_clk``  0.566 ns   0.624 ns  0.669 ns
+slow     ``clk``       1.950 ns   2.681 ns  3.200 ns
+slow     ``ring_clk``  1.135 ns   1.204 ns  1.274 ns
+typ      ``clk``       1.220 ns   1.662 ns  2.010 ns
+typ      ``ring_clk``  0.729 ns   0.774 ns  0.820 ns
+fast     ``clk``       0.808 ns   1.072 ns  1.324 ns
+fast     ``ring_clk``  0.503 ns   0.535 ns  0.569 ns
 =======  ============  =========  ========  =========
 
-The SRAM clock pins take their clock from branches of their own, 0.43 to
-0.55 ns ahead of the flops that capture their data at the slow corner
-(specification, section 8.5), which widens the spread between the early
-and the late figure. The chip's clock tree must allow for this latency at
-the ``clk`` pin of each copy. Because the registers see the clock about
-2.10 ns after the pin at the slow corner, the inputs need up to 1.61 ns of
-hold after the edge at the pin (``scan_in``, whose functional budget is the
-project's own; ``mdl_tdata`` 1.57 ns), and 0.70 ns at the fast corner.
-These are the largest hold checks of the models at zero transition. The
-figures are those of the views of release 1.1 (the layout of the whole
-sign-off run full5), built by ``make views`` and checked by
+The SRAM clock pins take their clock from branches of their own, about
+0.4 to 0.6 ns ahead of the flops that capture their data at the slow
+corner (specification, section 8.5), which widens the spread between the
+early and the late figure. The chip's clock tree must allow for this
+latency at the ``clk`` pin of each copy. Because the registers see the
+clock about 2.68 ns after the pin at the slow corner, the inputs need up
+to 2.26 ns of hold after the edge at the pin (``pts_tdata``;
+``mdl_tdata`` 2.12 ns), and 0.89 ns at the fast corner. These are the
+largest hold checks of the models at zero transition. Release 1.2's tree
+is 0.58 ns later than release 1.1's at the slow corner (mean 2.102 ns,
+inputs' hold up to 1.61 ns there and 0.70 ns at the fast corner), because
+its buffers were sized down for power (specification, section 8.5). The
+figures are those of the views of release 1.2 (the layout of the whole
+sign-off run full7), built by ``make views`` and checked by
 ``make check-views``.
 
 4 Resets
@@ -209,8 +215,9 @@ Net      Pitch of each net   Strap centres (y, um)          Feed points
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.62% on ``VDD``
-(7.41 mV) and 0.45% on ``VSS`` (sign-off run full5), against the block's
+counted in the block. With these feeds the drop is 0.39% on ``VDD``
+(4.62 mV) and 0.68% on ``VSS`` (8.13 mV, sign-off run full7; release 1.1:
+0.62% and 0.45%), against the block's
 share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
 their own drop. A chip strap that misses a feed point, or a wider pitch,
 leaves these figures without cover.

@@ -646,9 +646,81 @@ are mirrored about a channel of about 60 um at the west edge, just above
 the level of the lane's inner bank row (below it in lane 1), so that the
 wiring between the bank channel and the lane logic crosses the line of the
 inner bank row along the whole width west of the bank block as well as
-through the gap. The loader sits at the west edge, the histogram,
-iteration control and solver on the spine along the centre line, and the
-pose output at the east edge.
+through the gap.
+
+The logic is held in placement regions that follow the data flow. Each
+lane has its own half. The histogram, iteration control, solver, ring node
+and both crossings stand on the spine, a band along the centre line
+between the lanes, and the pose output at the spine's east end beside its
+pins. The point loader and model loader stand in the north-west corner,
+where their pins are. The ring node stands on the spine rather than at its
+pins, because its configuration registers fan out to several hundred wires
+and its ring port has 34; in the north-west corner it sent those wires
+down the 209 um strip between the point buffers and the bank block, the
+only way south from that corner below Metal5, and global routing
+overflowed there. The regions are found by query from the placed macros in
+the floorplan stage and derived as follows. The utilization of 72% is the
+placed block's outside the channels, repair and tie cells included, which
+is about 66% of the scan netlist.
+
+===============  ===============================  ============  ==============================
+Region           Units                            Cell area     Size
+===============  ===============================  ============  ==============================
+spine            histogram, iteration control,    500,000 um2   404.46 um high, from the bank
+                 solver, ring node, crossings                   block's west edge less its halo
+                                                                (x = 617.28 um) to the east
+                                                                edge less the pose output
+pose             pose output                      13,500 um2    49.92 x 404.46 um at the
+                                                                spine's east end
+edge             point loader, model loader       39,800 um2    606.24 x 94.50 um, the
+                                                                north-west corner
+lane 0, lane 1   each lane                        about         the rest of the lane's half,
+                                                  676,000 um2   channel regions excepted
+===============  ===============================  ============  ==============================
+
+The spine's height holds its units at 72% over its width less the pose
+output (1,719.84 um), in whole rows. Its middle lies
+18.90 um south of the centre line, so that lane 1, which gives up the
+north-west corner to the loaders, has as much room as lane 0 (each lane's
+region is then about 74% full at global placement). The channel regions
+(section 8.5) lie inside the lane regions and keep their own cells.
+
+The placer closes a region that holds cells to every other cell, so the
+regions bind global placement only. Cells of no unit with a region (the
+top level, the reset synchronizers and the tie cells) join the region of
+most of their neighbours for it, and the regions are taken out once the
+cells are placed: the clock tree, the repairs and the legalizer then place
+their new cells by their neighbours, and the cells move only locally. The
+model-load registers of lane 0, which carry the model from the north-west
+corner to the lane's banks, stand in lane 0's region at its edge nearest
+the model loader.
+
+A lane keeps at least 98% of its cell area in its own half, and the
+solver, histogram and iteration control each keep at least 90% on the
+spine, on the placed and on the final layout (``tests/check_regions.tcl``,
+in CI and in the project's checks). A cell counts in the unit whose
+registers, macros or ports it drives, as in section 2. The table gives the
+share of each unit's cell area in its own place on the final layout of
+release 1.2 (sign-off run full7, ``make unit-report``) and on that of
+release 1.1, placed without regions.
+
+===================  ==============  ===========  ===========
+Unit                 Own place       Release 1.2  Release 1.1
+===================  ==============  ===========  ===========
+lane 0               southern half   99.7%        62.8%
+lane 1               northern half   100.0%       58.7%
+solver               spine           98.6%        76.6%
+histogram            spine           100.0%       0.3%
+iteration control    spine           99.3%        13.0%
+ring node            spine           99.6%        0.6%
+crossings            spine           99.9%        12.0%
+pose output          spine           99.9%        35.1%
+point loader         edge            79.9%        0.0%
+model loader         edge            99.5%        44.9%
+===================  ==============  ===========  ===========
+
+Part of the point loader stands beside the point buffers' channels, which
+it writes, below the corner.
 
 Pins are placed by edge: ``pts_*`` west, ``pose_*`` east, ``mdl_*``,
 ``ring_*``, ``ring_clk`` and ``ring_rst_n`` north, and ``clk``,
@@ -719,6 +791,37 @@ macro output is captured in flops beside its pins, so the SRAM clock
 advance below spends none of the window. Some capture flops are port
 registers themselves.
 
+Clock tree power
+~~~~~~~~~~~~~~~~
+
+The clock tree is the block's largest share of power that the layout
+decides: on release 1.1, 16.1 of 92.1 mW on the sign-off workload, against
+41.5 mW in the flops' own internal power, which the RTL decides. Its
+leaves aim at 0.14 ns of slew at the slow corner, not at the libraries'
+84 ps. At that aim most leaves are buf_2, where 84 ps made 1,686 of the
+tree's buffers buf_4 (clock power 18.4 mW). A leaf's registers that stand
+on both sides of a channel's edge are split, the channel's registers
+getting a buffer of their own and the leaf becoming a buf_8, because the
+placement estimate does not see the wire round the macros between them.
+
+After the routed balance, the closing stage sizes the tree's buffers down,
+one size a round for up to three rounds, largest cells first
+(``flow/clock_sizing.tcl``). A change is kept where every register clock
+pin stays at least 0.02 ns under the 0.20 ns limit at the slow corner,
+every port register within 0.20 ns of their mean, every SRAM within its
+advance window and setup within 0.02 ns of its value before the step, all
+on the slow corner's extraction, and each kept round is routed and
+extracted before it is judged again. The SRAM branches and their taps'
+sizes stay. The smaller tree is later, so the port budgets are read again
+afterwards, and the hold repair follows. On release 1.2 (full7) the step
+made 1,191 of the 2,567 buffers of clk's tree smaller, 867 of them buf_2 to
+buf_1, and the tree's power at the slow corner fell from 9.67 to 8.83 mW
+(report_power of the clock group); sign-off's clock power on the workload
+is 13.49 mW. The smaller tree is 0.58 ns later at the slow corner, which
+moves the port timing (integration notes, section 3), and it left 135 hold
+ends under the margin at the fast corner, which the hold repair then mended
+with more buffers (1,203 hold buffers on full7 against 727 on release 1.1).
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
@@ -734,15 +837,19 @@ each other across a channel (two pairs in each lane's bank block, and each
 lane's two point buffers) has a branch of its own instead: a string of
 buffers, one for about every 350 um of way, from a tree net early enough
 that its latency and the branch's delay meet the target. The tap is an
-ungated tree net whose driver is a buf_8 or buf_16 and which feeds no other
-branch, so that the branch's load does not slow the registers under it.
-The branches are built after the tree's balance, tuned on placement
-estimates in the clock-tree stage, tuned again on the slow corner's
-extraction after routing and after the closing stage's balance (each
-change routed before it is judged), and are kept dont_touch through the
-repairs. The clock-tree stage fails when a macro lies outside its window,
-and so do the clock spread reports after the tree and after closure, and
-CI's clock check on the layout that CI routes.
+ungated tree net whose driver is a buf_4, buf_8 or buf_16 and which feeds
+no other branch. A buf_4 tap can slow the port registers under it, which
+the closing stage's trim brings back; without buf_4 taps, the tree that
+aims at 0.14 ns (above) had too few nets at the latencies that the branches
+need. A branch's buffers take one size, or the smaller of two neighbouring
+sizes for the first of them and the larger for the rest, whichever comes
+nearest its target. The branches are built after the tree's balance, tuned
+on placement estimates in the clock-tree stage, tuned again on the slow
+corner's extraction after routing and after the closing stage's balance
+(each change routed before it is judged), and are kept dont_touch through
+the repairs. The clock-tree stage fails when a macro lies outside its
+window, and so do the clock spread reports after the tree and after
+closure, and CI's clock check on the layout that CI routes.
 
 The window follows from what the advance costs and gains, measured on
 release 1.0 (macro clocks 0.0 to 0.58 ns after their capture flops) and on
@@ -779,21 +886,22 @@ of lane 0's banks 1 and 3 and of its point buffers leave one level higher
 than lane 0's clock gate, and those four reads lose 0.017 ns of credit at
 the slow corner (0.076 to 0.059 ns) and 0.007 ns at the fast corner.
 
-As built on release 1.1 (the whole sign-off run full5), the advance of
+As built on release 1.2 (the whole sign-off run full7), the advance of
 each macro at the slow corner in ``func``, from the clock spread reports
 after the tree (placement estimates) and after closure (extraction):
 
-=====================  =====================  =======  ============  ============
-Branch (macros)        Tap                    Buffers  After tree    Final
-=====================  =====================  =======  ============  ============
-lane 0 banks 0 and 2   ``clknet_7_2_0_clk``   2        0.478, 0.468  0.483, 0.504
-lane 0 banks 1 and 3   ``clknet_5_2_0_clk``   3        0.506, 0.506  0.541, 0.553
-lane 0 point buffers   ``clknet_3_0__f_clk``  6        0.488, 0.511  0.454, 0.467
-lane 1 banks 0 and 2   ``clknet_5_0_0_clk``   4        0.440, 0.439  0.476, 0.487
-lane 1 banks 1 and 3   ``clknet_6_4_0_clk``   3        0.527, 0.526  0.496, 0.529
-lane 1 point buffers   ``clknet_6_0_0_clk``   3        0.543, 0.568  0.427, 0.451
-=====================  =====================  =======  ============  ============
+=====================  ======================  =======  ============  ============
+Branch (macros)        Tap                     Buffers  After tree    Final
+=====================  ======================  =======  ============  ============
+lane 0 banks 0 and 2   ``clknet_leaf_0_clk``   6        0.493, 0.493  0.539, 0.539
+lane 0 banks 1 and 3   ``clknet_3_0__f_clk``   7        0.518, 0.527  0.495, 0.527
+lane 0 point buffers   ``clknet_6_2_0_clk``    4        0.474, 0.504  0.488, 0.435
+lane 1 banks 0 and 2   ``clknet_6_1_0_clk``    2        0.452, 0.437  0.411, 0.393
+lane 1 banks 1 and 3   ``clknet_4_0_0_clk``    5        0.525, 0.525  0.496, 0.519
+lane 1 point buffers   ``clknet_6_0_0_clk``    3        0.501, 0.518  0.510, 0.495
+=====================  ======================  =======  ============  ============
 
 Figures are in ns, high or outer macro first (point buffers: high, low).
-At the fast corner the advance is 0.19 to 0.25 ns, not judged against the
-window.
+At the fast corner the advance is 0.16 to 0.22 ns, not judged against the
+window. On release 1.1 (full5) the final advances lay between 0.427 and
+0.553 ns.

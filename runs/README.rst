@@ -47,6 +47,19 @@ t13 tune after trim   eco          n/a       n/a      n/a       0 (b)     0     
 full5 (1bf1c81)       sign-off     +0.175    0.000    +0.100    0 (b)     0          full5: PASS, 28
 t14 balance by total  eco          n/a       n/a      n/a       0 (b)     0          clk round undone
 rel2 (ad59b97)        sign-off     +0.175    0.000    +0.100    0 (b)     0          --release: PASS, 30
+t15 first regions     route        n/a       n/a      n/a       n/a       39,617     stopped, NW junction
+t18 regions at 72%    global rt    n/a       n/a      n/a       (f)       n/a        24,028 (f), strip
+so_t19 ring on spine  sign-off (d) +0.182    0.000    +0.100    (f)       0          95.48 mW, elec. FAIL
+t20 slew aim 0.14     clock tree   0.000     0.000    +0.10     n/a       n/a        4 macros outside
+so_t21 buf_4 taps     sign-off (d) +0.144    0.000    +0.096    0 (b)     0          91.72 mW, clk slew FAIL
+so_t22 slew aim 0.12  sign-off (d) +0.358    0.000    +0.101    0 (b)     0          92.35 mW, elec. FAIL
+t23 recover power     clock tree   0.000     0.000    +0.10     n/a       n/a        nothing resized
+so_t24 split nets     sign-off (d) +0.157    0.000    +0.097    0 (b)     0          91.24 mW, clk slew FAIL
+so_t26 tree sizing    sign-off (d) +0.183    0.000    +0.091    0 (b)     0          89.20 mW, 4 of 4 pass
+so_t27 sizing, 0.145  sign-off (d) +0.152    0.000    +0.093    0 (b)     0          90.05 mW, 4 of 4 pass
+full6 (8f93fb1)       gds          n/a       n/a      n/a       0 (b)     0          stopped: scan cut
+t28 scan order        placement    0.000     0.000    -0.47     n/a       n/a        16 chains, 12,558
+full7 (ee92c16)       sign-off     +0.156    0.000    +0.092    0 (b)     0          full7: PASS, 28
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -66,6 +79,10 @@ own figures, other rows the flow's.
 (e) The flow's setup slack on the 200 worst ends less sign-off's, worst
 case, with nominal and then corner RC (``2026-12-24-closure.rst``).
 
+(f) Sum of the congestion that global routing reports over the adjusted
+capacity, in tracks: 24,028 on t18 and 13,031 on t19, against 6,661 on
+release 1.1; detailed routing then decides.
+
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
@@ -73,5 +90,9 @@ onwards and of the whole sign-off runs to full3 in
 ``2026-12-25-release.rst``, and those of the SRAM clock advance (t1 to t14,
 full5 and rel2) in ``2026-12-25-advance.rst``. Trials t1 to t13 started from
 the placed database of full4, t14 from the routed database of full5; a
-trial without a sign-off row gives the flow's own figures.
+trial without a sign-off row gives the flow's own figures. The records of
+the placement regions and the power recovery (t15 to t28, full6, full7)
+are in
+``2026-12-25-regions.rst``; those trials started from the synthesized
+netlist of full5.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
