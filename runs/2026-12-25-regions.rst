@@ -271,7 +271,17 @@ DRC alone 57, beside the other checks), then ``make checks`` 2. Closing lines of
       rebuilt, levels, faults, record
 
 The commit's configuration did not yet hold release 1.2's power goals,
-which were added after it. @GOALS_RUN@
+which were added after it. A second run on the same layout with the
+configuration that holds them (``signoff run --only power,goals``, run
+so_full7_goals) gave::
+
+    fail power_mw: 89.533 (at most 89.4)
+    clock_power_mw: 13.495 (at most 14.96), pass
+
+The other goals read figures that only the whole run measures, so that
+run reported them as errors; the whole run full7 passed them. The power
+goal stands in ``signoff/pending`` with its figure and the three attempts
+of section 3.
 
 ``make checks`` passed on the layout, the region shares among them
 (lane 0 99.72% and lane 1 99.99% in their halves; solver 98.55%,

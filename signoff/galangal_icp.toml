@@ -43,6 +43,17 @@ input_ns = [0.0, 3.9]
 figure = "setup_slack_ns"
 min    = 0.10
 
+# Release 1.2's own targets: power on the sign-off workload at most 3% below
+# release 1.1's 92.13 mW, and clock power no more than release 1.0's. These
+# are the project's targets, not limits of the specification.
+[[goal]]
+figure = "power_mw"
+max    = 89.4
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 14.96
+
 # ------------------------------------------------------------------------------
 #  Memories
 # ------------------------------------------------------------------------------

@@ -9,13 +9,75 @@ on the chip.
 
 ![Floorplan of the routed layout](doc/layout.png)
 
-The picture is the layout of the whole sign-off run full5 (`make picture`),
-with the signal wiring left out. Cells are coloured by unit: lane 0 green,
+The picture is the layout of the whole sign-off run full7 of release 1.2
+(`make picture`), with the signal wiring left out. Cells are coloured by unit: lane 0 green,
 lane 1 yellow, solver cyan, point and model loaders magenta, pose output red,
 ring node and crossings purple, histogram and iteration control blue. The
 SRAMs are the labelled grey blocks, the channel regions the grey bands between
 each lane's bank rows and between its point buffers, the TopMetal1 supply
 straps the light upright lines, and the pins the triangles at the edges.
+
+## Release 1.2
+
+Release 1.2 places the logic by its data flow, as the specification's
+floorplan plans (section 8.2): each lane in its own half, the histogram,
+iteration control, solver, ring node and crossings on a spine along the
+centre line, the pose output at the spine's east end and the loaders in the
+north-west corner. It builds a leaner clock tree and sizes the tree down
+after routing (section 8.5). The RTL, the netlist, the outline and the
+constraints are those of release 1.1.
+
+The layout of release 1.2 is the one built by `make signoff` from a clean
+clone of commit ee92c16 (run full7: every stage from committed files, the
+whole sign-off run with `--record`, then `make checks`). The verdict is
+**SIGNOFF OPEN**: the run itself gave SIGNOFF PASS with 28 checks, but its
+commit did not yet hold release 1.2's power goals; judged with them
+(`--only power,goals` on the same layout, run so_full7_goals), the power
+goal fails (89.53 mW against 89.4) and the clock power goal passes
+(13.49 mW against 14.96), and the power goal stands in `signoff/pending`
+after three attempts. CI (`.ci/run`) passed 21 of 21 steps on commit ee92c16,
+with the region check and its bad-input step. `runs/2026-12-25-regions.rst`
+holds the measurements of release 1.1, the trials and the closing lines of
+the reports.
+
+**Release 1.1 stays the release.** Release 1.2 meets its clock power goal
+and misses its power goal by 0.13 mW, and five figures of release 1.1 got
+worse with the leaner clock tree (marked below), where release 1.2's
+targets ask them to stay or improve. Each stands in `signoff/pending` with
+its figure and cause, and the layout of release 1.1 remains the one to
+hand off until they are closed.
+
+The table gives the targets of release 1.2 against its results (run full7
+unless named) and release 1.1's figures (run full5).
+
+| Target | Goal | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| Lanes in their own halves, final layout | at least 98% of each lane's cell area | lane 0 99.7%, lane 1 100.0%; placed 99.8%, 99.99% | 62.8%, 58.7% |
+| Spine units on the spine, final layout | at least 90% each | solver 98.6%, histogram 100.0%, control 99.3% | 76.6%, 0.3%, 13.0% |
+| Power on the sign-off workload | at most 89.4 mW (release 1.2's goal) | **89.53 mW, missed by 0.13 mW** (pending) | 92.13 mW |
+| Clock power | at most 14.96 mW (release 1.2's goal) | 13.49 mW | 16.07 mW |
+| Setup slack, slow corner, func | at least +0.10 ns | +0.156 ns | +0.175 ns |
+| Hold slack, fast corner | at least +0.05 ns | +0.092 ns | +0.0996 ns |
+| SRAM clock advance, slow corner, func | 0.5 +- 0.15 ns for every macro | 0.393 to 0.539 ns, all 12 within | 0.427 to 0.553 ns |
+| Clock-pin slew at typical | at most 150 ps; release 1.1's figure or better | **110.6 ps, worse** (pending) | 90.7 ps |
+| Port-register clock arrival | within 0.5 ns of the mean; 1.1's figure or better | **0.221 ns, worse** (pending) | 0.134 ns |
+| Static IR drop at the assumed feed points | at most 3%; 1.1's figures or better | VDD 0.385% (better), **VSS 0.677%, worse** (pending) | VDD 0.617%, VSS 0.454% |
+| Slew, load, fanout | Liberty limits; 1.1's figures or better | none over; worst load 275.4 fF (better); **worst slew at 96% of its limit** (2.413 of 2.507 ns at a hold cell, worse, pending); fanout 8 | none over; 278.8 fF; 0.449 of 0.595 ns; 8 |
+| Outline | 3:2, frozen die area 3,865,997 um2 | unchanged: 2398.08 x 1598.94 um | same |
+| DRC, LVS, antennas, routing | clean, no waiver | pass; 0 router violations; density not checked by sign-off | pass |
+| Routed wire length | reported | 6,978,175 um (+2.5%) | 6,808,427 um |
+| Hold buffers | counted (`make costs`) | 1,203, of which 386 feed SRAM inputs alone (more) | 727, 77 |
+| Clock insertion, slow corner, mean | follows the tree (integration notes) | 2.68 ns; inputs' hold up to 2.26 ns | 2.10 ns; 1.61 ns |
+| Pass, point and pose latency | at most 692, 18 and 180 cycles | 672, 16, 160 | same |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, without the power goals; **power goal fails** with them (so_full7_goals): OPEN | PASS, 28; release bars 30 (rel2) |
+
+### Rebuilding releases 1.1 and 1.0
+
+Release 1.1 is rebuilt by `make signoff` at commit 1bf1c81 from a clean
+checkout (run full5); `signoff run signoff/galangal_icp.toml --release` at
+commit ad59b97 judged it (run rel2, SIGNOFF PASS with 30 checks). Release
+1.0 is rebuilt by `make signoff` at commit 5ab2679 (run full4, judged by
+run rel1 at a40adf3).
 
 ## Release 1.1
 
@@ -65,54 +127,53 @@ data paths of `clk` are the lane multipliers, such as
 `gen_lane[1].u_lane.u_sums.u_s01.upper_product[25]` (+0.394 ns), and the
 SRAM reads follow at +0.71 ns (full5).
 
-### Rebuilding release 1.0
-
-Release 1.0 is rebuilt by `make signoff` at commit 5ab2679 from a clean
-checkout (run full4); `signoff run signoff/galangal_icp.toml --release` at
-commit a40adf3 judged it (run rel1, SIGNOFF PASS with 30 checks).
-
 ## Status
 
 Closed: specification, reference model, RTL (frozen), self-checking
 testbench (the bench measures the point and pose latencies itself in every
 pass on RTL and holds the status registers to them), coverage and mutants,
 the one-lane run (finding R4), the ring register map against the RTL,
-constraints by mode, synthesis, floorplan with a 3:2 die, scan (16 chains),
-power grid, placement, clock tree with the SRAM clock advance, routing, the
+constraints by mode, synthesis, floorplan with a 3:2 die and placement
+regions by data flow, scan (16 chains), power grid, placement, clock tree
+with the SRAM clock advance and its sizing after routing, routing, the
 closing repair at sign-off's RC corners, GDS, the hand-off views, and the
-whole sign-off run full5 from a clean clone: SIGNOFF PASS with 28 checks. The project's own
-checks (`make checks`) pass on that layout: scan shift through every
-chain, four-state reset on the RTL and the synthesized and final netlists,
-two copies on one ring, the layout facts, the latency probes, one lane and
-the ring map.
+whole sign-off runs full5 (release 1.1) and full7 (release 1.2) from clean
+clones. The project's own checks (`make checks`) pass on full7's layout:
+scan shift through every chain, four-state reset on the RTL and the
+synthesized and final netlists, two copies on one ring, the layout facts,
+the latency probes, one lane, the ring map and the region shares.
 
 Open items and weaknesses, written down plainly:
 
-- The branches are tuned to 0.5 +- 0.05 ns where the taps allow; on full5
-  the final advances lie between 0.427 and 0.553 ns. Lane 1's point
-  buffers (0.427 and 0.451 ns) were built again in every round of the
-  closing stage's tuning without coming nearer (`runs/2026-12-25-advance.rst`).
+- Release 1.2 misses its power goal by 0.13 mW, and five figures of
+  release 1.1 got worse with it: clock-pin slew, the port-register window,
+  the static IR drop on VSS and the worst slew against its limit (each
+  within its limit), and the inputs' hold at the pins (2.26 against
+  1.61 ns at the slow corner). Each stands in `signoff/pending` with its
+  figure and cause; release 1.1 stays the release. The clock power that the
+  goals ask for and release 1.1's sharp clock edges could not be had
+  together on this RTL: all that release 1.2 saves is in the clock.
+- The sized tree leaves more hold ends for the repair: 1,203 hold buffers
+  on full7 against 727 on release 1.1, 386 of them feeding SRAM inputs
+  alone (77).
+- The regions bind global placement only, because the placer closes a
+  region that holds cells to every other cell; the cells then move only
+  locally, and the region check reads where they end (placed and final).
+  Part of the point loader (80% in its corner) stands beside the point
+  buffers' channels, below the corner.
+- Cells that the repairs add at macro pins can land beside the macro's far
+  edge and drive a long wire round it (up to 1.3 mm on release 1.1, 1.1 mm
+  on the trials), because the channel regions are closed to cells of no
+  region; on trial so_t22 one such hold cell broke an SRAM data pin's slew
+  limit by 0.005 ns. The layouts that were signed off met every limit.
+- The branches are tuned to 0.5 +- 0.05 ns where the taps allow; on full7
+  the final advances lie between 0.393 and 0.539 ns, lane 1's banks 0 and
+  2 lowest.
 - The closing stage puts a delay cell beside each hold end that the hold
-  repair leaves (seen needed on trial t5); since the strong-tap trials no
-  layout has left one, so the step has not run on the released layout.
+  repair leaves (seen needed on trial t5 of release 1.1); no layout since
+  has left one, so the step has not run on a released layout.
 - The advance is judged at the slow corner in func only. At the fast corner
-  it is 0.19 to 0.25 ns, which the window does not cover.
-- The reads of lane 0's banks 1 and 3 and of its point buffers lose
-  0.017 ns of clock reconvergence credit at the slow corner, because their
-  branches leave the tree above lane 0's clock gate.
-- The port registers of `clk` are held near their mean after routing by a
-  trim that enlarges clock buffers (up to five rounds); the routed balance
-  itself keeps no round for `clk` on this layout.
-- Three figures of release 1.0 got worse, each within its limit: power
-  (92.1 against 90.5 mW; clock power 16.1 against 15.0 mW), the static IR
-  drop on VSS (0.454% against 0.444%) and the worst data-pin slew (0.449
-  against 0.348 ns at the slow corner, on an SRAM data pin of lane 1's
-  point buffers). On 1.0 the routed balance of the closing stage kept a
-  round that made 137 buf_8 and 16 buf_16 of the tree smaller; on 1.1 it keeps
-  none, and the tree stays as built, with 21 branch buffers and 18
-  enlargements from the port register trim on top. A trial that let the
-  balance judge rounds by total slack (t14) had its round undone all the
-  same, for clock-pin slew, so this stays open.
+  it is 0.16 to 0.22 ns on full7, which the window does not cover.
 - The flow's extraction and sign-off's still differ a little (up to 13 ps of
   setup, 33 ps of hold and 5 fF of load on the measured ends), which the
   repair margins cover.
@@ -123,9 +184,6 @@ Open items and weaknesses, written down plainly:
   registers, because sign-off's bench may not reach inside the design; the
   bench's own latency measurement runs in `make bench-probes` and in CI.
 - Six mutants survive, each explained in `tb/README.rst`, section 7.
-- Lane 1's logic fills the west strip round lane 0's point buffers, and the
-  solver sits in the east half rather than on the centre spine of the
-  specification's floorplan (section 8.2); timing closes with it as it is.
 
 The project's configuration adds a functional input budget on `scan_in`
 (the library checks setup at the scan input in every mode). It is a tighter
@@ -146,8 +204,8 @@ a review or a failing test.
 LEF abstract with antenna values, the routed netlist, Liberty at slow, typ and
 fast (func), SPEF at each corner's sign-off RC corner, and a standalone SDC for
 func and shift. The views were last built by the view scripts of commit
-1bf1c81 on the layout of full5, and the check passed with every sampled
-Liberty arc within 1.99 ps of the layout's own timing (140 arcs a corner).
+ee92c16 on the layout of full7, and the check passed with every sampled
+Liberty arc within 4.51 ps of the layout's own timing (140 arcs a corner).
 The views are build results and are not committed.
 `doc/integration.rst` gives the pins, clocks and insertion delays, resets,
 power straps and feed points, blockages and antenna handling.
@@ -166,6 +224,9 @@ step each one runs).
     make views check-views
     make check-clock    # clock spread and SRAM clock advance after the tree and after routing
     make costs          # what the SRAM clock advance costs, on the final layout
+    make check-floorplan    # floorplan targets and the unit regions, on the placed layout
+    make check-regions-bad  # the region check must fail on release 1.1's placement
+    make unit-report    # cell area by unit and place, wire length by class, power by unit
     make picture        # doc/layout.png from the final DEF
 
 `build/` is a link to a folder outside the checkout. Documents are in `doc/`
