@@ -659,9 +659,9 @@ and its ring port has 34; in the north-west corner it sent those wires
 down the 209 um strip between the point buffers and the bank block, the
 only way south from that corner below Metal5, and global routing
 overflowed there. The regions are found by query from the placed macros in
-the floorplan stage and derived as follows. The utilization of 72% is the
-placed block's outside the channels, repair and tie cells included, which
-is about 66% of the scan netlist.
+the floorplan stage and derived as follows. The utilization of 72% is what
+the placed block reaches outside the channels with its repair and tie
+cells, which the starting utilization of 66% of section 8.1 becomes.
 
 ===============  ===============================  ============  ==============================
 Region           Units                            Cell area     Size
@@ -679,11 +679,12 @@ lane 0, lane 1   each lane                        about         the rest of the 
 ===============  ===============================  ============  ==============================
 
 The spine's height holds its units at 72% over its width less the pose
-output (1,719.84 um), in whole rows. Its middle lies
-18.90 um south of the centre line, so that lane 1, which gives up the
-north-west corner to the loaders, has as much room as lane 0 (each lane's
-region is then about 74% full at global placement). The channel regions
-(section 8.5) lie inside the lane regions and keep their own cells.
+output (1,719.84 um), in whole rows. Its middle lies 18.90 um south of the
+centre line, so that lane 1, which gives up the north-west corner to the
+loaders, has as much room as lane 0 (each lane's region is then about 74%
+full at global placement). The channel regions, which hold the registers
+at the macros' pins in the channels between facing macros, lie inside the
+lane regions and keep their own cells.
 
 The placer closes a region that holds cells to every other cell, so the
 regions bind global placement only. Cells of no unit with a region (the
