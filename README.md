@@ -67,7 +67,7 @@ unless named) and release 1.1's figures (run full5).
 | DRC, LVS, antennas, routing | clean, no waiver | pass; 0 router violations; density not checked by sign-off | pass |
 | Routed wire length | reported | 6,978,175 um (+2.5%) | 6,808,427 um |
 | Hold buffers | counted (`make costs`) | 1,203, of which 386 feed SRAM inputs alone (more) | 727, 77 |
-| Clock insertion, slow corner, mean | follows the tree (integration notes) | 2.68 ns; inputs' hold up to 2.26 ns | 2.10 ns; 1.61 ns |
+| Clock insertion, slow corner, mean | follows the tree (integration notes); inputs' hold 1.1's or better | 2.68 ns; **inputs' hold up to 2.26 ns, worse** (pending) | 2.10 ns; 1.61 ns |
 | Pass, point and pose latency | at most 692, 18 and 180 cycles | 672, 16, 160 | same |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, without the power goals; **power goal fails** with them (so_full7_goals): OPEN | PASS, 28; release bars 30 (rel2) |
 
