@@ -35,8 +35,9 @@ commit did not yet hold release 1.2's power goals; judged with them
 (`--only power,goals` on the same layout, run so_full7_goals), the power
 goal fails (89.53 mW against 89.4) and the clock power goal passes
 (13.49 mW against 14.96), and the power goal stands in `signoff/pending`
-after three attempts. CI (`.ci/run`) passed 21 of 21 steps on commit ee92c16,
-with the region check and its bad-input step. `runs/2026-12-25-regions.rst`
+after three attempts. CI (`.ci/run`) passed 21 of 21 steps on commits
+ee92c16 and a1693b0 (10 minutes at 8 threads), with the region check and
+its bad-input step; later commits change documents only. `runs/2026-12-25-regions.rst`
 holds the measurements of release 1.1, the trials and the closing lines of
 the reports.
 
