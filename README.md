@@ -207,6 +207,8 @@ fast (func), SPEF at each corner's sign-off RC corner, and a standalone SDC for
 func and shift. The views were last built by the view scripts of commit
 ee92c16 on the layout of full7, and the check passed with every sampled
 Liberty arc within 4.51 ps of the layout's own timing (140 arcs a corner).
+The views of release 1.1, which stays the release, come from `make views`
+at commit 1bf1c81 on full5's layout, where the check passed within 1.99 ps.
 The views are build results and are not committed.
 `doc/integration.rst` gives the pins, clocks and insertion delays, resets,
 power straps and feed points, blockages and antenna handling.
