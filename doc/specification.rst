@@ -524,7 +524,8 @@ Clock         func      shift     Drives
 ============  ========  ========  =========================================
 
 Integrated clock gates with a test enable gate each lane's datapath and
-the solver. Their test enable is ``scan_en``.
+the solver, and 120 more gate register groups (section 6.4). Their test
+enable is ``scan_en``.
 
 6.2 Resets
 ----------
@@ -570,6 +571,121 @@ In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both
 are 1: the reset synchronizer outputs are bypassed to the reset pins, the
 clock gates are open, and the 16 scan chains shift from ``scan_in`` to
 ``scan_out`` at 20 MHz. ``scan_out`` is held at 0 while ``scan_en`` is 0.
+
+6.4 Register clock gating
+-------------------------
+
+Beside the coarse gates of the lanes and the solver, every group of at
+least 8 flops that loads under one condition has a clock gate of its own
+(``icp_clock_gate``), unless that condition is true in 90% or more of the
+cycles in which the group's parent clock runs. The gate's enable is the
+group's load condition and its test enable is ``scan_en``. The group has no
+hold multiplexer, so the gate carries the function: a gate held open
+changes what the register holds. A group keeps the clock it had before, so
+a group inside a lane or the solver has its gate behind that unit's coarse
+gate, and a group on ``clk`` has its gate on ``clk``. No coarse enable is
+part of a group's enable. The SRAMs and the ``ring_clk`` domain are not
+gated.
+
+A group's duty is the share of its parent clock's running cycles in which
+its enable is high, on the sign-off workload (the testbench's sustained
+run, counted by ``make gating-duty``). The power of a group is that of its
+flops in sign-off's instance power table of release 1.2 (run full7), and
+its expected saving is that power times the share of cycles in which the
+gate is closed. The table below lists the gates by kind, with savings in
+mW. The parent ``lane`` is a lane's datapath clock and ``solver`` the
+solver's.
+
+=====================================  =====  ======  ============================================  =====  =========  ======
+Group (unit)                           Gates  Parent  Enable                                        Flops  Duty (%)   Saving
+=====================================  =====  ======  ============================================  =====  =========  ======
+point beat (loader)                    1      clk     ``pts_tvalid & pts_tready``                   65     18.3       0.27
+point window and box (loader)          2      clk     ``window_free | store``, ``keep_point``       77     18.3       0.29
+point word (loader)                    1      clk     ``keep_point``, valid-qualified               73     18.3       0.31
+model beat, count, row (model loader)  3      clk     beat taken, row in range, ``beat_valid``      150    4.6        0.79
+window configuration (control)         1      clk     ``start``                                     269    0.0        1.32
+latency records, results (control)     4      clk     window start or a new worst, result load      82     0.0        0.44
+pose data (pose output)                1      clk     ``load``                                      160    0.0        0.73
+histogram bins                         64     clk     ``clear | hit_0[k] | hit_1[k]``               704    0.1-41.6   3.76
+kept sum, search, target (histogram)   3      clk     clear or a candidate, search                  48     0.1-50.3   0.19
+trim threshold (histogram)             1      clk     search step, valid-qualified                  18     0.3        0.10
+solver step                            1      clk     ``accept | busy``, valid-qualified            8      14.6       0.03
+configuration sink data (crossing)     1      clk     ``sink_capture``                              253    2.6        1.29
+status hold register (crossing)        1      clk     ``launch``                                    212    2.6        0.98
+solver elements and derived terms      25     solver  element write, ``finish & ~end_run``          874    0.7-2.7    0.56
+multiplier, scale, CORDIC (solver)     4      solver  ``start``, ``start | running``                266    3.4-25.3   0.17
+reciprocal (solver)                    7      solver  ``start | running``, digit, valid-qualified   229    2.7-45.9   0.14
+=====================================  =====  ======  ============================================  =====  =========  ======
+
+The 120 gates hold 3,488 flops whose clock pins took 11.82 mW on release
+1.2, and the expected saving at the flops is 11.36 mW. A trial layout of
+the gated RTL (trial t33, with release 1.2's placement and a tree that aims
+at 0.14 ns without the sizing step) took 77.40 mW on the workload in
+sign-off's power check: the sequential cells 36.43 mW against 47.31 mW on
+release 1.2 (10.88 mW less), and the clock network with the gates
+11.72 mW against 13.49 mW, of which the 123 gate cells took 0.20 mW.
+
+These groups stay on their parent clock:
+
+* the lanes' pipeline stages (transform, delay lines, residual, point
+  capture) at 97.0% of the lane's open cycles, and the lanes' sums (totals,
+  half products, products and counts) at 90.7 to 90.9%. Together their
+  flops took about 22 mW on release 1.2, which only a coarser gate can
+  reduce,
+* the control's elapsed counter (95.3%), and the registers that load in
+  every cycle,
+* groups under 8 flops (20 groups, 0.26 mW in all),
+* the ring node and the ``ring_clk`` halves of the crossings,
+* the valid-qualified stages that the table does not list (the solver
+  multiplier's partial, upper and product stages, the scale stage and
+  estimate, and each lane's four 8-bit grid addresses). Each would save
+  under 0.1 mW, and the grid addresses feed the SRAM address pins.
+* each lane's grid load and store registers (276 flops, 4.6%) and its four
+  bank capture registers (432 flops, 21 to 29%), which are valid-qualified
+  and would save 2.40 mW. They stand in rows along the banks' pin edges,
+  660 um long, and a gate's subtree there came 0.23 to 0.43 ns after the
+  mean of ``clk`` at the slow corner (trial t32), which broke the hold of
+  the scan path into them by up to 1.17 ns and moved the SRAM clock
+  advance, which counts from the capture flops.
+
+Threshold. At the typical corner and about 0.1 ns of clock slew, a scan
+flop (``sg13g2_sdfrbpq_1``) draws 21.4 fJ at its clock pin in a cycle in
+which it holds its value, and its pin's 2.94 fF take 4.2 fJ more at
+1.2 V, 25.6 fJ in all. The gate cell (``sg13g2_slgcp_1``) draws 14.6 fJ at
+its clock pin and 7.2 fJ for the pin's 4.98 fF in every cycle, and 15.2 fJ
+more in a cycle in which its output rises and falls. A group of N flops at
+a duty d therefore saves N x 25.6 x (1 - d) - (21.8 + 15.2 x d) fJ a
+cycle, which is positive from N = 2.3 at d = 0.5 and from N = 5.2 at
+d = 0.75. Eight flops break even at d = 0.85. With the threshold of 8
+flops and the ceiling of 90% duty, only a group of 8 to 13 flops between
+85% and 90% duty could lose, and there is none.
+
+Valid-qualified stages. A stage whose content is read only under a valid
+takes that valid as its enable, and its content under a clear valid is
+never used:
+
+* the point word (address and data) is read by the lanes only under
+  ``point_write``, which is set at the same edge as ``keep_point``,
+* the trim threshold follows every search step, and the lanes read it only
+  in a pass, which never overlaps a search,
+* the solver step counts once more in the cycle of a stop, and every use
+  of it is qualified by ``busy``,
+* the reciprocal's divisor, remainder, triple and quotients keep loading in
+  the cycle of a flush, which ends the solve. The next start loads them
+  again, and 16 new digits replace a quotient before it is read.
+
+Enable timing. Every enable is a flop output or a few gates after one. Two
+enables were made earlier than the load conditions they replace, because
+those passed through late logic. The trim threshold no longer waits for
+the end of the search (a 64-way multiplexer, an adder and a compare), and
+the solver step and the reciprocal no longer wait for the pivot test. The
+beat registers of both loaders take the port's ``tvalid`` with the
+registered ``tready``. The ``tvalid`` comes from a register of the
+abutting unit and arrives by its input budget, several nanoseconds before
+the gate's edge.
+
+In ``shift`` every gate is open through ``scan_en``, and the chains are as
+before. In capture a gated group loads only under its enable.
 
 7 Crossings
 ===========
@@ -624,6 +740,12 @@ The RTL is frozen. The outline computed from the frozen netlist at 66% and
 3,865,997 um2, a limit of this specification. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and moves
 only the utilization.
+
+One change has been made since the freeze (commit 36b417a): the register
+clock gates of section 6.4. Its reason is sign-off's power split on
+release 1.2 (run full7), in which the flops' own power at their clock pins
+was about 41.5 of 89.53 mW and the block had three clock gates. Synthesis
+of the gated RTL gives 113,127 cells.
 
 The die, which is the outline the chip sees, is 3:2 to the placement grid.
 Its margins are derived from the core as follows. The vertical margin is
