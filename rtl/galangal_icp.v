@@ -92,8 +92,10 @@ module galangal_icp #(
     );
 
     icp_handshake #(
-        .WIDTH (253)
+        .WIDTH     (253),
+        .GATE_SINK (1)
     ) u_configuration_crossing (
+        .scan_en        (scan_en),
         .source_clk     (ring_clk),
         .source_clear_n (ring_clear_n),
         .source_rst_n   (ring_logic_rst_n),
@@ -106,8 +108,10 @@ module galangal_icp #(
     );
 
     icp_handshake #(
-        .WIDTH (212)
+        .WIDTH       (212),
+        .GATE_SOURCE (1)
     ) u_status_crossing (
+        .scan_en        (scan_en),
         .source_clk     (clk),
         .source_clear_n (core_clear_n),
         .source_rst_n   (core_rst_n),
@@ -146,6 +150,7 @@ module galangal_icp #(
         .clk                 (clk),
         .rst_n               (core_rst_n),
         .clear_n             (core_clear_n),
+        .scan_en             (scan_en),
         .pts_tdata           (pts_tdata),
         .pts_tvalid          (pts_tvalid),
         .pts_tlast           (pts_tlast),
@@ -168,6 +173,7 @@ module galangal_icp #(
         .clk              (clk),
         .rst_n            (core_rst_n),
         .clear_n          (core_clear_n),
+        .scan_en          (scan_en),
         .mdl_tdata        (mdl_tdata),
         .mdl_tvalid       (mdl_tvalid),
         .mdl_tlast        (mdl_tlast),
@@ -235,6 +241,7 @@ module galangal_icp #(
     ) u_control (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
+        .scan_en               (scan_en),
         .configuration         (configuration),
         .configuration_capture (configuration_capture),
         .configuration_valid   (configuration_valid),
@@ -347,6 +354,7 @@ module galangal_icp #(
     icp_histogram u_histogram (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .clear        (pass_start),
         .increment_0  (histogram_valid[0]),
         .bin_0        (histogram_bin[5:0]),
@@ -399,6 +407,7 @@ module galangal_icp #(
         .clk        (clk),
         .rst_n      (core_rst_n),
         .clear_n    (core_clear_n),
+        .scan_en    (scan_en),
         .load       (result_load),
         .pose_a     (pose_a),
         .pose_b     (pose_b),

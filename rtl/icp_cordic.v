@@ -5,6 +5,7 @@
 module icp_cordic (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [31:0] a,
     input  wire [31:0] b,
@@ -50,7 +51,16 @@ module icp_cordic (
     wire signed [32:0] x_shifted = x >>> iteration;
     wire signed [32:0] y_shifted = y >>> iteration;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire vectoring_clk;
+
+    icp_clock_gate u_gate_vectoring (
+        .clk         (clk),
+        .enable      (start | running),
+        .test_enable (scan_en),
+        .gated_clk   (vectoring_clk)
+    );
+
+    always @(posedge vectoring_clk or negedge rst_n) begin
         if (!rst_n) begin
             x         <= 33'sd0;
             y         <= 33'sd0;
@@ -63,7 +73,7 @@ module icp_cordic (
             angle     <= a[31] ? HALF_TURN : 16'd0;
             iteration <= 4'd0;
             running   <= 1'b1;
-        end else if (running) begin
+        end else begin
             if (!y[32]) begin
                 x     <= x + y_shifted;
                 y     <= y - x_shifted;

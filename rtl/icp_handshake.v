@@ -3,8 +3,12 @@
 // ===========================================================================
 
 module icp_handshake #(
-    parameter WIDTH = 16
+    parameter WIDTH       = 16,
+    parameter GATE_SOURCE = 0,
+    parameter GATE_SINK   = 0
 ) (
+    input  wire             scan_en,
+
     // source domain
     input  wire             source_clk,
     input  wire             source_clear_n,
@@ -62,11 +66,28 @@ module icp_handshake #(
 
     // The hold register has no reset. It must keep its data through a source
     // reset, because the sink may still be sampling it.
-    always @(posedge source_clk) begin
-        if (launch) begin
-            hold <= source_data;
+    generate
+        if (GATE_SOURCE) begin : gen_hold_gate
+            wire hold_clk;
+
+            icp_clock_gate u_gate_hold (
+                .clk         (source_clk),
+                .enable      (launch),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                hold <= source_data;
+            end
+        end else begin : gen_hold_enable
+            always @(posedge source_clk) begin
+                if (launch) begin
+                    hold <= source_data;
+                end
+            end
         end
-    end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Sink half
@@ -90,12 +111,33 @@ module icp_handshake #(
         end
     end
 
-    always @(posedge sink_clk or negedge sink_rst_n) begin
-        if (!sink_rst_n) begin
-            sink_data <= {WIDTH{1'b0}};
-        end else if (sink_capture) begin
-            sink_data <= hold;
+    generate
+        if (GATE_SINK) begin : gen_sink_gate
+            wire sink_data_clk;
+
+            icp_clock_gate u_gate_sink_data (
+                .clk         (sink_clk),
+                .enable      (sink_capture),
+                .test_enable (scan_en),
+                .gated_clk   (sink_data_clk)
+            );
+
+            always @(posedge sink_data_clk or negedge sink_rst_n) begin
+                if (!sink_rst_n) begin
+                    sink_data <= {WIDTH{1'b0}};
+                end else begin
+                    sink_data <= hold;
+                end
+            end
+        end else begin : gen_sink_enable
+            always @(posedge sink_clk or negedge sink_rst_n) begin
+                if (!sink_rst_n) begin
+                    sink_data <= {WIDTH{1'b0}};
+                end else if (sink_capture) begin
+                    sink_data <= hold;
+                end
+            end
         end
-    end
+    endgenerate
 
 endmodule

@@ -8,6 +8,7 @@ module icp_iteration_control #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  scan_en,
 
     // configuration copy
     input  wire [252:0]          configuration,
@@ -125,7 +126,16 @@ module icp_iteration_control #(
             field_hist_shift, field_cell_shift, field_max_iter} = configuration;
 
     // latch at window start
-    always @(posedge clk or negedge rst_n) begin
+    wire window_clk;
+
+    icp_clock_gate u_gate_window (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             max_iter   <= 4'd0;
             cell_shift <= 3'd0;
@@ -142,7 +152,7 @@ module icp_iteration_control #(
             init_b     <= 32'd0;
             init_tx    <= 32'd0;
             init_ty    <= 32'd0;
-        end else if (start) begin
+        end else begin
             max_iter   <= (field_max_iter == 4'd0) ? 4'd1 : field_max_iter;
             cell_shift <= (field_cell_shift > 3'd5) ? 3'd5 : field_cell_shift;
             hist_shift <= (field_hist_shift > 4'd11) ? 4'd11 : field_hist_shift;
@@ -364,12 +374,21 @@ module icp_iteration_control #(
     end
 
     // worst of the window
-    always @(posedge clk or negedge rst_n) begin
+    wire point_worst_clk;
+
+    icp_clock_gate u_gate_point_worst (
+        .clk         (clk),
+        .enable      (window_begin | (first_accumulate & (elapsed > point_latency_worst))),
+        .test_enable (scan_en),
+        .gated_clk   (point_worst_clk)
+    );
+
+    always @(posedge point_worst_clk or negedge rst_n) begin
         if (!rst_n) begin
             point_latency_worst <= 11'd0;
         end else if (window_begin) begin
             point_latency_worst <= 11'd0;
-        end else if (first_accumulate & (elapsed > point_latency_worst)) begin
+        end else begin
             point_latency_worst <= elapsed;
         end
     end
@@ -389,51 +408,70 @@ module icp_iteration_control #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire pass_worst_clk;
+
+    icp_clock_gate u_gate_pass_worst (
+        .clk         (clk),
+        .enable      (window_begin | (pass_measured & (pass_cycles > pass_cycles_worst))),
+        .test_enable (scan_en),
+        .gated_clk   (pass_worst_clk)
+    );
+
+    always @(posedge pass_worst_clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_cycles_worst <= 11'd0;
         end else if (window_begin) begin
             pass_cycles_worst <= 11'd0;
-        end else if (pass_measured & (pass_cycles > pass_cycles_worst)) begin
+        end else begin
             pass_cycles_worst <= pass_cycles;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire pose_worst_clk;
+
+    icp_clock_gate u_gate_pose_worst (
+        .clk         (clk),
+        .enable      (window_begin | (pose_measured & (pose_latency > pose_latency_worst))),
+        .test_enable (scan_en),
+        .gated_clk   (pose_worst_clk)
+    );
+
+    always @(posedge pose_worst_clk or negedge rst_n) begin
         if (!rst_n) begin
             pose_latency_worst <= 11'd0;
         end else if (window_begin) begin
             pose_latency_worst <= 11'd0;
-        end else if (pose_measured & (pose_latency > pose_latency_worst)) begin
+        end else begin
             pose_latency_worst <= pose_latency;
         end
     end
 
-    // figures of the last window handed over
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            point_latency_last <= 11'd0;
-            pass_cycles_last   <= 11'd0;
-            pose_latency_last  <= 11'd0;
-        end else if (result_load) begin
-            point_latency_last <= point_latency_worst;
-            pass_cycles_last   <= pass_cycles_worst;
-            pose_latency_last  <= pose_latency_worst;
-        end
-    end
-
     // -----------------------------------------------------------------------
-    // Status registers
+    // Figures of the last window handed over and status registers
     // -----------------------------------------------------------------------
     reg  [15:0] windows;
     wire        busy;
     wire [5:0]  flags;
+    wire        result_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    icp_clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
-            windows <= 16'd0;
-        end else if (result_load) begin
-            windows <= windows + 16'd1;
+            point_latency_last <= 11'd0;
+            pass_cycles_last   <= 11'd0;
+            pose_latency_last  <= 11'd0;
+            windows            <= 16'd0;
+        end else begin
+            point_latency_last <= point_latency_worst;
+            pass_cycles_last   <= pass_cycles_worst;
+            pose_latency_last  <= pose_latency_worst;
+            windows            <= windows + 16'd1;
         end
     end
 

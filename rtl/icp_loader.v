@@ -9,6 +9,7 @@ module icp_loader #(
     input  wire                      clk,
     input  wire                      rst_n,
     input  wire                      clear_n,
+    input  wire                      scan_en,
 
     // edge-point stream
     input  wire [63:0]               pts_tdata,
@@ -72,11 +73,22 @@ module icp_loader #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate's enable takes pts_tvalid straight from the port, which
+    // arrives at its input delay and leaves most of the cycle.
+    wire beat_clk;
+
+    icp_clock_gate u_gate_beat (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_data <= 64'd0;
             beat_last <= 1'b0;
-        end else if (take) begin
+        end else begin
             beat_data <= pts_tdata;
             beat_last <= pts_tlast;
         end
@@ -95,7 +107,16 @@ module icp_loader #(
     // -----------------------------------------------------------------------
     // Window state
     // -----------------------------------------------------------------------
-    always @(posedge clk or negedge rst_n) begin
+    wire window_clk;
+
+    icp_clock_gate u_gate_window (
+        .clk         (clk),
+        .enable      (window_free | store),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_closed <= 1'b0;
             point_index   <= 11'd0;
@@ -104,7 +125,7 @@ module icp_loader #(
             window_closed <= 1'b0;
             point_index   <= 11'd0;
             overflow      <= 1'b0;
-        end else if (store) begin
+        end else begin
             window_closed <= beat_last;
             point_index   <= point_index + {10'd0, keep_point};
             overflow      <= overflow | ~keep_point;
@@ -132,11 +153,19 @@ module icp_loader #(
         end
     end
 
-    // The word and its address follow the beat register in every cycle: the
-    // lanes read them only in a cycle of point_write, which keep_point sets
-    // together with them. An enable here would put keep_point ahead of all
-    // 64 + AW registers, a net that spans the point buffers of both lanes.
-    always @(posedge clk or negedge rst_n) begin
+    // The lanes read the word and its address only in a cycle of
+    // point_write, which keep_point sets together with them, so keep_point
+    // clocks them through a gate and no hold mux sits ahead of them.
+    wire word_clk;
+
+    icp_clock_gate u_gate_word (
+        .clk         (clk),
+        .enable      (keep_point),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             point_address <= {AW{1'b0}};
             point_data    <= 64'd0;
@@ -182,13 +211,22 @@ module icp_loader #(
     assign x_sum = {1'b0, x_min} + {1'b0, x_max};
     assign y_sum = {1'b0, y_min} + {1'b0, y_max};
 
-    always @(posedge clk or negedge rst_n) begin
+    wire box_clk;
+
+    icp_clock_gate u_gate_box (
+        .clk         (clk),
+        .enable      (keep_point),
+        .test_enable (scan_en),
+        .gated_clk   (box_clk)
+    );
+
+    always @(posedge box_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_min <= 16'd0;
             x_max <= 16'd0;
             y_min <= 16'd0;
             y_max <= 16'd0;
-        end else if (keep_point) begin
+        end else begin
             x_min <= (first || x < x_min) ? x : x_min;
             x_max <= (first || x > x_max) ? x : x_max;
             y_min <= (first || y < y_min) ? y : y_min;

@@ -6,6 +6,7 @@ module icp_model_loader (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        clear_n,
+    input  wire        scan_en,
 
     // model stream
     input  wire [63:0] mdl_tdata,
@@ -73,11 +74,22 @@ module icp_model_loader (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate's enable takes mdl_tvalid straight from the port, which
+    // arrives at its input delay and leaves most of the cycle.
+    wire beat_clk;
+
+    icp_clock_gate u_gate_beat (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_data <= 64'd0;
             beat_last <= 1'b0;
-        end else if (take) begin
+        end else begin
             beat_data <= mdl_tdata;
             beat_last <= mdl_tlast;
         end
@@ -92,12 +104,21 @@ module icp_model_loader (
 
     assign row_in_range = ~beat_count[10];
 
-    always @(posedge clk or negedge rst_n) begin
+    wire count_clk;
+
+    icp_clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (beat_valid & (beat_last | row_in_range)),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_count <= 11'd0;
-        end else if (beat_valid & beat_last) begin
+        end else if (beat_last) begin
             beat_count <= 11'd0;
-        end else if (beat_valid & row_in_range) begin
+        end else begin
             beat_count <= beat_count + 11'd1;
         end
     end
@@ -110,11 +131,20 @@ module icp_model_loader (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire row_clk;
+
+    icp_clock_gate u_gate_row (
+        .clk         (clk),
+        .enable      (beat_valid),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
             grid_row  <= 10'd0;
             grid_data <= 64'd0;
-        end else if (beat_valid) begin
+        end else begin
             grid_row  <= beat_count[9:0];
             grid_data <= beat_data;
         end

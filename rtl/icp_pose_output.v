@@ -6,6 +6,7 @@ module icp_pose_output (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         clear_n,
+    input  wire         scan_en,
 
     // result of a window
     input  wire         load,
@@ -38,10 +39,19 @@ module icp_pose_output (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire data_clk;
+
+    icp_clock_gate u_gate_data (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
             pose_data <= 160'd0;
-        end else if (load) begin
+        end else begin
             pose_data <= {residual, passes, overflow, converged, singular, inliers,
                           pose_ty, pose_tx, pose_b, pose_a};
         end

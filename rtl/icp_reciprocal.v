@@ -5,6 +5,7 @@
 module icp_reciprocal (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         start,
     input  wire         flush,
     input  wire [1:0]   column,
@@ -79,27 +80,79 @@ module icp_reciprocal (
     // -----------------------------------------------------------------------
     // Iteration
     // -----------------------------------------------------------------------
+    // Only the running flag and the shifts see flush. A flush comes from the
+    // pivot test, too late for a gate enable, and it ends the solve, so what
+    // the other registers take in its cycle is never read: the next start
+    // reloads them, and a column's 16 digits replace its whole quotient
+    // before the microprogram reads it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            divisor   <= 31'd0;
-            triple    <= 33'd0;
+            running <= 1'b0;
+        end else if (flush) begin
+            running <= 1'b0;
+        end else if (start) begin
+            running <= 1'b1;
+        end else if (running) begin
+            running <= (count != 4'd15);
+        end
+    end
+
+    wire divisor_clk;
+
+    icp_clock_gate u_gate_divisor (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (divisor_clk)
+    );
+
+    always @(posedge divisor_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divisor <= 31'd0;
+            target  <= 2'd0;
+        end else begin
+            divisor <= normalized;
+            target  <= column;
+        end
+    end
+
+    wire remainder_clk;
+
+    icp_clock_gate u_gate_remainder (
+        .clk         (clk),
+        .enable      (start | running),
+        .test_enable (scan_en),
+        .gated_clk   (remainder_clk)
+    );
+
+    always @(posedge remainder_clk or negedge rst_n) begin
+        if (!rst_n) begin
             remainder <= 31'd0;
             count     <= 4'd0;
-            running   <= 1'b0;
-            target    <= 2'd0;
-        end else if (flush) begin
-            running   <= 1'b0;
         end else if (start) begin
-            divisor   <= normalized;
             remainder <= FIRST_REMAINDER;
             count     <= 4'd0;
-            running   <= 1'b1;
-            target    <= column;
-        end else if (running) begin
-            triple    <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
+        end else begin
             remainder <= next_remainder;
             count     <= count + 4'd1;
-            running   <= (count != 4'd15);
+        end
+    end
+
+    wire stepping = running & ~start;
+    wire triple_clk;
+
+    icp_clock_gate u_gate_triple (
+        .clk         (clk),
+        .enable      (stepping),
+        .test_enable (scan_en),
+        .gated_clk   (triple_clk)
+    );
+
+    always @(posedge triple_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            triple <= 33'd0;
+        end else begin
+            triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
         end
     end
 
@@ -113,15 +166,34 @@ module icp_reciprocal (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (j = 0; j < 4; j = j + 1) begin
-                quotient[j] <= 32'd0;
-                shift[j]    <= 5'd0;
+                shift[j] <= 5'd0;
             end
         end else if (start & ~flush) begin
             shift[column] <= lead[4:0];
-        end else if (running & ~flush) begin
-            quotient[target] <= {quotient[target][29:0], digit};
         end
     end
+
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : gen_column
+            wire quotient_clk;
+
+            icp_clock_gate u_gate_quotient (
+                .clk         (clk),
+                .enable      (stepping & (target == index)),
+                .test_enable (scan_en),
+                .gated_clk   (quotient_clk)
+            );
+
+            always @(posedge quotient_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    quotient[index] <= 32'd0;
+                end else begin
+                    quotient[index] <= {quotient[index][29:0], digit};
+                end
+            end
+        end
+    endgenerate
 
     assign reciprocals = {quotient[3], quotient[2], quotient[1], quotient[0]};
     assign shifts      = {shift[3], shift[2], shift[1], shift[0]};

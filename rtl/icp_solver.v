@@ -67,17 +67,35 @@ module icp_solver (
             run_begin <= 1'b0;
             run_solve <= 1'b0;
             run_end   <= 1'b0;
-            step      <= 8'd0;
         end else if (accept) begin
             busy      <= 1'b1;
             run_begin <= accept_begin;
             run_solve <= accept_solve;
             run_end   <= accept_end;
-            step      <= 8'd0;
         end else if (stop) begin
             busy      <= 1'b0;
-        end else if (busy) begin
-            step      <= step + 8'd1;
+        end
+    end
+
+    // The step counts on through the stop cycle, because stop follows the
+    // pivot test too late for a gate enable. Every use of the step is
+    // qualified by busy, so the extra count is never read.
+    wire step_clk;
+
+    icp_clock_gate u_gate_step (
+        .clk         (clk),
+        .enable      (accept | busy),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 8'd0;
+        end else if (accept) begin
+            step <= 8'd0;
+        end else begin
+            step <= step + 8'd1;
         end
     end
 
@@ -113,6 +131,7 @@ module icp_solver (
     icp_solver_datapath u_datapath (
         .clk         (gated_clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .begin_run   (busy & run_begin),
         .solve_run   (busy & run_solve),
         .end_run     (busy & run_end),

@@ -5,6 +5,7 @@
 module icp_solver_datapath (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // sequencing
     input  wire         begin_run,
@@ -217,6 +218,13 @@ module icp_solver_datapath (
     reg  [31:0] pose     [0:3];
     reg         first_pivot;
 
+    wire [31:0] initial_pose [0:3];
+
+    assign initial_pose[0] = init_a;
+    assign initial_pose[1] = init_b;
+    assign initial_pose[2] = init_tx;
+    assign initial_pose[3] = init_ty;
+
     wire         scale_diagonal;
     wire         scale_lower;
     wire         scale_vector;
@@ -230,6 +238,7 @@ module icp_solver_datapath (
     icp_solver_scale u_scale (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .start          (scale_start),
         .flush          (flush),
         .sums_0         (sums_0),
@@ -366,6 +375,7 @@ module icp_solver_datapath (
     icp_solver_multiplier u_multiplier (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .start        (issue),
         .multiplicand (select_a),
         .multiplier   (select_b),
@@ -438,15 +448,28 @@ module icp_solver_datapath (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accumulator <= 64'd0;
-            valid_5     <= 1'b0;
-            target_5    <= D_NONE;
+            valid_5  <= 1'b0;
+            target_5 <= D_NONE;
         end else begin
-            valid_5     <= valid[4] & last[4] & ~flush;
-            target_5    <= target[4];
-            if (valid[4]) begin
-                accumulator <= next_total;
-            end
+            valid_5  <= valid[4] & last[4] & ~flush;
+            target_5 <= target[4];
+        end
+    end
+
+    wire accumulator_clk;
+
+    icp_clock_gate u_gate_accumulator (
+        .clk         (clk),
+        .enable      (valid[4]),
+        .test_enable (scan_en),
+        .gated_clk   (accumulator_clk)
+    );
+
+    always @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator <= 64'd0;
+        end else begin
+            accumulator <= next_total;
         end
     end
 
@@ -483,54 +506,114 @@ module icp_solver_datapath (
     // -----------------------------------------------------------------------
     // Register writes
     // -----------------------------------------------------------------------
-    integer k;
+    // Each element has its own gate. A product result takes priority over a
+    // scaled value written to the same element in the same cycle.
+    genvar element;
+    generate
+        for (element = 0; element < 4; element = element + 1) begin : gen_element
+            wire diagonal_clk;
+            wire vector_clk;
+            wire pose_clk;
+            wire vector_result = write_vector & (target_5[1:0] == element);
+            wire pose_result   = write_pose & (pose_index == element);
+
+            icp_clock_gate u_gate_diagonal (
+                .clk         (clk),
+                .enable      (scale_diagonal & (scale_index[1:0] == element)),
+                .test_enable (scan_en),
+                .gated_clk   (diagonal_clk)
+            );
+
+            always @(posedge diagonal_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    diagonal[element] <= 32'd0;
+                end else begin
+                    diagonal[element] <= scale_value;
+                end
+            end
+
+            icp_clock_gate u_gate_vector (
+                .clk         (clk),
+                .enable      ((scale_vector & (scale_index[1:0] == element)) | vector_result),
+                .test_enable (scan_en),
+                .gated_clk   (vector_clk)
+            );
+
+            always @(posedge vector_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    vector[element] <= 32'd0;
+                end else if (vector_result) begin
+                    vector[element] <= result;
+                end else begin
+                    vector[element] <= scale_value;
+                end
+            end
+
+            // The window's initial pose is loaded at window start, outside
+            // any pass, through the same gate.
+            icp_clock_gate u_gate_pose (
+                .clk         (clk),
+                .enable      (pose_load | pose_result),
+                .test_enable (scan_en),
+                .gated_clk   (pose_clk)
+            );
+
+            always @(posedge pose_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pose[element] <= 32'd0;
+                end else if (pose_load) begin
+                    pose[element] <= initial_pose[element];
+                end else begin
+                    pose[element] <= pose_next;
+                end
+            end
+        end
+
+        for (element = 0; element < 6; element = element + 1) begin : gen_lower
+            wire lower_clk;
+            wire factor_clk;
+            wire lower_result = write_lower & (target_5[2:0] == element);
+
+            icp_clock_gate u_gate_lower (
+                .clk         (clk),
+                .enable      ((scale_lower & (scale_index == element)) | lower_result),
+                .test_enable (scan_en),
+                .gated_clk   (lower_clk)
+            );
+
+            always @(posedge lower_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    lower[element] <= 32'd0;
+                end else if (lower_result) begin
+                    lower[element] <= result;
+                end else begin
+                    lower[element] <= scale_value;
+                end
+            end
+
+            icp_clock_gate u_gate_factor (
+                .clk         (clk),
+                .enable      (write_factor & (target_5[2:0] == element)),
+                .test_enable (scan_en),
+                .gated_clk   (factor_clk)
+            );
+
+            always @(posedge factor_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    factor[element] <= 32'd0;
+                end else begin
+                    factor[element] <= result;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                diagonal[k] <= 32'd0;
-                vector[k]   <= 32'd0;
-                pose[k]     <= 32'd0;
-            end
-            for (k = 0; k < 6; k = k + 1) begin
-                lower[k]    <= 32'd0;
-                factor[k]   <= 32'd0;
-            end
             first_pivot <= 1'b0;
             converged   <= 1'b0;
         end else begin
-            // scaling
-            if (scale_diagonal) begin
-                diagonal[scale_index[1:0]] <= scale_value;
-            end
-            if (scale_lower) begin
-                lower[scale_index] <= scale_value;
-            end
-            if (scale_vector) begin
-                vector[scale_index[1:0]] <= scale_value;
-            end
             first_pivot <= scale_diagonal & (scale_index[1:0] == 2'd0) & ~flush;
-
-            // products
-            if (write_lower) begin
-                lower[target_5[2:0]] <= result;
-            end
-            if (write_vector) begin
-                vector[target_5[1:0]] <= result;
-            end
-            if (write_factor) begin
-                factor[target_5[2:0]] <= result;
-            end
-
-            // pose
-            if (pose_load) begin
-                pose[0] <= init_a;
-                pose[1] <= init_b;
-                pose[2] <= init_tx;
-                pose[3] <= init_ty;
-            end else if (write_pose) begin
-                pose[pose_index] <= pose_next;
-            end
 
             // convergence
             if (scale_start) begin
@@ -577,6 +660,7 @@ module icp_solver_datapath (
     icp_reciprocal u_reciprocal (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (pivot_ready),
         .flush       (flush),
         .column      (pivot_column),
@@ -591,22 +675,32 @@ module icp_solver_datapath (
     wire [9:0] angle;
 
     icp_cordic u_cordic (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .start (cordic_start),
-        .a     (pose[0]),
-        .b     (pose[1]),
-        .phi   (angle)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .start   (cordic_start),
+        .a       (pose[0]),
+        .b       (pose[1]),
+        .phi     (angle)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    wire derived_clk;
+
+    icp_clock_gate u_gate_derived (
+        .clk         (clk),
+        .enable      (finish & ~end_run),
+        .test_enable (scan_en),
+        .gated_clk   (derived_clk)
+    );
+
+    always @(posedge derived_clk or negedge rst_n) begin
         if (!rst_n) begin
             a24 <= 24'd0;
             b24 <= 24'd0;
             tqx <= 24'd0;
             tqy <= 24'd0;
             phi <= 10'd0;
-        end else if (finish & ~end_run) begin
+        end else begin
             a24 <= pose[0][31:8];
             b24 <= pose[1][31:8];
             tqx <= pose[2][31:8];

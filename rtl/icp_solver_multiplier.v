@@ -5,6 +5,7 @@
 module icp_solver_multiplier (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [31:0] multiplicand,
     input  wire [32:0] multiplier,
@@ -19,18 +20,30 @@ module icp_solver_multiplier (
     reg  [31:0] held_multiplicand;
     reg  [32:0] held_multiplier;
     reg         high_pass;
+    wire        operands_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_multiplicand <= 32'd0;
-            held_multiplier   <= 33'd0;
-            high_pass         <= 1'b0;
+            high_pass <= 1'b0;
         end else begin
             high_pass <= start;
-            if (start) begin
-                held_multiplicand <= multiplicand;
-                held_multiplier   <= multiplier;
-            end
+        end
+    end
+
+    icp_clock_gate u_gate_operands (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (operands_clk)
+    );
+
+    always @(posedge operands_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_multiplicand <= 32'd0;
+            held_multiplier   <= 33'd0;
+        end else begin
+            held_multiplicand <= multiplicand;
+            held_multiplier   <= multiplier;
         end
     end
 

@@ -5,6 +5,7 @@
 module icp_solver_scale (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         start,
     input  wire         flush,
     input  wire [671:0] sums_0,
@@ -204,15 +205,28 @@ module icp_solver_scale (
         if (!rst_n) begin
             valid_2  <= 1'b0;
             estimate <= 50'd0;
-            spread   <= 50'd0;
         end else begin
             valid_2  <= valid_1 & (kind_1 == KIND_MEASURE) & ~flush;
             estimate <= scaled;
-            if (start) begin
-                spread <= 50'd0;
-            end else if (valid_2) begin
-                spread <= spread | magnitude;
-            end
+        end
+    end
+
+    wire spread_clk;
+
+    icp_clock_gate u_gate_spread (
+        .clk         (clk),
+        .enable      (start | valid_2),
+        .test_enable (scan_en),
+        .gated_clk   (spread_clk)
+    );
+
+    always @(posedge spread_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spread <= 50'd0;
+        end else if (start) begin
+            spread <= 50'd0;
+        end else begin
+            spread <= spread | magnitude;
         end
     end
 

@@ -16,10 +16,11 @@ RUN_BENCH   := python3 tests/run_bench.py
 # a missing database, netlist or GDS fails them.
 
 .PHONY: checks scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
-        bench-probes lanes1 ring-map
+        bench-probes lanes1 ring-map gating-duty check-targets check-targets-bad \
+        handshake handshake-bad
 
 checks: scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
-        bench-probes lanes1 ring-map check-regions
+        bench-probes lanes1 ring-map check-regions check-targets handshake
 
 # ------------------------------------------------------------------------------
 #  Scan shift on the stitched netlist
@@ -107,6 +108,24 @@ lanes1:
 	    $(MODELS) $(TOP_PARAMETER)LANES=$(LANES1_BENCH) +latency_probes $(LANES1_ARGS)
 
 # ------------------------------------------------------------------------------
+#  Enable duty of the register groups
+# ------------------------------------------------------------------------------
+# The workload run with the probes, one line per group. Once the RTL holds
+# its group gates the probes read each gate's enable pin.
+GATING       := $(CHECKS)/gating
+GATING_RUN   ?= +test=workload
+GATING_GATES := $(if $(shell grep -l u_gate_ $(CHECK_RTL)),+define+GATED_RTL)
+
+gating-duty:
+	@mkdir -p $(GATING)
+	$(SIMULATE_RTL) galangal_icp_tb tb/galangal_icp_tb.sv tests/gating/gating_probes.sv $(CHECK_RTL) $(MODELS) \
+	    $(GATING_GATES) $(GATING_RUN) > $(GATING)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(GATING)/workload.log
+	printf 'group\tunit\twidth\tparent\tparent_cycles\tenable_cycles\tduty_percent\n' > $(GATING)/duty.tsv
+	sed -n 's/^DUTY\t//p' $(GATING)/workload.log >> $(GATING)/duty.tsv
+	@echo "duty of $$(($$(wc -l < $(GATING)/duty.tsv) - 1)) groups in $(GATING)/duty.tsv"
+
+# ------------------------------------------------------------------------------
 #  Ring register map
 # ------------------------------------------------------------------------------
 RING_MAP_DOC ?= doc/interface.rst
@@ -117,3 +136,70 @@ ring-map:
 	$(RUN_BENCH) --name ring_map --log $(CHECKS)/ring_map/ring_map.log -- \
 	    $(SIMULATE_RTL) ring_map_tb tests/ring_map/ring_map_tb.sv $(CHECK_RTL) $(MODELS) \
 	    +map=$(CHECKS)/ring_map/map.hex
+
+# ------------------------------------------------------------------------------
+#  Crossing handshake proof
+# ------------------------------------------------------------------------------
+HANDSHAKE     := $(CHECKS)/handshake
+HANDSHAKE_BAD := $(CHECKS)/handshake_bad
+HANDSHAKE_SBY := sby -j 3 -f tests/handshake/handshake.sby
+
+handshake:
+	@mkdir -p $(HANDSHAKE)
+	status=0; HANDSHAKE_RTL=rtl/icp_handshake.v $(HANDSHAKE_SBY) --prefix $(HANDSHAKE)/run \
+	    > $(HANDSHAKE)/sby.log 2>&1 || status=$$?; \
+	grep 'failed assertion\|unreached cover\|DONE' $(HANDSHAKE)/sby.log; \
+	if [ $$status -eq 0 ]; then echo "PASS  handshake  both crossings proved, every cover reached"; \
+	else echo "FAIL  handshake  sby exit $$status, see $(HANDSHAKE)/sby.log"; exit 1; fi
+
+# The request drops one cycle after it rises, before its acknowledge. The
+# check passes only if both proofs fail on request_held.
+HANDSHAKE_MUTANT := s/end else if (acknowledge_seen) begin/end else begin/
+
+handshake-bad:
+	@mkdir -p $(HANDSHAKE_BAD)
+	@test "$$(grep -c 'end else if (acknowledge_seen) begin' rtl/icp_handshake.v)" -eq 1 || \
+	    { echo "FAIL  handshake-bad  mutant pattern not found once in rtl/icp_handshake.v"; exit 1; }
+	sed '$(HANDSHAKE_MUTANT)' rtl/icp_handshake.v > $(HANDSHAKE_BAD)/icp_handshake.v
+	status=0; HANDSHAKE_RTL=$(HANDSHAKE_BAD)/icp_handshake.v $(HANDSHAKE_SBY) --prefix $(HANDSHAKE_BAD)/run \
+	    configuration status > $(HANDSHAKE_BAD)/sby.log 2>&1 || status=$$?; \
+	grep 'failed assertion\|DONE' $(HANDSHAKE_BAD)/sby.log; \
+	if [ $$status -eq 2 ] && [ "$$(grep -c 'failed assertion handshake_check.request_held ' $(HANDSHAKE_BAD)/sby.log)" -eq 2 ]; \
+	then echo "PASS  handshake-bad  both proofs fail on request_held"; \
+	else echo "FAIL  handshake-bad  sby exit $$status without request_held failing in both proofs"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+#  Release 1.3 layout targets
+# ------------------------------------------------------------------------------
+# One session a corner on the final layout of the build that the settings
+# name (FLOW_TRIAL may name another), or on CHECK_TARGETS_DB. A session that
+# stops leaves no part, and the join then fails.
+CHECK_TARGETS_DB  ?=
+CHECK_TARGETS_OUT ?= $(CHECKS)/targets
+
+check-targets:
+	@mkdir -p $(CHECK_TARGETS_OUT)
+	@rm -f $(CHECK_TARGETS_OUT)/*.part
+	pids=""; for corner in slow typ fast; do \
+	    TARGETS_CORNER=$$corner TARGETS_DB=$(CHECK_TARGETS_DB) TARGETS_OUT=$(CHECK_TARGETS_OUT) \
+	    $(LAYOUT_SIDE) tests/targets/check_targets.tcl > $(CHECK_TARGETS_OUT)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	tclsh tests/targets/join_targets.tcl $(CHECK_TARGETS_OUT)
+
+# The same check on a copy of a routed layout broken on every target
+# (tests/targets/bad_layout.tcl) passes only if all six figures fail on
+# their values.
+TARGETS_BAD        := $(CHECKS)/targets_bad
+TARGETS_BAD_SOURCE ?= $(BUILD)/route.odb
+
+check-targets-bad:
+	@mkdir -p $(TARGETS_BAD)
+	@rm -f $(TARGETS_BAD)/bad.odb
+	BAD_SOURCE=$(TARGETS_BAD_SOURCE) BAD_TARGET=$(TARGETS_BAD)/bad.odb \
+	    $(LAYOUT) tests/targets/bad_layout.tcl > $(TARGETS_BAD)/bad_layout.log 2>&1
+	@test -s $(TARGETS_BAD)/bad.odb
+	status=0; $(MAKE) --no-print-directory check-targets CHECK_TARGETS_DB=$(TARGETS_BAD)/bad.odb \
+	    CHECK_TARGETS_OUT=$(TARGETS_BAD) > $(TARGETS_BAD)/check.log 2>&1 || status=$$?; \
+	grep '^PASS\|^FAIL\|^targets:' $(TARGETS_BAD)/check.log; \
+	test $$status -ne 0 && ! grep -q '^PASS\|^targets:' $(TARGETS_BAD)/check.log && \
+	    test "$$(grep -cE '^FAIL +[a-z_]+ +[0-9.]+ ' $(TARGETS_BAD)/check.log)" -eq 6

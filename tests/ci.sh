@@ -44,6 +44,8 @@ step two_copies        make two-copies
 step bench_probes      make bench-probes
 step lanes1            make lanes1
 step ring_map          make ring-map
+step handshake_check   make handshake
+step handshake_check_bad make handshake-bad
 
 # Flow at full size, as far as the level has been routed
 step synthesis         make synth
@@ -59,6 +61,10 @@ step route_check       python3 tests/route/route_check.py build/galangal_icp/rou
 # check must reject a tree without the advance.
 step clock_check       make check-clock
 step clock_check_bad   make check-clock-bad
+
+# The layout target check must reject a copy of the routed layout with a
+# weak clock tree, a weak driver on a long net and extra hold cells.
+step targets_check_bad make check-targets-bad TARGETS_BAD_SOURCE=build/galangal_icp/route.odb
 
 # The route check must reject a summary with violations, open nets and
 # negative slack.
