@@ -186,6 +186,59 @@ proc adopt_region_cells {} {
     puts "adopt_region_cells: $count cells joined the channel regions"
 }
 
+# A cell that the repairs add before a macro pin can land beside the macro's
+# far edge, and its wire then runs round the macro (on trial t36 a hold cell
+# below a point buffer drove 376 um of wire to the facing macro's pin, at
+# 111% of the pin's slew limit). Each cell whose name matches the pattern
+# and whose output reaches macro inputs alone, through other such cells, is
+# moved a row clear of the pin's edge of the macro, where it joins the
+# channel region at the next legalization.
+proc macro_pin_spot {iterm} {
+    global ROW_HEIGHT
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set row   [expr {round($ROW_HEIGHT * $dbu)}]
+    set macro [[$iterm getInst] getBBox]
+    set box   [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y - [$macro yMin] < [$macro yMax] - $y} {
+        return [list $x [expr {[$macro yMin] - 2 * $row}]]
+    }
+    return [list $x [expr {[$macro yMax] + $row}]]
+}
+
+proc macro_pin_of {inst pattern} {
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[[$cell getMaster] isBlock]} {
+                set pin $load
+            } elseif {[string match $pattern [$cell getName]]} {
+                set pin [macro_pin_of $cell $pattern]
+                if {$pin eq ""} { return "" }
+            } else {
+                return ""
+            }
+        }
+    }
+    return $pin
+}
+
+proc pull_cells_to_macro_pins {pattern} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set pin [macro_pin_of $inst $pattern]
+        if {$pin eq ""} continue
+        $inst setLocation {*}[macro_pin_spot $pin]
+        incr moved
+    }
+    puts "pull_cells_to_macro_pins: $moved cells $pattern moved beside their macro pins"
+}
+
 # A clock net whose registers stand partly in a channel region and partly
 # outside it runs round the macros between them: on the first placement by
 # regions one leaf of buf_2 drove two model-load registers south of lane 1's

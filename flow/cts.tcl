@@ -93,10 +93,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+#  SRAM input hold
+# ------------------------------------------------------------------------------
+source flow/sram_hold.tcl
+place_sram_hold_cells
+adopt_region_cells
+detailed_placement
+puts "cts: [protect_sram_hold_cells] SRAM hold cells kept as they are"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 #  Timing repair
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+pull_cells_to_macro_pins hold*
 adopt_region_cells
 detailed_placement
 check_placement

@@ -84,7 +84,10 @@ proc trim_port_clocks {route_args} {
             if {[string is double -strict $arrival]} { lappend arrivals [list $pin $arrival] }
         }
         if {[llength $arrivals] == 0} { error "eco: no port register clocks found" }
-        set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+        # The port budgets count from the mean over every register of clk,
+        # not over the port registers alone (0.05 ns apart on release 1.2).
+        set every [dict values [register_arrivals clk]]
+        set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
         set drivers {}
         set worst 0.0
         foreach entry $arrivals {
@@ -205,6 +208,129 @@ proc mend_hold {route_args} {
     puts "eco: $total delay cells put before hold ends"
 }
 mend_hold $route_args
+
+# ------------------------------------------------------------------------------
+#  Slew under its aim
+# ------------------------------------------------------------------------------
+# The repairs keep slew under the limits, and a routed wire can still come
+# out far longer than its placement estimate where it goes round a bank: on
+# trial t33 a buf_1 drove 2,511 um of wire to a pin 345 um away (83% of the
+# slew limit at the slow corner), and a tie cell that a repair had put
+# beside a bank's far edge reached its SRAM pin over 1,923 um (92% at the
+# fast corner). Each pin above SLEW_LIMIT_AIM of its limit gets its driver
+# one size larger, or, where the driver feeds a macro pin alone or is a tie
+# cell, the driver is moved beside the pin; a driver that comes in one size
+# only gets a buffer beside it. A driver above CAP_LIMIT_AIM of its load
+# limit is treated the same way: on trial t38 a flop drove 1,375 um of wire
+# round a bank, 304 fF against 300 at sign-off. The changes are routed, for up to
+# SLEW_TRIM_ROUNDS.
+proc trim_slew {route_args} {
+    global SLEW_LIMIT_AIM CAP_LIMIT_AIM SLEW_TRIM_ROUNDS SLEW_TRIM_BUFFER
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set sizes {1 2 4 8 16}
+    for {set round 1} {$round <= $SLEW_TRIM_ROUNDS} {incr round} {
+        extract_corners {slow fast}
+        # the timer lists pins by slack, so the list is long
+        with_output_to_variable text {
+            report_check_types -max_slew -max_count 20000 -digits 5 -no_line_splits
+        }
+        set pins {}
+        set listed 0
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit slew]} continue
+            incr listed
+            if {$limit > 0 && $slew > $SLEW_LIMIT_AIM * $limit} { lappend pins $pin }
+        }
+        if {$listed == 0} { error "eco: no slew checks listed" }
+
+        # loads over CAP_LIMIT_AIM of the limit, by their driver's output pin
+        with_output_to_variable text {
+            report_check_types -max_capacitance -max_count 2000 -digits 5 -no_line_splits
+        }
+        set heavy 0
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit load]} continue
+            if {$limit > 0 && $load > $CAP_LIMIT_AIM * $limit} {
+                lappend pins $pin
+                incr heavy
+            }
+        }
+        puts "eco: slew round $round: [expr {[llength $pins] - $heavy}] pins over [expr {round(100 * $SLEW_LIMIT_AIM)}]% of their slew limit, $heavy drivers over [expr {round(100 * $CAP_LIMIT_AIM)}]% of their load limit"
+        if {[llength $pins] == 0} break
+
+        # what each driver becomes
+        set changes {}
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} continue
+            set inst [$driver getInst]
+            # a driver's own pin stands for its loads
+            if {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} { set iterm $load }
+                }
+            }
+            if {[dict exists $changes [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            # a cell that feeds a macro pin alone goes beside the pin
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock] && [macro_pin_of $inst [$inst getName]] ne ""} {
+                dict set changes [$inst getName] [list move {*}[macro_pin_spot $iterm]]
+                continue
+            }
+            if {[$inst isDoNotTouch]} continue
+            if {[regexp {^sg13g2_tie(hi|lo)$} $master]} {
+                set box [$iterm getBBox]
+                dict set changes [$inst getName] \
+                    [list move [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                continue
+            }
+            if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size]} continue
+            foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+                if {[[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+                    dict set changes [$inst getName] [list size ${family}_$larger]
+                    break
+                }
+            }
+            # a cell of one size drives its wire through a buffer beside it
+            if {![dict exists $changes [$inst getName]]} {
+                dict set changes [$inst getName] [list buffer [$net getName]]
+            }
+        }
+        puts "eco: slew round $round: [dict size $changes] drivers to change"
+        if {[dict size $changes] == 0} break
+
+        global_route -start_incremental
+        dict for {name change} $changes {
+            set inst [$block findInst $name]
+            switch [lindex $change 0] {
+                move {
+                    $inst setLocation [lindex $change 1] [lindex $change 2]
+                }
+                size {
+                    $inst swapMaster [[ord::get_db] findMaster [lindex $change 1]]
+                }
+                buffer {
+                    lassign [$inst getLocation] x y
+                    insert_buffer -net [get_nets [lindex $change 1]] -buffer_cell $SLEW_TRIM_BUFFER \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name slew_trim -net_name slew_trim_net
+                }
+            }
+        }
+        adopt_region_cells
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+}
+trim_slew $route_args
 
 # ------------------------------------------------------------------------------
 #  Fill cells and checks

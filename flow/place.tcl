@@ -252,11 +252,47 @@ proc place_capture_flops {} {
 place_capture_flops
 
 # ------------------------------------------------------------------------------
+#  Clock gates beside their registers
+# ------------------------------------------------------------------------------
+# The placer does not weigh clock nets, so each clock gate is moved to the
+# middle of the cells that its clock reaches. A second pass moves the lanes'
+# and the solver's gates again, after the gates behind them have moved.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $CLOCK_GATE_CELL} { lappend gates $inst }
+}
+foreach pass {1 2} {
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr sinks
+        }
+        if {$sinks == 0} continue
+        $gate setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+    }
+}
+puts "place: [llength $gates] clock gates moved beside their registers"
+
+# ------------------------------------------------------------------------------
 #  Setup repair
 # ------------------------------------------------------------------------------
 # In place of the placer's own repairs (above). It runs before the chains
 # are stitched: after them it rebuilt the gates at the scan outputs and cut
 # the chains to 3,668 of 12,558 flops (trials t15 to t26).
+# The repair also mends hold, and with ideal clocks every SRAM input beside
+# its register missed by the macro's hold time, which the clock advance built
+# by the tree more than repays: on release 1.2 this put 386 hold buffers
+# before SRAM inputs alone (77 on release 1.1). Hold therefore waits for the
+# tree, and is left out of this session's timing.
+set_false_path -hold -from [all_clocks] -to [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN
 

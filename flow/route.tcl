@@ -31,6 +31,7 @@ global_route -congestion_report_file [file join $BUILD_DIR congestion.rpt] -allo
 estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $HOLD_MARGIN
+pull_cells_to_macro_pins hold*
 adopt_region_cells
 detailed_placement
 global_route -start_incremental

@@ -126,6 +126,8 @@ set REPORT_PATHS       20
 # ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
+# Every clock gate of the RTL's wrapper is this cell.
+set CLOCK_GATE_CELL    sg13g2_slgcp_1
 # The fanout limit of 8 binds the tree as well as the data.
 set CTS_BUFFERS        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUFFER    sg13g2_buf_16
@@ -134,10 +136,11 @@ set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW       0.15
 # Sign-off holds register clock pins to 150 ps of slew at the typical corner;
 # the tree is built at the slow corner, where the same edges are slower.
-# The leaves aim at CTS_SLEW_AIM, not the libraries' 84 ps: on the first
-# placement by regions that aim sized 1,686 of the tree's buffers buf_4
-# (clock-pin slew 65 ps at the typical corner, clock power 18.4 mW), where
-# release 1.1 had 236 (91 ps, 16.1 mW).
+# The leaves aim at CTS_SLEW_AIM, not the libraries' 84 ps. With the
+# register clock gates, 0.14 ns gave 98 ps at the register clock pins at the
+# typical corner and a mean insertion of 2.31 ns at the slow corner (trial
+# t33); 84 ps gave 93 ps but 2.57 ns, because the tree took more levels
+# (trial t36). Release 1.1 had 91 ps and 2.15 ns.
 set CTS_MAX_SINK_SLEW  0.20
 set CTS_SLEW_AIM       0.14
 # SRAM clock branches (flow/macro_clock.tcl): each macro's clock comes
@@ -170,15 +173,30 @@ set SRAM_CLOCK_BUFFER   sg13g2_buf_8
 set SRAM_TAP_DRIVERS    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set SRAM_BRANCH_SIZES   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set HOLD_MARGIN        0.1
-# Port registers of clk later than their mean by over PORT_CLOCK_AIM at the
-# slow corner get a stronger clock driver after routing (flow/eco.tcl).
-set PORT_CLOCK_AIM     0.20
+# SRAM inputs whose hold at the fast corner falls under HOLD_MARGIN and
+# SRAM_HOLD_ALLOWANCE once the branches stand get a delay cell beside the pin
+# (flow/sram_hold.tcl): the first of SRAM_HOLD_CELLS whose delay at the fast
+# corner, as listed for a load of 10 fF, covers the gap, or the last and a
+# second one. The derivation is in the specification's closure section.
+set SRAM_HOLD_CELLS    {sg13g2_dlygate4sd1_1 0.09 sg13g2_dlygate4sd2_1 0.13 sg13g2_dlygate4sd3_1 0.26}
+# The placement estimate read these inputs up to a hold buffer's delay at the
+# fast corner better than the routed wires: on trial t33 the hold repair put
+# one more buffer before 71 of the 294 cells and 51 before inputs without one.
+set SRAM_HOLD_ALLOWANCE 0.05
+# Port registers of clk later than the mean over every register of clk by
+# over PORT_CLOCK_AIM at the slow corner get a stronger clock driver after
+# routing (flow/eco.tcl). The aim keeps 0.03 ns of the 0.15 ns window that
+# the project holds itself to for the metal fill, which comes later.
+set PORT_CLOCK_AIM     0.12
 set PORT_CLOCK_ROUNDS  5
 # Clock buffers are made one size smaller a round after the routed balance
 # (flow/clock_sizing.tcl), for up to CLOCK_SIZE_ROUNDS rounds, where clock
 # pins keep CLOCK_SIZE_SLEW_MARGIN under CTS_MAX_SINK_SLEW and the worst
-# setup slack at the slow corner loses at most CLOCK_SIZE_SETUP_LOSS.
-set CLOCK_SIZE_ROUNDS      3
+# setup slack at the slow corner loses at most CLOCK_SIZE_SETUP_LOSS. The
+# step is off: on release 1.2 it made the tree 0.58 ns later, its clock pins
+# 20 ps slower and left 135 more hold ends, and the clock power that it saved
+# now comes from the register clock gates.
+set CLOCK_SIZE_ROUNDS      0
 set CLOCK_SIZE_SLEW_MARGIN 0.02
 set CLOCK_SIZE_SETUP_LOSS  0.02
 # Hold ends that the closing repair leaves under HOLD_MARGIN get a delay cell
@@ -189,13 +207,25 @@ set HOLD_MEND_ROUNDS   3
 set HOLD_MEND_LIMIT    100
 set HOLD_MEND_SETUP_ROOM 0.5
 set SETUP_MARGIN       0.0
-# The closing repair aims past zero by what remains between the flow's
-# extraction at sign-off's RC corners and sign-off's own, on the same ends of
-# the first routed layout: at most 0.007 ns of setup read better by the flow
-# over the 200 worst ends, and loads within 2.4 fF of 300. The derivation is
-# in the specification's closure section.
-set ECO_SETUP_MARGIN   0.05
+# The closing repair aims past the project's setup goal of 0.10 ns by what
+# remains between the flow's extraction at sign-off's RC corners and
+# sign-off's own, on the same ends of the first routed layouts: at most
+# 0.013 ns of setup read better by the flow over the 200 worst ends, and
+# loads within 5 fF of 300. With the former aim of 0.05 ns the reset
+# tree's recovery check ended at +0.063 ns (trial t38). The derivation is in
+# the specification's closure section.
+set ECO_SETUP_MARGIN   0.12
 set ECO_LIMIT_MARGIN   5
+# After the closing repair, pins above SLEW_LIMIT_AIM of their slew limit at
+# the slow or fast corner get a stronger driver (flow/eco.tcl), for up to
+# SLEW_TRIM_ROUNDS routed rounds. The aim keeps 2 points of the project's
+# 80% for the metal fill, which comes later. A slew margin of 20% in every
+# design repair (trial t33) built the reset tree into a string of 143
+# buf_16 across the die, and its recovery check failed by 0.24 ns.
+set SLEW_LIMIT_AIM     0.78
+set SLEW_TRIM_ROUNDS   3
+set SLEW_TRIM_BUFFER   sg13g2_buf_4
+set CAP_LIMIT_AIM      0.90
 set CUT_RESISTANCE     {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 # Capacitance scale of sign-off's RC corners against the nominal rules
 set RC_CORNER_SCALE    {slow 1.12 typ 1.0 fast 0.88}
