@@ -894,56 +894,68 @@ n1          hold, fast (ns)          0.001      0.003     0.007
 n1          load, slow (fF)          -1.25      3.62      4.96
 ==========  =======================  =========  ========  =========
 
-The margins are set from the worst of these. The setup margin is 0.05 ns,
-about four times the worst setup gap of 0.013 ns, to cover ends outside
-the 200 measured. The limit margin is 5%, three times the worst load gap
+The margins are set from the worst of these. The setup margin is 0.12 ns:
+the project's setup goal of 0.10 ns and the worst setup gap of 0.013 ns,
+rounded up for ends outside the 200 measured. Up to release 1.2 it was
+0.05 ns, and on the gated design the reset tree's recovery check then
+ended at +0.063 ns (trial t38). The limit margin is 5%, three times the worst load gap
 (4.96 fF on 300 fF, 1.7%). The hold margin stays at 0.1 ns, three times
 the worst hold gap of 0.033 ns. Before the RC corners were used, the same
 comparison on full3 read setup up to 0.256 ns better in the flow, and
 the flow then needed a setup margin of 0.45 ns, 6% of the period.
+
+The repairs keep slew under the limits, and the project holds every pin
+to 80% of its limit at every corner. A routed wire can come out several
+times its placement estimate where it goes round a bank (2,511 um for a
+pin 345 um away on trial t33), so after the closing repair each pin above
+78% of its limit at the slow or fast corner gets its driver one size
+larger; a driver that feeds a macro pin alone, or a tie cell, is moved
+beside the pin, and a driver that comes in one size only gets a buf_4
+beside it. The changes are routed, for up to three rounds. The 2 points
+below the project's 80% are kept for the metal fill.
 
 The port registers' clocks must arrive within 3% of the period or 0.5 ns
 of their mean, whichever is larger, which is 0.5 ns for ``clk`` in
 ``func``. The tree is built with a skew aim of 0.15 ns and balanced again
 after the channel leaf buffers are moved, and once more after routing.
 After that balance, a port register of ``clk`` that comes more than
-0.20 ns after the mean at the slow corner has the slowest buffer stage of
-its clock path made one size larger, and the change is routed, for up to
-five rounds. The SRAM clock pins are not on port paths, because every
+0.12 ns after the mean over every register of ``clk`` at the slow corner
+has the slowest buffer stage of its clock path made one size larger, and
+the change is routed, for up to five rounds. The port budgets count from
+that mean, and the project holds the port registers within 0.15 ns of it;
+the aim keeps 0.03 ns for the metal fill, which comes later. The SRAM clock pins are not on port paths, because every
 macro output is captured in flops beside its pins, so the SRAM clock
 advance below spends none of the window. Some capture flops are port
 registers themselves.
 
-Clock tree power
-~~~~~~~~~~~~~~~~
+Clock tree and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree is the block's largest share of power that the layout
-decides: on release 1.1, 16.1 of 92.1 mW on the sign-off workload, against
-41.5 mW in the flops' own internal power, which the RTL decides. Its
-leaves aim at 0.14 ns of slew at the slow corner, not at the libraries'
-84 ps. At that aim most leaves are buf_2, where 84 ps made 1,686 of the
-tree's buffers buf_4 (clock power 18.4 mW). A leaf's registers that stand
-on both sides of a channel's edge are split, the channel's registers
-getting a buffer of their own and the leaf becoming a buf_8, because the
-placement estimate does not see the wire round the macros between them.
+The tree's leaves aim at 0.14 ns of slew at the slow corner, which gives
+93 to 98 ps at the register clock pins at the typical corner (trials t33
+and t38; release 1.1 had 91 ps). The libraries' own aim of 84 ps gave
+93 ps there but a mean insertion of 2.57 ns at the slow corner against
+2.24 ns, because the tree took more levels (trial t36). A leaf's registers
+that stand on both sides of a channel's edge are split, the channel's
+registers getting a buffer of their own and the leaf becoming a buf_8,
+because the placement estimate does not see the wire round the macros
+between them.
 
-After the routed balance, the closing stage sizes the tree's buffers down,
-one size a round for up to three rounds, largest cells first
-(``flow/clock_sizing.tcl``). A change is kept where every register clock
-pin stays at least 0.02 ns under the 0.20 ns limit at the slow corner,
-every port register within 0.20 ns of their mean, every SRAM within its
-advance window and setup within 0.02 ns of its value before the step, all
-on the slow corner's extraction, and each kept round is routed and
-extracted before it is judged again. The SRAM branches and their taps'
-sizes stay. The smaller tree is later, so the port budgets are read again
-afterwards, and the hold repair follows. On release 1.2 (full7) the step
-made 1,191 of the 2,567 buffers of clk's tree smaller, 867 of them buf_2 to
-buf_1, and the tree's power at the slow corner fell from 9.67 to 8.83 mW
-(report_power of the clock group); sign-off's clock power on the workload
-is 13.49 mW. The smaller tree is 0.58 ns later at the slow corner, which
-moves the port timing (integration notes, section 3), and it left 135 hold
-ends under the margin at the fast corner, which the hold repair then mended
-with more buffers (1,203 hold buffers on full7 against 727 on release 1.1).
+Each register clock gate is placed at the middle of the cells that its
+clock reaches, after global placement. The tree builder takes the gates as
+sinks whose own delay and subtree it counts, so the registers behind a
+gate are balanced with the ungated registers: on trial t38 the gated groups
+came within 0.09 ns of the mean at the slow corner. The balance makes the
+whole tree later by about a gate and its subtree, 0.2 ns at the slow
+corner, against the same tree without the group gates (trial t29). Moving
+the gates up their clock paths after the tree was built, so that the rest
+need not wait for them, loaded the tree's upper nets and made the ungated
+registers 1.15 ns later (trial t37), and was not kept.
+
+The sizing step after routing that release 1.2 used (``flow/clock_sizing.tcl``)
+is kept with no rounds. On release 1.2 it made the tree 0.58 ns later and
+its clock pins 20 ps slower, and left 135 more hold ends, and the clock
+power that it saved now comes from the gates.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -1008,6 +1020,33 @@ reconvergence credit (5% OCV on the part that is not shared); the branches
 of lane 0's banks 1 and 3 and of its point buffers leave one level higher
 than lane 0's clock gate, and those four reads lose 0.017 ns of credit at
 the slow corner (0.076 to 0.059 ns) and 0.007 ns at the fast corner.
+
+SRAM input hold. The registers that drive an SRAM's inputs stand beside its
+pins, and at the fast corner the macro's clock comes only 0.04 to 0.15 ns
+ahead of theirs, less than the macro's hold time there (0.29 to 0.38 ns).
+On release 1.2 these inputs were left to the hold repair, and the repair
+at placement, with ideal clocks and no advance, put chains before them for
+the macro's whole hold time: 386 hold buffers fed SRAM inputs alone
+(77 on release 1.1). The repair at placement now leaves hold to the
+stages behind the tree. Once the branches stand, each SRAM input whose
+hold slack at the fast corner is under the hold margin and an allowance of
+0.05 ns for the routed wires gets one delay cell of a known delay, or two
+where one is short, beside its pin (``flow/sram_hold.tcl``). The cells
+and their delays at the fast corner and 10 fF are:
+
+=========================  ==========
+Cell                       Delay (ns)
+=========================  ==========
+``sg13g2_dlygate4sd1_1``   0.09
+``sg13g2_dlygate4sd2_1``   0.13
+``sg13g2_dlygate4sd3_1``   0.26
+=========================  ==========
+
+The allowance is the delay of one hold buffer at the fast corner: without
+it, the repair on the routed wires put one more buffer before 71 of the 294
+cells of trial t33. The cells are kept as they are through the later
+repairs, and every cell that a repair adds before a macro pin alone is
+moved beside that pin, so that no weak cell drives a wire round the macro.
 
 As built on release 1.2 (the whole sign-off run full7), the advance of
 each macro at the slow corner in ``func``, from the clock spread reports

@@ -36,23 +36,27 @@ input_ns = [0.0, 3.9]
 # ------------------------------------------------------------------------------
 #  Goals of the project
 # ------------------------------------------------------------------------------
-# Release 1.1's own target: setup slack of at least 0.10 ns (the worst,
-# which is at the slow corner in func), kept in hand beyond the closing
-# margin. This is the project's target, not a limit of the specification.
+# Release 1.3's own targets: setup slack of at least 0.10 ns (the worst,
+# at the slow corner in func, clock gating checks included) and hold slack
+# of at least 0.05 ns (the worst, at the fast corner), kept in hand beyond
+# the closing margins, power on the sign-off workload of at most 86.0 mW and
+# clock power of at most 16.0 mW, the clock gates included. These are the
+# project's targets, not limits of the specification.
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.10
 
-# Release 1.2's own targets: power on the sign-off workload at most 3% below
-# release 1.1's 92.13 mW, and clock power no more than release 1.0's. These
-# are the project's targets, not limits of the specification.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
 [[goal]]
 figure = "power_mw"
-max    = 89.4
+max    = 86.0
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 14.96
+max    = 16.0
 
 # ------------------------------------------------------------------------------
 #  Memories
