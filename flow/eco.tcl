@@ -207,7 +207,6 @@ proc mend_hold {route_args} {
     }
     puts "eco: $total delay cells put before hold ends"
 }
-mend_hold $route_args
 
 # ------------------------------------------------------------------------------
 #  Slew under its aim
@@ -331,6 +330,11 @@ proc trim_slew {route_args} {
     }
 }
 trim_slew $route_args
+
+# The trim speeds some paths up (on trial t40 a buffer before an SRAM
+# address pin left its hold at +0.044 ns at the fast corner), so the hold
+# ends are mended after it.
+mend_hold $route_args
 
 # ------------------------------------------------------------------------------
 #  Fill cells and checks
