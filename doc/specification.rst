@@ -745,7 +745,8 @@ One change has been made since the freeze (commit 36b417a): the register
 clock gates of section 6.4. Its reason is sign-off's power split on
 release 1.2 (run full7), in which the flops' own power at their clock pins
 was about 41.5 of 89.53 mW and the block had three clock gates. Synthesis
-of the gated RTL gives 113,127 cells.
+of the gated RTL gives 113,127 cells, which take 64.50% of the frozen core
+less the macros by this specification's definition.
 
 The die, which is the outline the chip sees, is 3:2 to the placement grid.
 Its margins are derived from the core as follows. The vertical margin is

@@ -81,7 +81,9 @@ result [expr {abs($core_width - [dict get $figures core_width_um]) < 0.01 && abs
 set cell_area [dict get $figures cell_area_um2]
 set spec [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {abs($spec - 100.0 * $CORE_UTIL_SPEC) < 0.5}] utilization_spec [format "%.2f %% of core less macros (target %.1f)" $spec [expr {100.0 * $CORE_UTIL_SPEC}]]
+# The outline is frozen with the RTL at the starting utilization; a netlist
+# after the freeze moves only the utilization, and may not raise it.
+result [expr {$spec < 100.0 * $CORE_UTIL_SPEC + 0.5}] utilization_spec [format "%.2f %% of core less macros (at most %.1f, the frozen outline's)" $spec [expr {100.0 * $CORE_UTIL_SPEC}]]
 result [expr {abs($with_macros - [dict get $figures util_with_macros_pct]) < 0.05}] utilization_with_macros [format "%.2f %%" $with_macros]
 
 # ------------------------------------------------------------------------------
