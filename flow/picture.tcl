@@ -76,14 +76,27 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+#  Clock gates
+# ------------------------------------------------------------------------------
+# Each clock gate gets a white mark where it stands, beside its registers.
+set gate_marks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} continue
+    set box [$inst getBBox]
+    lappend gate_marks \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# ------------------------------------------------------------------------------
 #  Drawing
 # ------------------------------------------------------------------------------
 # Nets stay visible so that the pins are drawn, and their routing shapes are
 # hidden to leave the signal wiring out. Metal2 to Metal4 carry the pins and
 # show the SRAM arrays inside the macros. TopMetal1 holds the straps.
 set legend_pitch [expr {$die_width / 4.0}]
-set legend_rows  {-70.0 -130.0}
-set image_area   [list -60.0 -170.0 [expr {$die_width + 60.0}] [expr {$die_height + 60.0}]]
+set legend_rows  {-70.0 -130.0 -190.0}
+set image_area   [list -60.0 -230.0 [expr {$die_width + 60.0}] [expr {$die_height + 60.0}]]
 
 set view {
     gui::set_display_controls "*" visible false
@@ -115,6 +128,11 @@ set view {
     }
     gui::add_label [expr {3 * $legend_pitch}] [lindex $legend_rows 1] \
         "grey bands: channel regions" "left center" "#b0b0b0" 16
+    foreach {x y} $gate_marks {
+        gui::add_label $x $y "x" "center" "white" 14
+    }
+    gui::add_label 0.0 [lindex $legend_rows 2] \
+        "white x: register clock gates" "left center" "white" 16
 
     save_image -area $image_area -width 1600 $picture
 }
