@@ -162,5 +162,7 @@ puts "bad_layout: $added hold delay cells added to $hold"
 adopt_region_cells
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP
+# The broken copy needs wires to extract, not a clean route: the first pass
+# is enough, and the full route took ten minutes in CI.
+detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP -droute_end_iter 1
 write_db $env(BAD_TARGET)
