@@ -336,6 +336,11 @@ trim_slew $route_args
 # ends are mended after it.
 mend_hold $route_args
 
+# The branches are tuned once more on the final tree: on trial t42 and the
+# first whole run of release 1.3 the repairs behind the first tuning left
+# lane 0's banks 1 and 3 at 0.21 ns of advance, outside their window.
+tune_routed_branches eco $route_args
+
 # ------------------------------------------------------------------------------
 #  Fill cells and checks
 # ------------------------------------------------------------------------------
