@@ -185,9 +185,11 @@ set SRAM_HOLD_CELLS    {sg13g2_dlygate4sd1_1 0.09 sg13g2_dlygate4sd2_1 0.13 sg13
 set SRAM_HOLD_ALLOWANCE 0.05
 # Port registers of clk later than the mean over every register of clk by
 # over PORT_CLOCK_AIM at the slow corner get a stronger clock driver after
-# routing (flow/eco.tcl). The aim keeps 0.03 ns of the 0.15 ns window that
-# the project holds itself to for the metal fill, which comes later.
-set PORT_CLOCK_AIM     0.12
+# routing (flow/eco.tcl). The hold that the inputs need at the pins follows
+# the clocks of the input registers: at an aim of 0.12 ns it was 1.612 ns on
+# trial t43, against the project's 1.61 ns, with the point loader's gated
+# beat registers the latest.
+set PORT_CLOCK_AIM     0.06
 set PORT_CLOCK_ROUNDS  5
 # Clock buffers are made one size smaller a round after the routed balance
 # (flow/clock_sizing.tcl), for up to CLOCK_SIZE_ROUNDS rounds, where clock

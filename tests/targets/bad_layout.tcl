@@ -163,6 +163,10 @@ adopt_region_cells
 detailed_placement
 global_route -end_incremental
 # The broken copy needs wires to extract, not a clean route: the first pass
-# is enough, and the full route took ten minutes in CI.
-detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP -droute_end_iter 1
+# is enough, and the full route took ten minutes in CI. The router reports
+# the violations that the pass leaves as an error, which is expected here.
+if {[catch {detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP \
+                -droute_end_iter 1} message]} {
+    puts "bad_layout: routing left violations: $message"
+}
 write_db $env(BAD_TARGET)
