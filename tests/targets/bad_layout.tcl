@@ -3,8 +3,8 @@
 # ==============================================================================
 # Bad input for the target check: reads BAD_SOURCE (a routed database),
 # sizes down the data driver that then comes nearest its slew limit, makes
-# every buffer and inverter of the clk tree the smallest of its kind, adds
-# hold-named delay cells up to BAD_HOLD_BUFFERS, routes the changes and
+# every buffer and inverter of the clk tree the smallest of its kind, gives
+# data buffers hold names up to BAD_HOLD_BUFFERS, routes the changes and
 # writes BAD_TARGET.
 
 source flow/common.tcl
@@ -133,40 +133,29 @@ if {$resized == 0} {
 puts "bad_layout: $resized clock buffers and inverters of clk made the smallest"
 
 # ------------------------------------------------------------------------------
-#  Hold delay cells
+#  Hold cells by name
 # ------------------------------------------------------------------------------
-# Each goes beside the D pin of a flop that has none yet.
 set hold 0
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} { incr hold }
 }
-set added 0
+# Buffers of data nets take hold names until the count passes the target;
+# a rename leaves the layout as it is, so nothing needs placing or routing.
+set renamed 0
 foreach inst [$block getInsts] {
-    if {$hold + $added >= $BAD_HOLD_BUFFERS} break
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-    set data [$inst findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-    if {[string match hold* [[$data getNet] getName]]} continue
-    set box [$data getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $HOLD_MEND_CELL -load_pins [get_pins "[$inst getName]/D"] -location [list $x $y] \
-        -buffer_name hold_bad -net_name hold_bad_net
-    incr added
+    if {$hold + $renamed >= $BAD_HOLD_BUFFERS} break
+    if {[string match hold* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} continue
+    if {[dict exists $clock_nets [[$output getNet] getName]]} continue
+    if {![$inst rename hold_bad_$renamed]} continue
+    incr renamed
 }
-puts "bad_layout: $added hold delay cells added to $hold"
+puts "bad_layout: $renamed buffers renamed as hold cells, beside $hold"
 
-# ------------------------------------------------------------------------------
-#  Placement and routing of the changes
-# ------------------------------------------------------------------------------
 adopt_region_cells
 detailed_placement
 global_route -end_incremental
-# The broken copy needs wires to extract, not a clean route: the first pass
-# is enough, and the full route took ten minutes in CI. The router reports
-# the violations that the pass leaves as an error, which is expected here.
-if {[catch {detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP \
-                -droute_end_iter 1} message]} {
-    puts "bad_layout: routing left violations: $message"
-}
+detailed_route -bottom_routing_layer $ROUTE_LAYER_BOTTOM -top_routing_layer $ROUTE_LAYER_TOP
 write_db $env(BAD_TARGET)
