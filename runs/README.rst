@@ -60,6 +60,17 @@ so_t27 sizing, 0.145  sign-off (d) +0.152    0.000    +0.093    0 (b)     0     
 full6 (8f93fb1)       gds          n/a       n/a      n/a       0 (b)     0          stopped: scan cut
 t28 scan order        placement    0.000     0.000    -0.47     n/a       n/a        16 chains, 12,558
 full7 (ee92c16)       sign-off     +0.156    0.000    +0.092    0 (b)     0          full7: PASS, 28
+t29 tree, no sizing   eco          0.000     0.000    +0.101    0 (b)     0          mean clock 2.097 (g)
+t30 132 gates         route        n/a       n/a      n/a       0 (b)     0          1,052 hold cells (h)
+so_t33 120 gates      sign-off (d) -0.244    n/a      +0.056    0 (b)     0          77.40 mW; recovery
+t36 slew aim 84 ps    eco          n/a       n/a      n/a       0 (b)     0          insertion 2.57 (h)
+t37 gates raised      clock tree   n/a       n/a      n/a       n/a       n/a        trunk loaded, dropped
+so_t38 cells to pins  sign-off (d) +0.113    0.000    +0.095    0 (b)     0          77.47 mW; 304 fF
+so_t40 slew trim      sign-off (d) +0.181    0.000    +0.044    0 (b)     0          hold after the trim
+t41 skew aim 0.25     eco          n/a       n/a      n/a       0 (b)     0          insertion 2.29 (h)
+so_t43 tune again     sign-off (d) +0.181    0.000    +0.0995   0 (b)     0          12 macros within
+full8 (54635d9)       gds          n/a       n/a      n/a       0 (b)     0          stopped: 2 macros out
+full9 (4a2bdd6)       sign-off     +0.235    0.000    +0.101    0 (b)     0          full9: PASS, 29
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -83,6 +94,13 @@ case, with nominal and then corner RC (``2026-12-24-closure.rst``).
 capacity, in tracks: 24,028 on t18 and 13,031 on t19, against 6,661 on
 release 1.1; detailed routing then decides.
 
+(g) Mean clock arrival of the port registers at the slow corner, from the
+flow's clock spread report (full7: 2.757 ns).
+
+(h) From the project's check of the layout targets (``make check-targets``)
+or the routing stage's hold repair: t30's gated bank capture registers
+missed hold on their scan inputs by up to 1.17 ns.
+
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
@@ -94,5 +112,7 @@ trial without a sign-off row gives the flow's own figures. The records of
 the placement regions and the power recovery (t15 to t28, full6, full7)
 are in
 ``2026-12-25-regions.rst``; those trials started from the synthesized
-netlist of full5.
+netlist of full5. The records of the register clock gates and the tree of
+release 1.3 (t29 to t43, full8, full9) are in ``2026-12-25-gating.rst``;
+t29 started from full5's netlist, the others from the gated netlist.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
