@@ -12,8 +12,9 @@ Galangal-ICP design review
 The plan was read against the requirements, and each finding below was
 shown with a failing case. The table gives the fix taken into the
 specification and the test or run that covers it. R1 to R9 come from the
-first reading, C1 to C4 from a second one. The status column says whether
-the covering test or run exists and passes today.
+first reading, C1 to C4 from a second one, and R10 to R14 from the reading
+of the register clock gating (specification 6.4). The status column says
+whether the covering test or run exists and passes today.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,8 @@ the covering test or run exists and passes today.
      - Model test of the fixed-point solve against double precision at
        four positions and a straight edge; bench windows near the image
        corners.
-     - pass: model test and bench in CI and in the whole runs full4 and full5
+     - pass: model test and bench in CI and in the whole runs full4 and
+       full5
    * - R2
      - A registered ``pose_ready`` repeats a transfer; a registered
        ``pts_tready`` takes the beat after ``tlast`` while iterating.
@@ -150,3 +152,68 @@ the covering test or run exists and passes today.
      - Bench runs with each reset at its minimum length in each cycle of a
        transfer between the clocks.
      - pass: bench in CI and in the whole runs full4 and full5
+   * - R10
+     - Release 1.1's tree took 16.07 mW of clock power, and the new gate
+       cells count in the clock network, so a tree with 1.1's edge rates
+       comes near 17 mW against the first draft's 14.96 mW goal; the first
+       draft's total had no margin and left out the histogram's 704 bin
+       flops on the ungated clock.
+     - high
+     - Clock power goal of 16.0 mW with the gates, the histogram bins
+       gated, and the estimate replaced by measured duties before the RTL
+       change (specification 6.4).
+     - Duty table and estimate in the specification ahead of the RTL
+       commit; sign-off ``power`` with both goals on the final layout.
+     - pass: the table and estimate in the specification (6.4) ahead of the
+       RTL change; power 77.46 mW and clock power 12.50 mW in the whole run
+       full9
+   * - R11
+     - A lane's stage-13 flops under the coarse gate and an outer-product
+       stage on a gate of its own from ``clk`` part at the coarse gate's
+       input, which costs about 0.1 ns of shared-path credit at slow.
+     - medium
+     - A group inside a lane or the solver gets its gate behind that
+       unit's coarse gate, in place of a first-level buffer of its subtree.
+     - Setup and hold of the lane multiplier and stage-13 paths on the
+       placed and final layouts, against release 1.2's.
+     - pass: the sums' product and total registers at +0.283 and +0.358 ns
+       of setup placed and +0.401 and +0.459 ns final (release 1.2: +0.423,
+       +0.544; +0.059, +0.066), hold at fast +0.266 and +0.250 ns final
+       (+0.248, +0.207); the lanes' sums stay on the lane clock (duty over
+       90%)
+   * - R12
+     - A pass-only coarse enable ANDed into the lanes' group gates would
+       never load the pose and derived-term registers, which load at
+       window start and at the pose commit.
+     - medium
+     - No coarse enable in a group's enable; each group keeps its clock,
+       and the coarse enable covers every cycle in which a flop of the
+       unit loads.
+     - The testbench (every window's initial pose and committed pose) and
+       the one-lane run.
+     - pass: bench in full9 and in CI, one-lane run in CI
+   * - R13
+     - Duty counted over all cycles makes a lane's slot-valid enable look
+       under 76% busy, so it is gated where the gate saves about 3% and
+       its own clock pin toggles.
+     - medium
+     - Duty is counted over the cycles in which the parent clock runs;
+       groups at 90% or more stay ungated.
+     - The gate table with each parent clock and duty
+       (``make gating-duty``), and the gated groups' power from sign-off's
+       instance table on the final layout.
+     - pass: ``make gating-duty``; the gated groups' power in full9 is 0.77
+       mW against 11.82 mW on release 1.2
+   * - R14
+     - Balancing the gate outputs with the SRAM branches pulls each
+       macro's advance to near zero and leaves gated flops late by their
+       gate's subtree (about 0.3 ns for the pose output's 160 port
+       registers, against the 0.15 ns window).
+     - low
+     - The flops behind every gate are balanced with the ungated flops,
+       and the SRAM branches are built after that balance and tuned to
+       their window (specification 8.5).
+     - The clock check (advance of each macro) and the port-register
+       window check on the final layout.
+     - pass: all 12 macros at 0.351 to 0.556 ns after closure in full9; port
+       registers within 0.076 ns of the mean (``make check-targets``)

@@ -15,10 +15,10 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``, with the view scripts of commit ee92c16) on the layout
-of the whole sign-off run full7 (release 1.2), built from a clean clone of
-commit ee92c16. Release 1.1's figures (run full5), where they differ, are
-given beside them. The README gives the sign-off status. A new layout needs
+``make check-views``, with the view scripts of commit 4a2bdd6) on the layout
+of the whole sign-off run full9 (release 1.3), built from a clean clone of
+commit 4a2bdd6. Earlier releases' figures, where they differ, are given
+beside them. The README gives the sign-off status. A new layout needs
 both targets run again and its figures taken anew.
 
 2 Register ring
@@ -51,8 +51,8 @@ pin to ``ring_out_data`` (20 fF) and a setup of at most 3.84 ns at
 ``ring_in_data`` (3.46 ns at ``ring_in_valid``), so the chip's wire between
 the copies has about 42 ns, less the chip's ``ring_clk`` skew between the
 two clock pins. These ring figures were taken from release 1.1's views and
-were not taken again for release 1.2, whose ring node stands on the spine
-rather than in the north-east of the core.
+were not taken again for releases 1.2 and 1.3, whose ring node stands on
+the spine rather than in the north-east of the core.
 
 3 Clocks
 ========
@@ -76,29 +76,31 @@ models give the insertion for other transitions as their clock tree arcs.
 =======  ============  =========  ========  =========
 Corner   Clock         Early      Mean      Late
 =======  ============  =========  ========  =========
-slow     ``clk``       1.950 ns   2.681 ns  3.200 ns
-slow     ``ring_clk``  1.135 ns   1.204 ns  1.274 ns
-typ      ``clk``       1.220 ns   1.662 ns  2.010 ns
-typ      ``ring_clk``  0.729 ns   0.774 ns  0.820 ns
-fast     ``clk``       0.808 ns   1.072 ns  1.324 ns
-fast     ``ring_clk``  0.503 ns   0.535 ns  0.569 ns
+slow     ``clk``       1.490 ns   2.059 ns  2.692 ns
+slow     ``ring_clk``  1.148 ns   1.232 ns  1.309 ns
+typ      ``clk``       0.953 ns   1.310 ns  1.663 ns
+typ      ``ring_clk``  0.741 ns   0.794 ns  0.844 ns
+fast     ``clk``       0.642 ns   0.875 ns  1.071 ns
+fast     ``ring_clk``  0.514 ns   0.549 ns  0.584 ns
 =======  ============  =========  ========  =========
 
 The SRAM clock pins take their clock from branches of their own, about
-0.4 to 0.6 ns ahead of the flops that capture their data at the slow
+0.35 to 0.56 ns ahead of the flops that capture their data at the slow
 corner (specification, section 8.5), which widens the spread between the
 early and the late figure. The chip's clock tree must allow for this
-latency at the ``clk`` pin of each copy. Because the registers see the
-clock about 2.68 ns after the pin at the slow corner, the inputs need up
-to 2.26 ns of hold after the edge at the pin (``pts_tdata``;
-``mdl_tdata`` 2.12 ns), and 0.89 ns at the fast corner. These are the
-largest hold checks of the models at zero transition. Release 1.2's tree
-is 0.58 ns later than release 1.1's at the slow corner (mean 2.102 ns,
-inputs' hold up to 1.61 ns there and 0.70 ns at the fast corner), because
-its buffers were sized down for power (specification, section 8.5). The
-figures are those of the views of release 1.2 (the layout of the whole
-sign-off run full7), built by ``make views`` and checked by
-``make check-views``.
+latency at the ``clk`` pin of each copy. Over every register clock pin of
+``clk``, with the metal fill counted, the project's check of the layout
+targets reads a mean of 2.232 ns at the slow corner, and sign-off 2.172 ns;
+the register clock gates add their own delay, and the tree waits for them
+(specification, section 8.5). The inputs need up to 1.616 ns of hold
+after the edge at the pin at the slow corner (``pts_tdata``; ``mdl_tlast``
+1.470 ns, ``pose_ready`` 1.459 ns), 1.032 ns at the typical corner and
+0.705 ns at the fast corner. These are the largest hold checks of the
+models at zero transition. Release 1.2's tree was 0.6 ns later (mean
+2.681 ns, inputs' hold up to 2.26 ns), and release 1.1's had a mean of
+2.102 ns and inputs' hold up to 1.61 ns. The figures are those of the
+views of release 1.3 (the layout of the whole sign-off run full9), built
+by ``make views`` and checked by ``make check-views``.
 
 4 Resets
 ========
@@ -215,9 +217,9 @@ Net      Pitch of each net   Strap centres (y, um)          Feed points
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.39% on ``VDD``
-(4.62 mV) and 0.68% on ``VSS`` (8.13 mV, sign-off run full7; release 1.1:
-0.62% and 0.45%), against the block's
+counted in the block. With these feeds the drop is 0.28% on ``VDD``
+(3.37 mV) and 0.54% on ``VSS`` (6.46 mV, sign-off run full9; release 1.2:
+0.39% and 0.68%; release 1.1: 0.62% and 0.45%), against the block's
 share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
 their own drop. A chip strap that misses a feed point, or a wider pitch,
 leaves these figures without cover.
@@ -231,6 +233,17 @@ than 50 um must keep 5 um of space. With the nets alternating every 100 um,
 straps up to 95 um wide keep this spacing between themselves, and any
 other TopMetal2 wire over the block must keep 5 um from a strap wider than
 5 um.
+
+6.4 Power on the workload
+-------------------------
+
+On the sign-off workload (the testbench's sustained run, 175 us) the block
+takes 77.46 mW at the typical corner in sign-off's power check of run full9,
+of which the clock network with its 123 clock gates takes 12.50 mW, the
+sequential cells 36.39 mW, the combinational cells 21.05 mW and the
+SRAMs 7.52 mW. Release 1.2 took 89.53 mW and release 1.1 92.13 mW.
+The chip's power budget for two copies is twice this figure at the same
+activity.
 
 7 Blockages
 ===========
@@ -375,6 +388,6 @@ on the same parasitics at a point of the model's tables, so only the
 model's rounding and its merged slews on late clock-to-output arcs remain,
 up to about 3 ps. A lost derate moves a clock-to-output arc by about
 150 ps. On the views run 140 arcs a corner were compared, with a worst
-difference of 3.17 ps at slow, 1.88 ps at typ and 1.58 ps at fast. The
+difference of 4.89 ps at slow, 3.94 ps at typ and 1.12 ps at fast. The
 views take about a minute with four threads in seven sessions, none of
 which used more than 1.1 GB, and the check about the same.

@@ -592,33 +592,37 @@ its enable is high, on the sign-off workload (the testbench's sustained
 run, counted by ``make gating-duty``). The power of a group is that of its
 flops in sign-off's instance power table of release 1.2 (run full7), and
 its expected saving is that power times the share of cycles in which the
-gate is closed. The table below lists the gates by kind, with savings in
-mW. The parent ``lane`` is a lane's datapath clock and ``solver`` the
-solver's.
+gate is closed. On the gated RTL the same count of each gate's enable
+gives the same duty for every group. The table below lists the gates by
+kind, with expected and measured savings in mW. The parent ``solver`` is
+the solver's datapath clock.
 
-=====================================  =====  ======  ============================================  =====  =========  ======
-Group (unit)                           Gates  Parent  Enable                                        Flops  Duty (%)   Saving
-=====================================  =====  ======  ============================================  =====  =========  ======
-point beat (loader)                    1      clk     ``pts_tvalid & pts_tready``                   65     18.3       0.27
-point window and box (loader)          2      clk     ``window_free | store``, ``keep_point``       77     18.3       0.29
-point word (loader)                    1      clk     ``keep_point``, valid-qualified               73     18.3       0.31
-model beat, count, row (model loader)  3      clk     beat taken, row in range, ``beat_valid``      150    4.6        0.79
-window configuration (control)         1      clk     ``start``                                     269    0.0        1.32
-latency records, results (control)     4      clk     window start or a new worst, result load      82     0.0        0.44
-pose data (pose output)                1      clk     ``load``                                      160    0.0        0.73
-histogram bins                         64     clk     ``clear | hit_0[k] | hit_1[k]``               704    0.1-41.6   3.76
-kept sum, search, target (histogram)   3      clk     clear or a candidate, search                  48     0.1-50.3   0.19
-trim threshold (histogram)             1      clk     search step, valid-qualified                  18     0.3        0.10
-solver step                            1      clk     ``accept | busy``, valid-qualified            8      14.6       0.03
-configuration sink data (crossing)     1      clk     ``sink_capture``                              253    2.6        1.29
-status hold register (crossing)        1      clk     ``launch``                                    212    2.6        0.98
-solver elements and derived terms      25     solver  element write, ``finish & ~end_run``          874    0.7-2.7    0.56
-multiplier, scale, CORDIC (solver)     4      solver  ``start``, ``start | running``                266    3.4-25.3   0.17
-reciprocal (solver)                    7      solver  ``start | running``, digit, valid-qualified   229    2.7-45.9   0.14
-=====================================  =====  ======  ============================================  =====  =========  ======
+=====================================  =====  ======  ============================================  =====  =========  ======  ========
+Group (unit)                           Gates  Parent  Enable                                        Flops  Duty (%)   Saving  Measured
+=====================================  =====  ======  ============================================  =====  =========  ======  ========
+point beat (loader)                    1      clk     ``pts_tvalid & pts_tready``                   65     18.3       0.27    0.23
+point window and box (loader)          2      clk     ``window_free | store``, ``keep_point``       77     18.3       0.29    0.28
+point word (loader)                    1      clk     ``keep_point``, valid-qualified               73     18.3       0.31    0.26
+model beat, count, row (model loader)  3      clk     beat taken, row in range, ``beat_valid``      150    4.6        0.79    0.78
+window configuration (control)         1      clk     ``start``                                     269    0.0        1.32    1.32
+latency records, results (control)     4      clk     window start or a new worst, result load      82     0.0        0.44    0.40
+pose data (pose output)                1      clk     ``load``                                      160    0.0        0.73    0.72
+histogram bins                         64     clk     ``clear | hit_0[k] | hit_1[k]``               704    0.1-41.6   3.76    3.74
+kept sum, search, target (histogram)   3      clk     clear or a candidate, search                  48     0.1-50.3   0.19    0.17
+trim threshold (histogram)             1      clk     search step, valid-qualified                  18     0.3        0.10    0.09
+solver step                            1      clk     ``accept | busy``, valid-qualified            8      14.6       0.03    0.03
+configuration sink data (crossing)     1      clk     ``sink_capture``                              253    2.6        1.29    1.29
+status hold register (crossing)        1      clk     ``launch``                                    212    2.6        0.98    0.98
+solver elements and derived terms      25     solver  element write, ``finish & ~end_run``          874    0.7-2.7    0.56    0.51
+multiplier, scale, CORDIC (solver)     4      solver  ``start``, ``start | running``                266    3.4-25.3   0.17    0.14
+reciprocal (solver)                    7      solver  ``start | running``, digit, valid-qualified   229    2.7-45.9   0.14    0.12
+=====================================  =====  ======  ============================================  =====  =========  ======  ========
 
 The 120 gates hold 3,488 flops whose clock pins took 11.82 mW on release
-1.2, and the expected saving at the flops is 11.36 mW. A trial layout of
+1.2, and the expected saving at the flops is 11.36 mW. The measured saving
+is the same groups' power in sign-off's instance table of release 1.3's
+whole run full9, taken from release 1.2's: 11.05 mW, the groups taking
+0.77 mW there. The 123 gate cells took 0.20 mW. A trial layout of
 the gated RTL (trial t33, with release 1.2's placement and a tree that aims
 at 0.14 ns without the sizing step) took 77.40 mW on the workload in
 sign-off's power check: the sequential cells 36.43 mW against 47.31 mW on
@@ -1067,4 +1071,7 @@ lane 1 point buffers   ``clknet_6_0_0_clk``    3        0.501, 0.518  0.510, 0.4
 Figures are in ns, high or outer macro first (point buffers: high, low).
 At the fast corner the advance is 0.16 to 0.22 ns, not judged against the
 window. On release 1.1 (full5) the final advances lay between 0.427 and
-0.553 ns.
+0.553 ns. On release 1.3 (full9) they lie between 0.351 and 0.556 ns at
+the slow corner and 0.123 and 0.243 ns at the fast corner, after the
+closing stage built lane 0's east bank branch again from another tap
+(``runs/2026-12-25-gating.rst``).
