@@ -144,6 +144,16 @@ full9, make signoff from a clean clone of 4a2bdd6 (``SIGNOFF_ARGS=--record``)
     SIGNOFF PASS, 29 checks passed, lock and goals among them (setup,
     hold, power and clock power at release 1.3's targets), in 62 minutes at
     8 threads; frozen, rebuilt, levels, faults and record not applicable.
+    From the report::
+
+        PASS  drc          3 of 3 items passed, 2976 s
+        PASS  goals        8 of 8 items passed, 0 s
+        SIGNOFF PASS galangal_icp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+        setup_slack_ns pass 0.23516 (at least 0.1)
+        hold_slack_ns pass 0.10109 (at least 0.05)
+        power_mw pass 77.46 (at most 86)
+        clock_power_mw pass 12.501 (at most 16)
+
     ``make checks`` then failed on two figures of ``make check-targets``::
 
         FAIL  clock_insertion       2.2323     2.10
