@@ -28,8 +28,8 @@ above sign-off's extraction of the same layout.
 The duty of every group of flops that loads under one condition was counted
 on the workload (``make gating-duty``) and its power summed from full7's
 instance table (``tests/gating/group_power.py``); the table and the
-threshold stand in specification 6.4. Two causes named by the issue of
-release 1.2 were traced on full7's database:
+threshold stand in specification 6.4. Two faults of release 1.2 were
+traced on full7's database:
 
 - SRAM input hold buffers (386 on full7, 77 on release 1.1). The setup
   repair at placement that release 1.2 added also mends hold, with ideal
