@@ -36,12 +36,14 @@ input_ns = [0.0, 3.9]
 # ------------------------------------------------------------------------------
 #  Goals of the project
 # ------------------------------------------------------------------------------
-# Release 1.3's own targets: setup slack of at least 0.10 ns (the worst,
+# Release 1.4's own targets: setup slack of at least 0.10 ns (the worst,
 # at the slow corner in func, clock gating checks included) and hold slack
 # of at least 0.05 ns (the worst, at the fast corner), kept in hand beyond
-# the closing margins, power on the sign-off workload of at most 86.0 mW and
-# clock power of at most 16.0 mW, the clock gates included. These are the
-# project's targets, not limits of the specification.
+# the closing margins, power on the sign-off workload of at most 79.0 mW and
+# clock power of at most 13.0 mW, the clock gates included. The power goals
+# stand about 2% and 4% over release 1.3's 77.46 and 12.50 mW, because
+# layouts of one netlist already differ by a few tens of microwatts. These
+# are the project's targets, not limits of the specification.
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.10
@@ -52,11 +54,11 @@ min    = 0.05
 
 [[goal]]
 figure = "power_mw"
-max    = 86.0
+max    = 79.0
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 16.0
+max    = 13.0
 
 # ------------------------------------------------------------------------------
 #  Memories
