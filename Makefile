@@ -15,6 +15,7 @@ DESIGN_JSON ?= design.json
 include tools/tools.mk
 include tests/checks.mk
 include tools/equivalence.mk
+include tests/sums/sums.mk
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC      := $(wildcard constraints/*.sdc)
