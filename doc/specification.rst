@@ -850,6 +850,87 @@ model loader         edge            99.5%        44.9%
 Part of the point loader stands beside the point buffers' channels, which
 it writes, below the corner.
 
+Lane sums
+~~~~~~~~~
+
+Each lane's sums (``u_sums``, the 14 accumulators of section 5.1 with
+their product stages) are 25,800 cells and 346,300 um2, more than half of
+the lane. They take 102 nets from the residual, whose Jacobian and
+residual terms each feed four or five accumulators, and the solver reads
+their 672 total bits at its scale stage. Their wire falls into three
+classes: into the sums, inside them, and out of them, each with the scan
+links of its cells. The table gives each class on the final layout of
+release 1.3 (run full9), routed, with buffers and inverters followed
+through so that a net and its repeaters count once, and the toggle rate
+of its drivers on the sign-off workload (``make sums-wire``). The reset and
+``scan_en``, which reach far more cells outside the sums than inside, are
+left out.
+
+========  ======  ==========  =============  ===============  =============
+Lane      Class   Nets        Routed wire    Routed over      Toggle rate,
+                                             estimate         mean
+========  ======  ==========  =============  ===============  =============
+lane 0    into    204         253.9 mm       1.048            14.5 MHz
+lane 0    inside  21,124      522.1 mm       1.033            17.9 MHz
+lane 0    out     787         230.5 mm       1.026            10.5 MHz
+lane 1    into    204         226.4 mm       1.044            14.7 MHz
+lane 1    inside  21,092      503.0 mm       1.033            17.9 MHz
+lane 1    out     795         190.0 mm       1.022            10.7 MHz
+========  ======  ==========  =============  ===============  =============
+
+Of the nets into the sums, 102 come from the residual (203.2 and
+198.0 mm), and of the nets out, 672 go to the solver (205.8 and
+163.9 mm) and 38 to iteration control.
+
+The estimate is the Steiner length of the placed database, and the ratio
+is used to judge a placement before it is routed. The sums' own cells take
+14.6 mW in each lane, of which 5.4 mW is switching.
+
+The place that the data flow gives the sums lies between the residual and
+the solver. The residual stands in the west strip beside the point
+buffers (x = 488 to 740 um in lane 0), and the solver reads the sums at
+the spine's edge (x = 1,676 um). Between them lies the band from the bank
+block's west edge to the east edge of the core, between the lane's inner
+bank row and the spine. The budget below sets the sums against that band.
+
+==========================================  ===============  ===============
+Item                                        Lane 0           Lane 1
+==========================================  ===============  ===============
+sums, cell area                             346,300 um2      346,200 um2
+sums at the regions' 72%                    481,000 um2      481,000 um2
+band between bank row and spine (gross)     1,770 x 271 um   1,770 x 306 um
+band area                                   478,800 um2      541,900 um2
+sums' 90% box on release 1.3                x 842 to 2,343,  x 1,020 to
+                                            y 217 to 554     2,334, y 1,007
+                                                             to 1,329
+rest of the lane in the west strip          264,000 um2 in   262,000 um2 in
+                                            323,000 um2      266,000 um2
+==========================================  ===============  ===============
+
+The sums already fill the band at the regions' density, so the group
+stands in its place. A more compact group, nearer a square about the
+solver's reading point, would need about 700 x 690 um and take the
+spine's southern half or cross the bank row, and the spine's units and
+the macros are fixed. A denser group in the band's west part (89%, x = 617
+to 2,050 um) would move the far end of the nets into the sums 290 um
+west (about 30 mm over the residual's 102 nets) and shorten the nets
+inside them by the square root of the density ratio (about 50 mm), 8% of
+the three classes a lane by this estimate, at a density that no other
+part of the lane band reaches. Moving the residual
+into the middle of the band would halve the nets into the sums, but its
+108,000 um2 would push the same area of sums into the west strip, which
+the transform, the residual and the delay lines already fill to 82%. No
+such place exists inside the fixed regions, and no layout attempt is made
+on the sums. The solver's reads take 205.8 and 163.9 mm, against 66.7
+and 93.2 mm on release 1.1, which placed 37 to 41% of each lane outside
+its half.
+
+The target for each lane's sums is the present wire of the three classes
+together, with an allowance of 3% for the spread between placements: at most
+1,037 mm in lane 0 and 947 mm in lane 1 routed (1,006.5 and 919.4 mm on
+full9), which is 980 and 906 mm of Steiner estimate on the placed
+database (951.2 and 879.5 mm on full9).
+
 Pins are placed by edge: ``pts_*`` west, ``pose_*`` east, ``mdl_*``,
 ``ring_*``, ``ring_clk`` and ``ring_rst_n`` north, and ``clk``,
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` south.
