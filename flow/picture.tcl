@@ -33,6 +33,7 @@ set units [cell_units]
 # the dark ones lightened to stay legible on black. The small pose output
 # takes a bright colour so that it can be found.
 set unit_groups {
+    {^gen_lane\[[01]\]\.u_lane\.u_sums}       5  #00a000  "sums of each lane"
     {^gen_lane\[0\]}                          0  #00ff00  "lane 0"
     {^gen_lane\[1\]}                          1  #ffff00  "lane 1"
     {^u_solver}                               2  #00ffff  "solver"
@@ -73,6 +74,28 @@ foreach inst [$block getInsts] {
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
         $text
+}
+
+# ------------------------------------------------------------------------------
+#  Sums labels
+# ------------------------------------------------------------------------------
+# Each lane's sums are labelled at the centroid of their cells.
+set sums_labels {}
+foreach lane {0 1} {
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach inst [$block getInsts] {
+        if {![string match "gen_lane\\\[$lane\\\].u_lane.u_sums*" [dict get $units [$inst getName]]]} continue
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        incr count
+    }
+    if {$count == 0} {
+        error "picture: no cell of lane $lane's sums"
+    }
+    lappend sums_labels [expr {$x / $count}] [expr {$y / $count}] "lane $lane sums"
 }
 
 # ------------------------------------------------------------------------------
@@ -118,6 +141,9 @@ set view {
     foreach {x y text} $macro_labels {
         gui::add_label $x $y $text "center" "white" 16
     }
+    foreach {x y text} $sums_labels {
+        gui::add_label $x $y $text "center" "white" 16
+    }
 
     set slot 0
     foreach {pattern group color title} $unit_groups {
@@ -126,7 +152,7 @@ set view {
         gui::add_label $x $y $title "left center" $color 16
         incr slot
     }
-    gui::add_label [expr {3 * $legend_pitch}] [lindex $legend_rows 1] \
+    gui::add_label [expr {2 * $legend_pitch}] [lindex $legend_rows 2] \
         "grey bands: channel regions" "left center" "#b0b0b0" 16
     foreach {x y} $gate_marks {
         gui::add_label $x $y "x" "center" "white" 14
