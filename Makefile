@@ -16,6 +16,7 @@ include tools/tools.mk
 include tests/checks.mk
 include tools/equivalence.mk
 include tests/sums/sums.mk
+include tests/clock/clock.mk
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC      := $(wildcard constraints/*.sdc)
@@ -192,13 +193,16 @@ check-regions-bad: $(BUILD)/synth.v $(BUILD)/macros.tcl
 	test $$status -eq 1 && grep -q '^FAIL  lane_1 ' $(REGIONS_BAD)/check.log
 
 # Region shares on the final layout, for make checks
-check-regions: $(BUILD)/finish.odb
+check-regions:
+	@test -s $(BUILD)/finish.odb || { echo "check-regions: no $(BUILD)/finish.odb"; exit 1; }
+	@mkdir -p $(LOGS)
 	CHECK_DB=$(BUILD)/finish.odb $(LAYOUT) tests/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions_final.log
 
 # The whole sign-off run and then the project's own checks, on a layout
-# rebuilt to the GDS. Both run, and either failing fails the target.
+# rebuilt to the GDS with its hand-off views. Both run, and either failing
+# fails the target.
 SIGNOFF_ARGS ?=
-signoff: gds
+signoff: gds views
 	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; exit $$status
 

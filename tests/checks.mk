@@ -15,12 +15,59 @@ RUN_BENCH   := python3 tests/run_bench.py
 # The checks read what the flow has built and never start a flow stage, so
 # a missing database, netlist or GDS fails them.
 
-.PHONY: checks scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
-        bench-probes lanes1 ring-map gating-duty check-targets check-targets-bad \
+.PHONY: checks checks-ci checks-bad scan-shift reset-xcheck reset-xcheck-gates two-copies \
+        layout-facts bench-probes lanes1 ring-map gating-duty check-targets check-targets-bad \
         handshake handshake-bad
 
-checks: scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
-        bench-probes lanes1 ring-map check-regions check-targets handshake
+# ------------------------------------------------------------------------------
+#  Check lists
+# ------------------------------------------------------------------------------
+# Every check of a list runs, whatever fails before it, and the runner
+# fails at the end if any did. CHECK_MAKE_OPTIONS goes to each check's make
+# call, such as --assume-old=FILE for a finished build that must not be
+# remade.
+RUN_CHECKS         = MAKE="$(MAKE)" tests/run_checks.sh
+CHECK_MAKE_OPTIONS ?=
+
+ALL_CHECKS := scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
+              bench-probes lanes1 ring-map check-regions check-targets handshake \
+              check-sums check-views insertion ring-figures
+
+checks:
+	+$(RUN_CHECKS) --logs $(CHECKS)/logs $(CHECK_MAKE_OPTIONS) $(ALL_CHECKS)
+
+# CI stops at the routing stage, so its subset reads synth.v and route.odb
+# and judges the netlists without a GDS. The region shares and the release
+# targets need the closed layout and run only in make checks.
+CI_CHECKS   := scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
+               bench-probes lanes1 ring-map handshake "check-sums SUMS_DB=$(BUILD)/route.odb"
+CI_SETTINGS := SCAN_STAGE=route LAYOUT_GDS= 'LAYOUT_NETLISTS=$(BUILD)/synth.v $(CHECKS)/scan/route.v'
+
+checks-ci:
+	+$(RUN_CHECKS) --logs $(CHECKS)/logs $(CHECK_MAKE_OPTIONS) $(CI_SETTINGS) $(CI_CHECKS)
+
+# The runner on three checks, two of them on broken copies of CI's own
+# products: one grid bank of synth.v renamed to the withdrawn macro, and a
+# chain report with one flop too many on chain 3. It passes only if the
+# runner fails after all three and names exactly those two.
+RUNNER_BAD   := $(CHECKS)/runner_bad
+BAD_CHECKS   := "layout-facts LAYOUT_GDS= LAYOUT_NETLISTS=$(RUNNER_BAD)/synth.v" ring-map \
+                "scan-shift SCAN_STAGE=route SCAN_REPORT=$(RUNNER_BAD)/scan_chains.rpt"
+BAD_EXPECTED := layout-facts scan-shift
+
+checks-bad:
+	rm -rf $(RUNNER_BAD)
+	mkdir -p $(RUNNER_BAD)
+	sed '0,/_256x64_/s//_512x64_/' $(BUILD)/synth.v > $(RUNNER_BAD)/synth.v
+	awk '$$1 == "chain" && $$2 == 3 { $$4 += 1 } { print }' $(BUILD)/scan_chains.rpt > $(RUNNER_BAD)/scan_chains.rpt
+	! cmp -s $(BUILD)/synth.v $(RUNNER_BAD)/synth.v
+	! cmp -s $(BUILD)/scan_chains.rpt $(RUNNER_BAD)/scan_chains.rpt
+	+status=0; $(RUN_CHECKS) --logs $(RUNNER_BAD)/logs $(CHECK_MAKE_OPTIONS) CHECKS=$(RUNNER_BAD)/checks $(BAD_CHECKS) \
+	    > $(RUNNER_BAD)/runner.log 2>&1 || status=$$?; \
+	cat $(RUNNER_BAD)/runner.log; \
+	test $$status -eq 1 && \
+	test "$$(grep -cE '^[a-z0-9-]+ +(PASS|FAIL) +[0-9]+ ' $(RUNNER_BAD)/runner.log)" -eq 3 && \
+	grep -qx 'failed: $(BAD_EXPECTED)' $(RUNNER_BAD)/runner.log
 
 # ------------------------------------------------------------------------------
 #  Scan shift on the stitched netlist
@@ -76,8 +123,10 @@ LAYOUT_GDS      ?= $(BUILD)/final.gds
 LAYOUT_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 LAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
+# An empty LAYOUT_GDS judges the netlists alone, for a flow without a GDS.
 layout-facts:
-	$(LAYOUT_PYTHON) tests/layout_facts.py --gds $(LAYOUT_GDS) $(addprefix --netlist ,$(LAYOUT_NETLISTS))
+	$(LAYOUT_PYTHON) tests/layout_facts.py $(if $(LAYOUT_GDS),--gds $(LAYOUT_GDS),--netlist-only) \
+	    $(addprefix --netlist ,$(LAYOUT_NETLISTS))
 
 # ------------------------------------------------------------------------------
 #  Testbench with latency probes

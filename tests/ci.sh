@@ -39,12 +39,6 @@ step() {
 # Specification and function
 step model_test        python3 tests/test_model.py
 step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-step reset_xcheck      make reset-xcheck
-step two_copies        make two-copies
-step bench_probes      make bench-probes
-step lanes1            make lanes1
-step ring_map          make ring-map
-step handshake_check   make handshake
 step handshake_check_bad make handshake-bad
 
 # Flow at full size, as far as the level has been routed
@@ -72,8 +66,13 @@ step route_check_bad   bash -c 'out=$(python3 tests/route/route_check.py tests/r
 
 # Checks on the routed netlist, the last of this flow
 step equivalence       make equivalence EQUIVALENCE_STAGE=route
-step scan_shift        make scan-shift SCAN_STAGE=route
-step layout_facts      python3 tests/layout_facts.py --netlist-only --netlist build/galangal_icp/synth.v --netlist build/checks/scan/route.v
+
+# The project's own checks on what this flow builds, each run whatever fails
+# before it. The runner must then name exactly the two checks that are given
+# a broken input.
+step checks            make checks-ci
+step checks_bad        make checks-bad
+step sums_check_bad    make check-sums-bad
 
 echo "open: $open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
