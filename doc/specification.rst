@@ -1043,6 +1043,86 @@ is kept with no rounds. On release 1.2 it made the tree 0.58 ns later and
 its clock pins 20 ps slower, and left 135 more hold ends, and the clock
 power that it saved now comes from the gates.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Three figures give the mean insertion delay of ``clk`` at the slow corner,
+and they differ only in how they are taken. Each is the mean over the
+11,800 register clock pins of ``clk`` in ``func`` (flops only, without the
+SRAM clock pins and the clock gates) of the rising edge's arrival midway
+between its early and late arrival, so that the 5% derates cancel. The
+hand-off views time the layout's own extraction of the final database,
+which counts the metal fill, with a clock edge of zero transition at the
+pin. The check of the layout targets uses the same extraction with the
+constraints' ``sg13g2_buf_4`` driver on ``clk``, which gives the edge a slew
+of 0.165 ns at the root buffer. Sign-off uses the same driver on its own
+extraction of the final DEF, which does not count the fill: the project's
+extraction without the fill comes within 4 ps of it. Every extraction
+scales capacitance by 1.12. The views' early and late figures are not
+means: they are the earliest early-derated and the latest late-derated
+arrival over the register and SRAM clock pins. ``tests/clock/insertion.tcl``
+(``make insertion``) takes every figure again on one layout and changes
+one factor at a time. On run full9 it gives the steps below, and each
+figure comes within 1 ps of the one reported.
+
+=========================  ===============================================  ========  =========
+Figure                     Factor changed                                   ns        Step (ps)
+=========================  ===============================================  ========  =========
+views, mean                zero transition, own extraction with fill        2.059
+targets check              ``sg13g2_buf_4`` driver at the ``clk`` pin       2.232     +173
+                           metal fill left out of the extraction            2.176     -57
+sign-off                   sign-off's extraction in place of the project's  2.172     -4
+views, late                latest register, midway                          2.564     +504
+                           late derate on that register                     2.692     +128
+views, early               earliest register, midway                        1.923     -137
+                           early derate on that register                    1.827     -96
+                           SRAM clock pins added                            1.490     -336
+=========================  ===============================================  ========  =========
+
+The late and early steps start from the views' mean of 2.059 ns. The views'
+late figure is therefore the tree's own spread plus the late derate, not a
+skew against the aim of 0.15 ns. On full9, 664 registers arrive more than
+0.15 ns after the mean and 40 more than 0.30 ns. The latest are 24
+ungated bank-side registers of lane 1 (``u_grid`` address, enable and data
+registers in the channel of banks 1 and 3), up to 0.505 ns after the
+mean. They hang below ``clkbuf_3_2__f_clk``, the tap of that bank pair's
+SRAM branch, through three ``sg13g2_buf_2`` stages, the last of which
+(``clkbuf_7_24__f_clk``) drives seven leaf buffers about 160 um north of it
+and takes 0.56 ns with its net. A second group of 16 under
+``clkbuf_8_9__f_clk`` (``sg13g2_buf_2``, 0.44 ns) reaches 0.354 ns. Of the
+664, 410 stand behind two gates in the solver (the coarse gate and a group
+gate, 0.19 to 0.24 ns each), whose groups come 0.14 to 0.21 ns after the
+mean, 157 stand behind a lane's coarse gate under single buffer stages of
+0.29 to 0.37 ns, and 97 are ungated. ``late_registers.tsv`` of the
+check lists each register with its gates and its slowest stage.
+
+The mean divides as below, with the constraints' driver on ``clk``. The
+trunk is the part that every register shares: from the pin at
+x = 617.28 um on the south edge to the root buffer ``clkbuf_0_clk``
+(``sg13g2_buf_16``) at (729.6, 332.6) um, then ``clkbuf_1_0__f_clk``, an
+``sg13g2_buf_4`` that alone takes 0.24 ns, and ``clkbuf_leaf_0_clk`` near
+the core's centre. Each stage counts a cell with the net that it drives,
+and the leaf net is the wire from the last buffer or gate to the register.
+At zero transition the pin to the root buffer takes 0.016 ns in place of
+0.119 ns and the root buffer 0.116 ns in place of 0.183 ns.
+
+=========================  =================  =================  =================  =================
+Stage, ns (share)          All (11,800)       Ungated (643)      One gate (9,788)   Two gates (1,369)
+=========================  =================  =================  =================  =================
+pin to root buffer         0.119 (5.3%)       0.119 (5.2%)       0.119 (5.4%)       0.119 (5.0%)
+trunk, three buffers       0.668 (29.9%)      0.671 (29.2%)      0.669 (30.3%)      0.658 (27.9%)
+levels below the trunk     1.017 (45.6%)      1.299 (56.6%)      1.003 (45.4%)      0.984 (41.6%)
+clock gates                0.253 (11.3%)      0                  0.245 (11.1%)      0.430 (18.2%)
+last buffer                0.174 (7.8%)       0.204 (8.9%)       0.173 (7.8%)       0.169 (7.1%)
+leaf net                   0.001 (0.1%)       0.001              0.001 (0.1%)       0.001 (0.1%)
+total                      2.232              2.294              2.210              2.361
+=========================  =================  =================  =================  =================
+
+Each level below the trunk takes 0.17 to 0.22 ns on average. The ungated
+registers pass six or seven levels, and the registers behind one gate five
+or six and the gate, so the ungated arrive 0.08 ns later on average. The
+registers behind two gates pass five levels and both gates.
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
