@@ -15,6 +15,8 @@ DESIGN_JSON ?= design.json
 include tools/tools.mk
 include tests/checks.mk
 include tools/equivalence.mk
+include tools/frozen_units.mk
+include tests/frozen/frozen.mk
 include tests/sums/sums.mk
 include tests/clock/clock.mk
 

@@ -31,7 +31,7 @@ CHECK_MAKE_OPTIONS ?=
 
 ALL_CHECKS := scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
               bench-probes lanes1 ring-map check-regions check-targets handshake \
-              check-sums check-views insertion ring-figures
+              check-sums check-views insertion ring-figures frozen-units frozen-compare
 
 checks:
 	+$(RUN_CHECKS) --logs $(CHECKS)/logs $(CHECK_MAKE_OPTIONS) $(ALL_CHECKS)

@@ -40,6 +40,9 @@ step() {
 step model_test        python3 tests/test_model.py
 step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step handshake_check_bad make handshake-bad
+step frozen_units      make frozen-units
+step frozen_compare    make frozen-compare
+step frozen_compare_bad make frozen-compare-bad
 
 # Flow at full size, as far as the level has been routed
 step synthesis         make synth
