@@ -17,7 +17,7 @@ RUN_BENCH   := python3 tests/run_bench.py
 
 .PHONY: checks checks-ci checks-bad scan-shift reset-xcheck reset-xcheck-gates two-copies \
         layout-facts bench-probes lanes1 ring-map gating-duty check-targets check-targets-bad \
-        handshake handshake-bad
+        handshake handshake-bad congestion-near
 
 # ------------------------------------------------------------------------------
 #  Check lists
@@ -216,6 +216,20 @@ handshake-bad:
 	if [ $$status -eq 2 ] && [ "$$(grep -c 'failed assertion handshake_check.request_held ' $(HANDSHAKE_BAD)/sby.log)" -eq 2 ]; \
 	then echo "PASS  handshake-bad  both proofs fail on request_held"; \
 	else echo "FAIL  handshake-bad  sby exit $$status without request_held failing in both proofs"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+#  Crowding beside the point buffers
+# ------------------------------------------------------------------------------
+# Global-route overflow and detoured nets beside each lane's point-buffer
+# stack, on the clock-tree database unless another is named.
+CONGESTION_DB  ?= $(BUILD)/cts.odb
+CONGESTION_OUT ?= $(CHECKS)/congestion_near
+
+congestion-near:
+	@test -s $(CONGESTION_DB) || { echo "congestion-near: no $(CONGESTION_DB)"; exit 1; }
+	@mkdir -p $(CONGESTION_OUT)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_OUT=$(CONGESTION_OUT) $(LAYOUT) tests/route/congestion_near.tcl \
+	    2>&1 | tee $(CONGESTION_OUT)/congestion_near.log
 
 # ------------------------------------------------------------------------------
 #  Release 1.3 layout targets
