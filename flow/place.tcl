@@ -169,6 +169,34 @@ proc leave_unit_regions {} {
 }
 
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+#  Gap between the point-buffer stacks
+# ------------------------------------------------------------------------------
+# The two lanes' point-buffer stacks leave a gap between them at the west
+# edge that opens only east. Cells placed there reach their channel and the
+# logic beyond the far macro round the stack's east end, which no layer
+# below Metal5 crosses, and on full9 global routing detoured 234 nets of
+# lane 0 there (transform path at -2.44 ns after routing). The gap gets a
+# placement blockage.
+set core  [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set gap_x1 [$core xMin]
+set gap_y0 [$core yMin]
+set gap_y1 [$core yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_points.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set gap_x1 [expr {max($gap_x1, [$box xMax])}]
+    if {[$box yMax] <= $middle} { set gap_y0 [expr {max($gap_y0, [$box yMax])}] }
+    if {[$box yMin] >= $middle} { set gap_y1 [expr {min($gap_y1, [$box yMin])}] }
+}
+if {$gap_x1 == [$core xMin] || $gap_y0 >= $gap_y1} { error "place: no gap found between the point-buffer stacks" }
+odb::dbBlockage_create $block [$core xMin] $gap_y0 $gap_x1 $gap_y1
+set dbu [$block getDbUnitsPerMicron]
+puts [format "place: placement blockage over the point-buffer gap, %.2f x %.2f um" \
+    [expr {double($gap_x1 - [$core xMin]) / $dbu}] [expr {double($gap_y1 - $gap_y0) / $dbu}]]
+
 join_unit_regions
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $PLACE_SEED -keep_resize_below_overflow 0
 leave_unit_regions
@@ -341,6 +369,69 @@ if {[llength $reset_buffers]} {
     remove_buffers {*}$reset_buffers
 }
 
+# The design repair alone built the reset tree again as strings of buffers,
+# each taking a share of the loads and passing the rest on (40 stages and
+# a recovery check at -0.98 ns on trial t45). Each reset net is therefore
+# built as a tree by location first: its loads are split across the longer
+# side, in whole groups, until a group holds at most RESET_TREE_FANOUT, a buffer
+# goes at each group's centre, and the buffers are grouped the same way
+# level by level. The design repair then only adds repeaters on the long
+# upper nets.
+proc split_by_location {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set groups [expr {([llength $sorted] + $size - 1) / $size}]
+    set half [expr {($groups / 2) * $size}]
+    concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+           [split_by_location [lrange $sorted $half end] $size]
+}
+
+proc build_reset_tree {net} {
+    global RESET_TREE_FANOUT RESET_TREE_BUFFERS
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    set level 0
+    set count 0
+    while {[llength $loads] > $RESET_TREE_FANOUT} {
+        set cell [lindex $RESET_TREE_BUFFERS [expr {min($level, [llength $RESET_TREE_BUFFERS] - 1)}]]
+        set next {}
+        foreach group [split_by_location $loads $RESET_TREE_FANOUT] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap item $group { lindex $item 0 }]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name reset_tree -net_name reset_net]
+            lappend next [list "[$buffer getName]/A" $x $y]
+            incr count
+        }
+        set loads $next
+        incr level
+    }
+    return [list $level $count]
+}
+
+set reset_loads {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { dict incr reset_loads [$pin getNet] }
+}
+dict for {net number} $reset_loads {
+    if {$number <= $RESET_TREE_FANOUT} continue
+    lassign [build_reset_tree $net] levels buffers
+    puts "place: reset net [$net getName], $number loads, tree of $levels levels and $buffers buffers"
+}
+
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
@@ -349,8 +440,21 @@ repair_design
 # the macro's far edge: on the first placement by regions, one drove
 # 1,975 um of wire round a bank to its BIST pin at 0.394 ns of slew at the
 # fast corner, where the SRAM allows 0.38.
+# Other tie cells that drive a macro pin are kept too: the clock-tree
+# stage's repair moved one from the pin side of a bank to the far side,
+# about 900 um of wire round the macro away, and its BIST address pin reached
+# 111% of its slew limit at the fast corner (trial t47).
 foreach inst [$block getInsts] {
-    if {[string match macro_tie_* [$inst getName]]} {
+    set keep [string match macro_tie_* [$inst getName]]
+    if {!$keep && [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[[$load getInst] getMaster] isBlock]} { set keep 1 }
+            }
+        }
+    }
+    if {$keep} {
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
     }

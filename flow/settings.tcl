@@ -122,6 +122,10 @@ set TIE_GROUP_SPAN     12.0
 set PLACE_DENSITY      0.70
 set PLACE_SEED         1
 set REPORT_PATHS       20
+# Reset tree: loads a buffer at the libraries' fanout limit of 8, and the
+# buffer of each level from the registers up
+set RESET_TREE_FANOUT  8
+set RESET_TREE_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ------------------------------------------------------------------------------
 #  Clock tree
