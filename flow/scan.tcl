@@ -248,22 +248,36 @@ proc scan_order {group dbu bin} {
     foreach unit $group { lappend xs [lindex [scan_unit_xy $unit $dbu] 0] }
     set xs [lsort -real $xs]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    # Within a bin the flops behind one clock gate stay together, in the
+    # order of their mean position: neighbours behind different gates see
+    # the gates' skew, and on trial t49 all but 23 of the 522 hold buffers
+    # on scan inputs stood between such neighbours.
+    set gate_x {}
+    foreach unit $group {
+        lassign [scan_unit_xy $unit $dbu] x y
+        set side [expr {$x < $middle ? "west" : "east"}]
+        dict lappend gate_x [list $side [expr {int($y / $bin)}] [scan_gate [lindex $unit 2 0]]] $x
+    }
     set west {}
     set east {}
     foreach unit $group {
         lassign [scan_unit_xy $unit $dbu] x y
         set row [expr {int($y / $bin)}]
+        set side [expr {$x < $middle ? "west" : "east"}]
+        set xs [dict get $gate_x [list $side $row [scan_gate [lindex $unit 2 0]]]]
+        set centre [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set key [expr {$row % 2 ? -$x : $x}]
-        if {$x < $middle} {
-            lappend west [list $row $key $unit]
+        set group_key [expr {$row % 2 ? -$centre : $centre}]
+        if {$side eq "west"} {
+            lappend west [list $row $group_key $key $unit]
         } else {
-            lappend east [list $row [expr {-$key}] $unit]
+            lappend east [list $row [expr {-$group_key}] [expr {-$key}] $unit]
         }
     }
-    set west [lsort -integer -increasing -index 0 [lsort -real -index 1 $west]]
-    set east [lsort -integer -decreasing -index 0 [lsort -real -index 1 $east]]
+    set west [lsort -integer -increasing -index 0 [lsort -real -index 1 [lsort -real -index 2 $west]]]
+    set east [lsort -integer -decreasing -index 0 [lsort -real -index 1 [lsort -real -index 2 $east]]]
     set ordered {}
-    foreach entry [concat $west $east] { lappend ordered [lindex $entry 2] }
+    foreach entry [concat $west $east] { lappend ordered [lindex $entry 3] }
 
     set falling {}
     set rising {}
@@ -285,6 +299,24 @@ proc scan_order {group dbu bin} {
         }
     }
     return $ordered
+}
+
+# The clock gate in front of a flop, or "" for a flop on the clock itself.
+proc scan_gate {inst} {
+    global CLOCK_GATE_CELL
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { return "" }
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} { return "" }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] eq $CLOCK_GATE_CELL} { return [$cell getName] }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 # Wires one chain: scan_in -> SCD ... Q -> AND(scan_en) -> scan_out.
