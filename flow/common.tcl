@@ -298,6 +298,10 @@ proc split_channel_clock_nets {pattern} {
         if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
             $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
         }
+        # The tree's balance sized such a leaf back to a buf_4, and its wire
+        # round the bank row then gave the clock pins on it 119 ps of slew at
+        # the typical corner (trial t46), so the leaf is kept as it is.
+        $inst setDoNotTouch 1
     }
     puts "split_channel_clock_nets: $count clock nets split at the channel regions"
 }

@@ -36,6 +36,111 @@ clock_tree_synthesis \
     -max_sink_slew $CTS_MAX_SINK_SLEW
 
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+#  Trunk
+# ------------------------------------------------------------------------------
+# The buffers between the clk pin and the tree's first branching carry every
+# register's clock, and the builder gives some of them a buf_4 and leaves
+# the root 330 um from the pin, where the chip's driver sees the wire. Each
+# trunk buffer becomes a CTS_ROOT_BUFFER, the root moves beside the pin and
+# the others spread evenly towards the last, which stays. On full9's tree
+# this took 0.12 ns off every register's insertion at the slow corner. The
+# builder may also put more buffers on the trunk than its length needs (four
+# at 490 um apart on trial t50), so buffers between the root and the last
+# are taken out until they stand up to TRUNK_SPACING apart.
+proc clock_trunk {} {
+    global CTS_BUFFERS
+    set trunk {}
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] getName] ni $CTS_BUFFERS} break
+        lappend trunk $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    return $trunk
+}
+
+set trunk [clock_trunk]
+if {[llength $trunk] == 0} { error "cts: no buffer between the clk pin and the tree" }
+set dbu  [$block getDbUnitsPerMicron]
+set pin  [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+set pin_y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+lassign [[lindex $trunk end] getLocation] last_x last_y
+set length [expr {double(abs($last_x - $pin_x) + abs($last_y - $pin_y)) / $dbu}]
+set needed [expr {max(2, int(ceil($length / $TRUNK_SPACING)) + 1)}]
+if {[llength $trunk] > $needed} {
+    set extra [lmap inst [lrange $trunk 1 [expr {[llength $trunk] - $needed}]] { $inst getName }]
+    puts "cts: trunk of [llength $trunk] buffers over [format %.0f $length] um, $extra taken out"
+    remove_buffers {*}$extra
+    set trunk [clock_trunk]
+}
+foreach inst $trunk {
+    if {[[$inst getMaster] getName] ne $CTS_ROOT_BUFFER} {
+        replace_cell [$inst getName] $CTS_ROOT_BUFFER
+    }
+}
+set steps [expr {max(1, [llength $trunk] - 1)}]
+for {set index 0} {$index < [llength $trunk] - 1} {incr index} {
+    set share [expr {double($index) / $steps}]
+    [lindex $trunk $index] setLocation [expr {round($pin_x + $share * ($last_x - $pin_x))}] \
+        [expr {round($pin_y + $share * ($last_y - $pin_y))}]
+}
+# The balance below sized a trunk buffer back to a buf_4 on trial t48
+# (0.25 ns later at every register), so the trunk is kept as it is.
+foreach inst $trunk {
+    $inst setDoNotTouch 1
+}
+puts "cts: trunk of [llength $trunk] buffers: [lmap inst $trunk { $inst getName }]"
+
+# ------------------------------------------------------------------------------
+#  Upper tree
+# ------------------------------------------------------------------------------
+# Below the trunk each level took 0.18 to 0.22 ns on trial t51, most of them
+# on buf_4 and buf_8 driving the long nets near the top of the tree. A tree
+# buffer with at least CTS_STRONG_SINKS register clock pins below it becomes
+# a buf_16 and is kept dont_touch, so that the large subtrees, which hold
+# the latest registers, arrive earlier together.
+proc clock_sinks_below {inst counts_name} {
+    upvar $counts_name counts
+    if {[info exists counts([$inst getName])]} { return $counts([$inst getName]) }
+    set total 0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set next [$load getInst]
+            if {[[$next getMaster] isBlock]} continue
+            if {[[$load getMTerm] getName] eq "CLK" && [[$next getMaster] getName] ne $::CLOCK_GATE_CELL} {
+                incr total
+            } elseif {[[$next getMaster] getName] in [concat $::CTS_BUFFERS [list $::CLOCK_GATE_CELL]]} {
+                incr total [clock_sinks_below $next counts]
+            }
+        }
+    }
+    set counts([$inst getName]) $total
+    return $total
+}
+array set sink_counts {}
+clock_sinks_below [lindex $trunk 0] sink_counts
+set strong 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists sink_counts($name)] || $sink_counts($name) < $CTS_STRONG_SINKS} continue
+    if {[[$inst getMaster] getName] ni $CTS_BUFFERS || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] getName] ne $CTS_ROOT_BUFFER} {
+        replace_cell $name $CTS_ROOT_BUFFER
+        incr strong
+    }
+    $inst setDoNotTouch 1
+}
+puts "cts: $strong upper tree buffers made $CTS_ROOT_BUFFER"
+
 split_channel_clock_nets clkbuf_*
 pull_clock_buffers_into_regions clkbuf_*
 adopt_region_cells
@@ -45,7 +150,7 @@ estimate_parasitics -placement
 # The move left some buffers above the leaves it took away with weak drive
 # on long nets (a 0.67 ns edge before one port register in the first routed
 # layouts), so the tree is balanced again where it now stands.
-hook_balance_clock_tree -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SINK_SLEW
+hook_balance_clock_tree -max_skew $CTS_MAX_SKEW -max_slew $CTS_SLEW_AIM
 adopt_region_cells
 detailed_placement
 estimate_parasitics -placement

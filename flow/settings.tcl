@@ -145,8 +145,16 @@ set CTS_MAX_SKEW       0.15
 # typical corner and a mean insertion of 2.31 ns at the slow corner (trial
 # t33); 84 ps gave 93 ps but 2.57 ns, because the tree took more levels
 # (trial t36). Release 1.1 had 91 ps and 2.15 ns.
+# The balances after the tree and after routing hold the clock pins to the
+# leaves' aim as well: at 0.20 ns they left a buf_2 leaf on eight registers
+# at 115 ps at the typical corner (trial t48).
 set CTS_MAX_SINK_SLEW  0.20
 set CTS_SLEW_AIM       0.14
+# Longest wire between two buffers of the trunk from the clk pin, in um
+set TRUNK_SPACING      750
+# Tree buffers with at least this many register clock pins below them are
+# made CTS_ROOT_BUFFER (flow/cts.tcl).
+set CTS_STRONG_SINKS   500
 # SRAM clock branches (flow/macro_clock.tcl): each macro's clock comes
 # SRAM_CLOCK_ADVANCE ahead of the mean clock of its capture flops, within
 # SRAM_ADVANCE_WINDOW at the slow corner; the window is derived in the
