@@ -28,6 +28,15 @@ global_route -congestion_report_file [file join $BUILD_DIR congestion.rpt] -allo
 # repair on extracted wires after detailed routing: on global routes the
 # detours round the bank channels read worse than the wires come out, and
 # setup repair there strung chains of buffers on the reset tree.
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which is chosen when the constraints are read. Read before any
+# parasitics, they chose a bank-channel register that the global routes put
+# 0.15 ns after the mean at the slow corner (trial t46), and the hold repair
+# then buffered 122 pose outputs. They are read again on the global routes,
+# and again on the routed extraction below.
+estimate_parasitics -global_routing
+load_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $HOLD_MARGIN
@@ -62,6 +71,10 @@ detailed_route {*}$route_args -output_drc [file join $BUILD_DIR route_drc_first.
 set_cut_resistance
 set rules_slow [corner_rules slow]
 set rules_fast [corner_rules fast]
+extract_corners {slow fast}
+load_constraints
+set_propagated_clock [all_clocks]
+extract_corners {slow fast}
 
 # ------------------------------------------------------------------------------
 #  SRAM clock branches on extracted wires
