@@ -35,7 +35,7 @@ set rules_fast [corner_rules fast]
 # again once the port registers' clocks below are trimmed, as after routing
 # (flow/macro_clock.tcl).
 source flow/macro_clock.tcl
-hook_balance_clock_tree -rules $rules_slow -route_args $route_args -max_slew $CTS_MAX_SINK_SLEW
+hook_balance_clock_tree -rules $rules_slow -route_args $route_args -max_slew $CTS_SLEW_AIM
 
 # ------------------------------------------------------------------------------
 #  Port register clocks
@@ -68,7 +68,7 @@ proc port_registers {} {
 }
 
 proc trim_port_clocks {route_args} {
-    global PORT_CLOCK_AIM PORT_CLOCK_ROUNDS
+    global PORT_CLOCK_AIM PORT_CLOCK_ROUNDS PORT_CLOCK_DELAY_BUFFER CLOCK_GATE_CELL
     set block [ord::get_db_block]
     set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     set registers [port_registers]
@@ -89,10 +89,17 @@ proc trim_port_clocks {route_args} {
         set every [dict values [register_arrivals clk]]
         set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
         set drivers {}
+        set early {}
         set worst 0.0
         foreach entry $arrivals {
             lassign $entry pin arrival
-            set worst [expr {max($worst, $arrival - $mean)}]
+            # Clock gates run ahead of their registers by design and are
+            # left as they are.
+            set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+            if {$master ne $CLOCK_GATE_CELL} {
+                set worst [expr {max($worst, abs($arrival - $mean))}]
+                if {$mean - $arrival > 2 * $PORT_CLOCK_AIM} { lappend early $pin }
+            }
             if {$arrival - $mean <= $PORT_CLOCK_AIM} continue
             # the slowest buffer stage on the register's clock path that can grow
             set net [[sta::sta_to_db_pin $pin] getNet]
@@ -117,12 +124,19 @@ proc trim_port_clocks {route_args} {
             if {$slowest eq ""} continue
             dict set drivers [$slowest getName] [dict get $next_size [[$slowest getMaster] getName]]
         }
-        puts [format "eco: port clocks round %d: %d registers, mean %.3f ns, latest %+.3f ns, %d drivers to enlarge" \
-            $round [llength $arrivals] $mean $worst [dict size $drivers]]
-        if {[dict size $drivers] == 0} break
+        puts [format "eco: port clocks round %d: %d registers, mean %.3f ns, farthest %.3f ns, %d drivers to enlarge, %d registers to delay" \
+            $round [llength $arrivals] $mean $worst [dict size $drivers] [llength $early]]
+        if {[dict size $drivers] == 0 && [llength $early] == 0} break
         global_route -start_incremental
         dict for {name size} $drivers {
             [$block findInst $name] swapMaster [[ord::get_db] findMaster $size]
+        }
+        # A port register well before the mean (the reset synchronizer's
+        # first stage at 0.153 ns on trial t46) gets a buffer of its own
+        # before its clock pin.
+        foreach pin $early {
+            insert_buffer -buffer_cell $PORT_CLOCK_DELAY_BUFFER -load_pins $pin \
+                -buffer_name clkbuf_port -net_name clknet_port
         }
         adopt_region_cells
         detailed_placement

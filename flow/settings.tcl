@@ -200,9 +200,11 @@ set SRAM_HOLD_ALLOWANCE 0.05
 # routing (flow/eco.tcl). The hold that the inputs need at the pins follows
 # the clocks of the input registers: at an aim of 0.12 ns it was 1.612 ns on
 # trial t43, against the project's 1.61 ns, with the point loader's gated
-# beat registers the latest.
-set PORT_CLOCK_AIM     0.06
-set PORT_CLOCK_ROUNDS  5
+# beat registers the latest. A port register earlier than the mean by over
+# twice the aim gets a PORT_CLOCK_DELAY_BUFFER before its clock pin.
+set PORT_CLOCK_AIM          0.06
+set PORT_CLOCK_DELAY_BUFFER sg13g2_buf_2
+set PORT_CLOCK_ROUNDS       5
 # Clock buffers are made one size smaller a round after the routed balance
 # (flow/clock_sizing.tcl), for up to CLOCK_SIZE_ROUNDS rounds, where clock
 # pins keep CLOCK_SIZE_SLEW_MARGIN under CTS_MAX_SINK_SLEW and the worst
