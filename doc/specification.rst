@@ -850,6 +850,23 @@ model loader         edge            99.5%        44.9%
 Part of the point loader stands beside the point buffers' channels, which
 it writes, below the corner.
 
+The gap between the two lanes' point-buffer stacks at the west edge
+(416.64 x 95.94 um) is a placement blockage. It opens only east, and no
+layer below Metal5 crosses a stack, so a cell placed there reaches its
+channel and the logic beyond the far macro only round the stack's east
+end. On release 1.3 (run full9) global routing detoured 234 nets beside
+lane 0's stack, 154 of them with a pin in the gap, and the routing stage
+ended at -2.438 ns on a transform path through it.
+
+The reset nets are built as trees by location before the design repair.
+Each net's loads are split across the longer side, in whole groups of up
+to eight (the libraries' fanout limit), a buffer stands at each group's
+centre, and the buffers are grouped the same way level by level, with a
+buf_4 at the registers, a buf_8 above and buf_16 higher up. The design
+repair alone built strings of up to 40 buffers on the reset net of
+``clk``, and with the gap blocked its recovery check ended at -0.98 ns
+after routing (trial t45).
+
 Lane sums
 ~~~~~~~~~
 
@@ -953,6 +970,13 @@ Every flop is a scan flop. Sixteen chains are balanced by location. The
 ``ring_clk`` flops form their own chain, no chain mixes clocks, and no
 chain ends on a synchronizer's first stage.
 
+Each chain snakes across bins of 40 um height. Within a bin, the flops
+behind one clock gate stay together, in the order of their mean position,
+because neighbours behind different gates see the gates' skew in
+``shift``. On trial t49, which ordered each bin by position alone, 499 of
+the 522 hold buffers on scan inputs stood between such neighbours; with the
+gate order the block took 396 hold buffers in all (trial t50).
+
 8.5 Timing closure
 ------------------
 
@@ -1005,17 +1029,48 @@ of their mean, whichever is larger, which is 0.5 ns for ``clk`` in
 ``func``. The tree is built with a skew aim of 0.15 ns and balanced again
 after the channel leaf buffers are moved, and once more after routing.
 After that balance, a port register of ``clk`` that comes more than
-0.12 ns after the mean over every register of ``clk`` at the slow corner
+0.06 ns after the mean over every register of ``clk`` at the slow corner
 has the slowest buffer stage of its clock path made one size larger, and
-the change is routed, for up to five rounds. The port budgets count from
-that mean, and the project holds the port registers within 0.15 ns of it;
-the aim keeps 0.03 ns for the metal fill, which comes later. The SRAM clock pins are not on port paths, because every
+one that comes more than 0.12 ns before it gets a buf_2 before its clock
+pin (the reset synchronizer's first stage came 0.153 ns early on trial
+t46). The changes are routed, for up to five rounds. The port budgets
+count from that mean, and the project holds the port registers within
+0.15 ns of it. The constraints take the register nearest the mean as the
+budgets' reference when they are read, so the routing stage reads them
+again on the global routes and on the routed extraction: read before any
+parasitics, they chose a bank-channel register that the global routes put
+0.15 ns late, and the hold repair then buffered 122 pose outputs (trial
+t46). The SRAM clock pins are not on port paths, because every
 macro output is captured in flops beside its pins, so the SRAM clock
 advance below spends none of the window. Some capture flops are port
 registers themselves.
 
 Clock tree and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk, from the ``clk`` pin to the tree's first branching, carries
+every register's clock and took 35% of the mean insertion on release 1.3
+(below). The tree builder left its root 330 um from the pin, where the
+chip's driver sees the wire, and gave one trunk stage a buf_4. Every trunk
+buffer is therefore made a buf_16, the root stands beside the pin, and the
+other trunk buffers are spread evenly towards the last. On full9's
+placement this alone took the check's mean insertion from 2.232 to
+2.049 ns and the inputs' hold at the pins from 1.616 to 1.529 ns (trial
+t44). The trunk is common to every sink, so the balance, the port window
+and the SRAM advance are not changed by it. The builder can also put more
+buffers on the trunk than its length needs (four, 490 um apart, on trial
+t50), so buffers between the root and the last are taken out until they
+stand up to 750 um apart, and the trunk is kept dont_touch, because the
+balance had sized one stage back to a buf_4 (0.25 ns later at every
+register on trial t48).
+
+The balances after the tree and after routing hold the clock pins to the
+leaves' aim of 0.14 ns at the slow corner. With the tree builder's own
+limit of 0.20 ns they left a buf_2 leaf on eight registers at 115 ps at
+the typical corner (trial t48). A leaf that feeds a bank channel's buffer
+across the bank row stays the buf_8 that the split makes it, and is kept
+dont_touch: sized back to a buf_4 by the balance, it gave 119 ps on its
+clock pins (trial t46).
 
 The tree's leaves aim at 0.14 ns of slew at the slow corner, which gives
 93 to 98 ps at the register clock pins at the typical corner (trials t33
