@@ -12,8 +12,10 @@ Galangal-ICP design review
 The plan was read against the requirements, and each finding below was
 shown with a failing case. The table gives the fix taken into the
 specification and the test or run that covers it. R1 to R9 come from the
-first reading, C1 to C4 from a second one, and R10 to R14 from the reading
-of the register clock gating (specification 6.4). The status column says
+first reading, C1 to C4 from a second one, R10 to R14 from the reading
+of the register clock gating (specification 6.4), and R15 to R19 from the
+reading of release 1.4's plan (hand-off figures, routing and the lanes'
+sums). The status column says
 whether the covering test or run exists and passes today.
 
 .. list-table::
@@ -217,3 +219,60 @@ whether the covering test or run exists and passes today.
        window check on the final layout.
      - pass: all 12 macros at 0.351 to 0.556 ns after closure in full9; port
        registers within 0.076 ns of the mean (``make check-targets``)
+   * - R15
+     - A wire target of 100 mm a lane for the sums (release 1.1's figure)
+       has no room inside the fixed regions: release 1.1's lanes were only
+       58.7 to 62.8% in their halves, and a sums group beside the spine
+       needs about 480,000 um2 at 72%.
+     - high
+     - A room budget for the sums in each half first, with the three
+       classes of net (into, inside, out) and a placement estimate
+       correlated once to routed wire; the target follows from it
+       (specification 8.2). The budget found the sums already filling the
+       band between bank row and spine, so no layout attempt was made.
+     - ``make sums-wire`` and ``make check-sums`` on every trial and on the
+       final layout; ``check-sums-bad`` in CI.
+     - RESULT_R15
+   * - R16
+     - Power goals of 77.5 and 12.6 mW leave 0.04 and 0.10 mW over
+       release 1.3, while layouts of one netlist already differ that much.
+     - high
+     - Goals of 79.0 and 13.0 mW (about 2% and 4% over release 1.3).
+     - Sign-off ``power`` with the goals on the final layout.
+     - RESULT_R16
+   * - R17
+     - A plain frozen-against-gated comparison fails on correct RTL: the
+       point loader's word, the reciprocal's quotients, the trim threshold
+       and the solver step now load under narrower conditions, and differ
+       in cycles in which no reader uses them.
+     - high
+     - Each such output compared only in its read cycles, and every port
+       of the block in every cycle; the units that the gating left equal
+       proved one by one.
+     - ``make frozen-units``, ``frozen-compare`` and
+       ``frozen-compare-bad`` (a quotient's last digit changed), in CI.
+     - pass: 10 unit proofs and 15 units unchanged; 18 runs, 962,414
+       cycles compared; the mutant fails on ``quotient[0]``
+   * - R18
+     - The routing fix and a sums move act on the same area, so a fix
+       judged on release 1.3's placement could be undone by the move.
+     - medium
+     - The sums were measured first; they stand in the band east of the
+       residual, not beside the point buffers, and were not moved. The
+       crowding was judged on its own cause: cells in the gap between the
+       two point-buffer stacks, which now holds a placement blockage.
+     - ``make congestion-near`` on the clock-tree database, and CI's route
+       check on the routing stage.
+     - RESULT_R18
+   * - R19
+     - ``make checks`` reads the finished layout, which CI does not build,
+       so a CI step running it fails on missing files or builds the
+       closing stage past CI's time.
+     - medium
+     - ``make checks`` runs every check and lists the failures; CI runs the
+       same runner on the checks that read its own products
+       (``make checks-ci``), and a step shows it naming two failures on two
+       broken inputs (``make checks-bad``).
+     - CI steps ``checks`` and ``checks_bad``; the full set in
+       ``make signoff``.
+     - RESULT_R19

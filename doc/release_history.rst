@@ -13,7 +13,120 @@ Each release below was built by ``make signoff`` from a clean clone of the
 commit named in its section and judged by the sign-off command. The
 figures are those of that release's runs, as recorded when it was made.
 
-1.1 Release 1.2
+1.1 Release 1.3
+---------------
+
+Release 1.3 gates the clocks of the register groups that load under one
+condition (specification, section 6.4): 120 gates beside the three that the
+lanes and the solver had. This is the one RTL change after the freeze at
+commit 36b417a, and its reason is sign-off's power split on release 1.2,
+where the flops' own power at their clock pins was about 41.5 of
+89.53 mW. The clock tree loses release 1.2's sizing step, the SRAM inputs'
+hold is designed with delay cells beside the pins, and the closing stage
+trims slew and load (section 8.5). The placement regions of release 1.2
+stay.
+
+The layout of release 1.3 is the one built by ``make signoff`` from a clean
+clone of commit 4a2bdd6 (run full9: every stage from committed files, the
+whole sign-off run with ``--record``, beside the locked files, then
+``make checks``). Sign-off gave **SIGNOFF PASS** with release 1.3's goals.
+``make checks`` failed on two of the project's own targets: the registers'
+mean clock insertion at the slow corner was 2.232 ns against 2.10, and the
+inputs needed 1.616 ns of hold after the edge at the pin against 1.61.
+``--release`` was not run. Release 1.3 was handed off in place of
+release 1.1 because it met every sign-off check and goal at 16% less
+power. ``runs/2026-12-25-gating.rst`` holds its trials and records.
+
+The table gives the targets of release 1.3 against the results of full9.
+Figures in the rows of clock insertion to hold buffers are the project's
+own check (``make check-targets``) on the final database with its metal
+fill; sign-off's own figures stand beside them where it reports one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Release 1.3 (full9)
+     - Release 1.2 (full7)
+     - Release 1.1 (full5)
+   * - Sign-off, lock included
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 29 checks; goals 8 of 8
+     - PASS, 28 (power goal failed)
+     - PASS, 28; 30 with ``--release``
+   * - Setup slack, slow, func, gating checks included
+     - at least +0.10 ns
+     - +0.235 ns
+     - +0.156 ns
+     - +0.175 ns
+   * - Hold slack, fast
+     - at least +0.05 ns
+     - +0.101 ns
+     - +0.092 ns
+     - +0.0996 ns
+   * - Power on the sign-off workload
+     - at most 86.0 mW
+     - 77.46 mW
+     - 89.53 mW
+     - 92.13 mW
+   * - Clock power, gates included
+     - at most 16.0 mW
+     - 12.50 mW
+     - 13.49 mW
+     - 16.07 mW
+   * - Clock insertion, slow, mean of the registers
+     - at most 2.10 ns
+     - **2.232 ns, missed** (sign-off 2.172 ns)
+     - 2.68 ns
+     - 2.10 ns (2.154 by this check)
+   * - Inputs' hold needed at the pins, slow
+     - at most 1.61 ns
+     - **1.616 ns, missed**
+     - 2.26 ns
+     - 1.61 ns (1.613 by this check)
+   * - Clock-pin slew, typical
+     - at most 100 ps
+     - 93.5 ps (sign-off 91.4 ps)
+     - 110.6 ps
+     - 90.7 ps
+   * - Port-register window
+     - at most 0.15 ns
+     - 0.076 ns (sign-off 0.107 ns)
+     - 0.221 ns
+     - 0.134 ns
+   * - Worst slew against its limit, every pin
+     - at most 80%
+     - 77.5%
+     - 96%
+     - 75% (76.4% by this check)
+   * - Hold buffers
+     - at most 800
+     - 620 (and 468 SRAM input delay cells)
+     - 1,203
+     - 727
+   * - Lanes in their halves, spine units on the spine
+     - at least 98% and 90%
+     - lane 0 99.80%, lane 1 99.94%; solver 99.19%, histogram 99.96%, control 99.07%
+     - 99.7 to 100%, 98.6 to 100%
+     - 58.7 to 62.8%
+   * - SRAM clock advance, slow, func
+     - 0.5 +- 0.15 ns
+     - 0.351 to 0.556 ns, all 12 within
+     - 0.393 to 0.539 ns
+     - 0.427 to 0.553 ns
+   * - Pass, point and pose latency
+     - at most 692, 18, 180 cycles
+     - 672, 16, 160
+     - same
+     - same
+   * - Cells, routed wire
+     - reported
+     - 113,127 synthesized; 6,796,848 um
+     - 117,750; 6,978,175 um
+     - 117,750; 6,808,427 um
+
+1.2 Release 1.2
 ---------------
 
 Release 1.2 places the logic by its data flow, as the specification's
@@ -129,7 +242,7 @@ unless named) and release 1.1's figures (run full5).
      - PASS, 28; release bars 30 (rel2)
 
 
-1.2 Release 1.1
+1.3 Release 1.1
 ---------------
 
 Release 1.1 gives each SRAM the clock advance that the specification plans

@@ -71,6 +71,15 @@ t41 skew aim 0.25     eco          n/a       n/a      n/a       0 (b)     0     
 so_t43 tune again     sign-off (d) +0.181    0.000    +0.0995   0 (b)     0          12 macros within
 full8 (54635d9)       gds          n/a       n/a      n/a       0 (b)     0          stopped: 2 macros out
 full9 (4a2bdd6)       sign-off     +0.235    0.000    +0.101    0 (b)     0          full9: PASS, 29
+t44 trunk             eco          -1.683    n/a      +0.101    0 (b)     0          insertion 2.049 (h)
+t45 gap blocked       route        -0.981    n/a      +0.055    0 (b)     0          reset strings
+t46 reset trees       eco          +0.166    0.000    +0.101    0 (b)     0          pose hold, 938 (h)
+t47 early trim        eco          +0.175    0.000    +0.098    0 (b)     0          gate delayed (h)
+t48 ties kept         eco          +0.165    0.000    +0.101    0 (b)     0          insertion 2.314 (h)
+t49 balance 0.14 ns   eco          +0.149    0.000    +0.097    0 (b)     0          919 hold cells (h)
+t50 scan by gate      eco          +0.160    0.000    +0.102    0 (b)     0          396 hold cells (h)
+t51 trunk spacing     eco          +0.172    0.000    +0.101    0 (b)     0          insertion 2.107 (h)
+t52 upper tree        eco          +0.172    0.000    +0.101    0 (b)     0          six targets met (h)
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -114,5 +123,8 @@ are in
 ``2026-12-25-regions.rst``; those trials started from the synthesized
 netlist of full5. The records of the register clock gates and the tree of
 release 1.3 (t29 to t43, full8, full9) are in ``2026-12-25-gating.rst``;
-t29 started from full5's netlist, the others from the gated netlist.
+t29 started from full5's netlist, the others from the gated netlist. The
+records of release 1.4 (t44 to t52 and the release run) are in
+``2026-12-25-handoff.rst``; those trials started from full9's netlist and
+floorplan.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
