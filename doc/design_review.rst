@@ -232,14 +232,15 @@ whether the covering test or run exists and passes today.
        band between bank row and spine, so no layout attempt was made.
      - ``make sums-wire`` and ``make check-sums`` on every trial and on the
        final layout; ``check-sums-bad`` in CI.
-     - RESULT_R15
+     - pass: 949.4 and 913.6 mm routed on full10 (limits 1,037 and
+       947 mm); ``check-sums-bad`` in CI
    * - R16
      - Power goals of 77.5 and 12.6 mW leave 0.04 and 0.10 mW over
        release 1.3, while layouts of one netlist already differ that much.
      - high
      - Goals of 79.0 and 13.0 mW (about 2% and 4% over release 1.3).
      - Sign-off ``power`` with the goals on the final layout.
-     - RESULT_R16
+     - pass: 75.61 mW and 11.77 mW in full10 (goals 79.0 and 13.0 mW)
    * - R17
      - A plain frozen-against-gated comparison fails on correct RTL: the
        point loader's word, the reciprocal's quotients, the trim threshold
@@ -263,7 +264,9 @@ whether the covering test or run exists and passes today.
        two point-buffer stacks, which now holds a placement blockage.
      - ``make congestion-near`` on the clock-tree database, and CI's route
        check on the routing stage.
-     - RESULT_R18
+     - pass: beside lane 0's stack 349 tracks of overflow and 111 detoured
+       nets on full10 (full9: 1,239 and 234), worst detoured slack
+       +0.805 ns; routing stage at +0.028 ns in CI and in full10
    * - R19
      - ``make checks`` reads the finished layout, which CI does not build,
        so a CI step running it fails on missing files or builds the
@@ -275,4 +278,5 @@ whether the covering test or run exists and passes today.
        broken inputs (``make checks-bad``).
      - CI steps ``checks`` and ``checks_bad``; the full set in
        ``make signoff``.
-     - RESULT_R19
+     - pass: CI steps ``checks`` (10 of 10) and ``checks_bad``; full10's
+       ``make checks`` ran 17 checks, all passed

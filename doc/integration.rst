@@ -15,11 +15,11 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``, with the view scripts of commit 4a2bdd6) on the layout
-of the whole sign-off run full9 (release 1.3), built from a clean clone of
-commit 4a2bdd6. Earlier releases' figures, where they differ, are given
-beside them. The README gives the sign-off status. A new layout needs
-both targets run again and its figures taken anew.
+``make check-views``, part of ``make signoff``) on the layout of the whole
+sign-off run full10 (release 1.4), built from a clean clone of commit
+222cfa7. Earlier releases' figures, where they differ, are given beside
+them. The README gives the sign-off status. A new layout needs both
+targets run again and its figures taken anew.
 
 2 Register ring
 ===============
@@ -46,13 +46,25 @@ example hop 2 on this ring. After a ring reset the host must keep
 ``ring_clk`` and may share ``ring_rst_n``.
 
 A ring word crosses from one copy to the next within one ``ring_clk``
-cycle. At the slow corner the models give at most 4.32 ns from the clock
-pin to ``ring_out_data`` (20 fF) and a setup of at most 3.84 ns at
-``ring_in_data`` (3.46 ns at ``ring_in_valid``), so the chip's wire between
-the copies has about 42 ns, less the chip's ``ring_clk`` skew between the
-two clock pins. These ring figures were taken from release 1.1's views and
-were not taken again for releases 1.2 and 1.3, whose ring node stands on
-the spine rather than in the north-east of the core.
+cycle. The timing models of run full10 give the figures below at the slow
+corner, with a clock edge and data of zero transition at the pins and
+20 fF on each output (``make ring-figures``). Clock-to-output is the
+models' nominal delay, to which the chip applies its own derate, and the
+setup includes the block's derates.
+
+=====================  ======================  ========  =====================
+Port                   Figure                  ns        Worst pin
+=====================  ======================  ========  =====================
+``ring_out_data``      clock to output         2.912     ``ring_out_data[13]``
+``ring_out_valid``     clock to output         2.377     ``ring_out_valid``
+``ring_in_data``       setup                   3.609     ``ring_in_data[9]``
+``ring_in_valid``      setup                   4.084     ``ring_in_valid``
+=====================  ======================  ========  =====================
+
+The chip's wire between the copies therefore has about 43.0 ns, less the
+chip's ``ring_clk`` skew between the two clock pins. Release 1.1's views,
+with the ring node in the north-east of the core, gave 4.32 ns and
+3.84 ns.
 
 3 Clocks
 ========
@@ -67,40 +79,50 @@ Clock         func      shift     Edge   Layer   Position (um)
 ``ring_clk``  50 ns     50 ns     north  Metal2  x = 586.56
 ============  ========  ========  =====  ======  ===============
 
-The insertion delay from each clock pin to the register clock pins is
-given below for each corner, with the block's 5% derates. The mean is the
-arrival from which the port budgets of section 9.3 count. The figures were
-taken with a clock edge of zero transition at the pin, and the timing
-models give the insertion for other transitions as their clock tree arcs.
+The insertion delay from each clock pin is given below for each corner,
+as the views of run full10 state it in their comment. The mean is taken
+over the register clock pins of the clock, each at the rising edge's
+arrival midway between early and late, and is the arrival from which the
+port budgets of section 9.3 count. Early is the earliest early-derated and
+late the latest late-derated arrival over the register and SRAM clock
+pins, with the block's 5% derates. The figures were taken with a clock
+edge of zero transition at the pin, and the timing models give the
+insertion for other transitions as their clock tree arcs.
 
 =======  ============  =========  ========  =========
 Corner   Clock         Early      Mean      Late
 =======  ============  =========  ========  =========
-slow     ``clk``       1.490 ns   2.059 ns  2.692 ns
-slow     ``ring_clk``  1.148 ns   1.232 ns  1.309 ns
-typ      ``clk``       0.953 ns   1.310 ns  1.663 ns
-typ      ``ring_clk``  0.741 ns   0.794 ns  0.844 ns
-fast     ``clk``       0.642 ns   0.875 ns  1.071 ns
-fast     ``ring_clk``  0.514 ns   0.549 ns  0.584 ns
+slow     ``clk``       1.444 ns   2.037 ns  2.665 ns
+slow     ``ring_clk``  1.232 ns   1.326 ns  1.410 ns
+typ      ``clk``       0.932 ns   1.307 ns  1.668 ns
+typ      ``ring_clk``  0.783 ns   0.842 ns  0.895 ns
+fast     ``clk``       0.644 ns   0.887 ns  1.102 ns
+fast     ``ring_clk``  0.529 ns   0.568 ns  0.606 ns
 =======  ============  =========  ========  =========
 
-The SRAM clock pins take their clock from branches of their own, about
-0.35 to 0.56 ns ahead of the flops that capture their data at the slow
-corner (specification, section 8.5), which widens the spread between the
-early and the late figure. The chip's clock tree must allow for this
-latency at the ``clk`` pin of each copy. Over every register clock pin of
-``clk``, with the metal fill counted, the project's check of the layout
-targets reads a mean of 2.232 ns at the slow corner, and sign-off 2.172 ns;
-the register clock gates add their own delay, and the tree waits for them
-(specification, section 8.5). The inputs need up to 1.616 ns of hold
-after the edge at the pin at the slow corner (``pts_tdata``; ``mdl_tlast``
-1.470 ns, ``pose_ready`` 1.459 ns), 1.032 ns at the typical corner and
-0.705 ns at the fast corner. These are the largest hold checks of the
-models at zero transition. Release 1.2's tree was 0.6 ns later (mean
-2.681 ns, inputs' hold up to 2.26 ns), and release 1.1's had a mean of
-2.102 ns and inputs' hold up to 1.61 ns. The figures are those of the
-views of release 1.3 (the layout of the whole sign-off run full9), built
-by ``make views`` and checked by ``make check-views``.
+The SRAM clock pins take their clock from branches of their own, 0.48 to
+0.54 ns ahead of the flops that capture their data at the slow corner
+(specification, section 8.5), and they set the early figure of ``clk``:
+1.444 ns against 1.705 ns for the earliest register. The late figure of
+2.665 ns is the latest register, 0.501 ns after the mean, with the late
+derate of 0.127 ns on its whole path. The chip's clock tree must allow for
+this latency at the ``clk`` pin of each copy.
+
+Sign-off reads a mean of 2.046 ns on full10 and the project's check of the
+layout targets 2.091 ns. The three figures differ only in how they are
+taken (``make insertion``). The check and sign-off drive ``clk`` through
+the constraints' ``sg13g2_buf_4``, which adds 53 ps to the views' mean of
+zero transition. The check counts the metal fill in its extraction, which
+adds 46 ps, and sign-off's extraction does not count it; 1 ps lies between
+the two extractions. Each figure is recomputed within 1 ps of its report.
+
+The inputs need up to 1.501 ns of hold after the edge at the pin at the
+slow corner (``scan_in``; ``pose_ready`` 1.446 ns, ``pts_tdata``
+1.413 ns), 0.964 ns at the typical corner and 0.660 ns at the fast corner.
+These are the largest hold checks of the models at zero transition.
+Release 1.3's tree had a mean of 2.059 ns in its views (2.232 ns by the
+check) and needed up to 1.616 ns of hold at the inputs, release 1.2's
+2.681 ns and 2.26 ns, and release 1.1's 2.102 ns and 1.61 ns.
 
 4 Resets
 ========
@@ -217,9 +239,10 @@ Net      Pitch of each net   Strap centres (y, um)          Feed points
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.28% on ``VDD``
-(3.37 mV) and 0.54% on ``VSS`` (6.46 mV, sign-off run full9; release 1.2:
-0.39% and 0.68%; release 1.1: 0.62% and 0.45%), against the block's
+counted in the block. With these feeds the drop is 0.34% on ``VDD``
+(4.03 mV) and 0.66% on ``VSS`` (7.96 mV, sign-off run full10; release 1.3:
+0.28% and 0.54%; release 1.2: 0.39% and 0.68%; release 1.1: 0.62% and
+0.45%), against the block's
 share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
 their own drop. A chip strap that misses a feed point, or a wider pitch,
 leaves these figures without cover.
@@ -238,10 +261,11 @@ other TopMetal2 wire over the block must keep 5 um from a strap wider than
 -------------------------
 
 On the sign-off workload (the testbench's sustained run, 175 us) the block
-takes 77.46 mW at the typical corner in sign-off's power check of run full9,
-of which the clock network with its 123 clock gates takes 12.50 mW, the
-sequential cells 36.39 mW, the combinational cells 21.05 mW and the
-SRAMs 7.52 mW. Release 1.2 took 89.53 mW and release 1.1 92.13 mW.
+takes 75.61 mW at the typical corner in sign-off's power check of run
+full10, of which the clock network with its 123 clock gates takes
+11.77 mW, the sequential cells 36.10 mW, the combinational cells 20.22 mW
+and the SRAMs 7.52 mW. Release 1.3 took 77.46 mW, release 1.2 89.53 mW and
+release 1.1 92.13 mW.
 The chip's power budget for two copies is twice this figure at the same
 activity.
 

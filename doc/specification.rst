@@ -946,7 +946,8 @@ The target for each lane's sums is the present wire of the three classes
 together, with an allowance of 3% for the spread between placements: at most
 1,037 mm in lane 0 and 947 mm in lane 1 routed (1,006.5 and 919.4 mm on
 full9), which is 980 and 906 mm of Steiner estimate on the placed
-database (951.2 and 879.5 mm on full9).
+database (951.2 and 879.5 mm on full9). The layout of release 1.4 (run
+full10) reads 949.4 and 913.6 mm routed.
 
 Pins are placed by edge: ``pts_*`` west, ``pose_*`` east, ``mdl_*``,
 ``ring_*``, ``ring_clk`` and ``ring_rst_n`` north, and ``clk``,
@@ -1062,7 +1063,10 @@ buffers on the trunk than its length needs (four, 490 um apart, on trial
 t50), so buffers between the root and the last are taken out until they
 stand up to 750 um apart, and the trunk is kept dont_touch, because the
 balance had sized one stage back to a buf_4 (0.25 ns later at every
-register on trial t48).
+register on trial t48). On the layout of release 1.4 (run full10) the
+check reads a mean insertion of 2.091 ns and 1.501 ns of hold at the
+inputs, sign-off 2.046 ns, and the trunk of three buf_16 takes 0.541 ns
+of the mean.
 
 The balances after the tree and after routing hold the clock pins to the
 leaves' aim of 0.14 ns at the slow corner. With the tree builder's own

@@ -269,3 +269,66 @@ What each trial showed:
 - t51 and t52: the trunk spacing and the upper tree on buf_16 bring the
   insertion back under 2.10 ns. t52's settings are those of release 1.4.
 
+The crowding beside the point buffers on the release layout's clock-tree
+database (``make congestion-near`` on full10) is given below against
+full9.
+
+=====================================  ==============  ==============
+Figure                                 full9, lane 0   full10, lane 0
+=====================================  ==============  ==============
+total overflow in the window, tracks   1,239           349
+detoured nets                          234             111
+worst slack on a detoured net          -0.582 ns       +0.805 ns
+die overflow, tracks                   3,796           1,947
+=====================================  ==============  ==============
+
+4 Release run
+=============
+
+Run full10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+of commit 222cfa7 beside the locked files, 54 minutes at 8 threads. The
+flow reproduced trial t53 (t52's settings at 8 threads) exactly. Sign-off
+ended with these lines::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2595 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS galangal_icp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and ``make checks`` with::
+
+    17 checks, 17 passed, 0 failed
+    failed: none
+
+====================================  ==============  ==============
+Figure                                full9 (1.3)     full10 (1.4)
+====================================  ==============  ==============
+setup slack, slow (sign-off)          +0.235 ns       +0.267 ns
+hold slack, fast (sign-off)           +0.101 ns       +0.094 ns
+power on the workload                 77.46 mW        75.61 mW
+clock power                           12.50 mW        11.77 mW
+mean insertion, check (sign-off)      2.232 (2.172)   2.091 (2.046)
+inputs' hold at the pins, slow        1.616 ns        1.501 ns
+clock-pin slew, typical (sign-off)    93.5 (91.4) ps  88.2 (86.6) ps
+port-register window (sign-off)       0.076 (0.107)   0.093 (0.110)
+worst slew against its limit          77.5%           76.0%
+hold buffers                          620             374
+routing stage, setup at slow          -2.438 ns       +0.028 ns
+sums wire, lane 0 and lane 1          1,006.5, 919.4  949.4, 913.6
+IR drop, VDD and VSS                  0.28%, 0.54%    0.34%, 0.66%
+routed wire                           6,796,848 um    6,533,432 um
+====================================  ==============  ==============
+
+The power fell by 1.85 mW, 0.73 mW of it in the clock network. The
+layout has 246 fewer hold buffers and 1,270 fewer placed cells (129,118
+against 130,388); how the rest of the saving divides between them was not
+traced. The IR
+drop rose by 0.06 and 0.12 points and stays under a quarter of the 3%
+budget. The SRAM clock advance at the slow corner is 0.481 to 0.538 ns
+on all 12 macros; at the fast corner it is 0.17 to 0.25 ns, which the
+specification does not judge.
+
+Not run or not checked: the typical and fast corners of the insertion
+breakdown, the crowding measurement beside lane 1's stack before and after
+(it is printed but was not a target), and the sums' placement by any
+region, since the budget found no place for one.

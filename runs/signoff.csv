@@ -2,16 +2,16 @@ name,figure,value
 galangal_icp,bench_iteration_cycles,672
 galangal_icp,bench_point_latency_cycles,16
 galangal_icp,bench_pose_latency_cycles,160
-galangal_icp,cell_area_um2,1.91168e+06
+galangal_icp,cell_area_um2,1.89465e+06
 galangal_icp,core_area_um2,3.78112e+06
 galangal_icp,die_area_um2,3.83439e+06
 galangal_icp,excepted_endpoints,26066
 galangal_icp,exceptions,12
-galangal_icp,hold_slack_ns,0.101091
+galangal_icp,hold_slack_ns,0.093801
 galangal_icp,max_delays_ns,17
 galangal_icp,period_ns,7.81
-galangal_icp,power_mw,77.4599
-galangal_icp,setup_slack_ns,0.235161
+galangal_icp,power_mw,75.6083
+galangal_icp,setup_slack_ns,0.267447
 galangal_icp,synth_cells,113115
 galangal_icp,timed_endpoints,76552
-galangal_icp,wire_length_um,6.79685e+06
+galangal_icp,wire_length_um,6.53343e+06
