@@ -80,6 +80,7 @@ t49 balance 0.14 ns   eco          +0.149    0.000    +0.097    0 (b)     0     
 t50 scan by gate      eco          +0.160    0.000    +0.102    0 (b)     0          396 hold cells (h)
 t51 trunk spacing     eco          +0.172    0.000    +0.101    0 (b)     0          insertion 2.107 (h)
 t52 upper tree        eco          +0.172    0.000    +0.101    0 (b)     0          six targets met (h)
+full10 (222cfa7)      sign-off     +0.267    0.000    +0.094    0 (b)     0          full10: PASS, 29
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -124,7 +125,7 @@ are in
 netlist of full5. The records of the register clock gates and the tree of
 release 1.3 (t29 to t43, full8, full9) are in ``2026-12-25-gating.rst``;
 t29 started from full5's netlist, the others from the gated netlist. The
-records of release 1.4 (t44 to t52 and the release run) are in
+records of release 1.4 (t44 to t52 and the release run full10) are in
 ``2026-12-25-handoff.rst``; those trials started from full9's netlist and
 floorplan.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
