@@ -9,109 +9,122 @@ on the chip.
 
 ![Floorplan of the routed layout](doc/layout.png)
 
-The picture is the layout of the whole sign-off run full9 of release 1.3
+The picture is the layout of the whole sign-off run full10 of release 1.4
 (`make picture`), with the signal wiring left out. Cells are coloured by
-unit: lane 0 green, lane 1 yellow, solver cyan, point and model loaders
-magenta, pose output red, ring node and crossings purple, histogram and
-iteration control blue. The white marks are the register clock gates, each
-beside the registers it clocks. The SRAMs are the labelled grey blocks, the
-channel regions the grey bands between each lane's bank rows and between its
-point buffers, the TopMetal1 supply straps the light upright lines, and the
-pins the triangles at the edges.
+unit: lane 0 green, lane 1 yellow, each lane's sums dark green and labelled,
+solver cyan, point and model loaders magenta, pose output red, ring node and
+crossings purple, histogram and iteration control blue. The white marks are
+the register clock gates, each beside the registers it clocks. The SRAMs are
+the labelled grey blocks, the channel regions the grey bands between each
+lane's bank rows and between its point buffers, the TopMetal1 supply straps
+the light upright lines, and the pins the triangles at the edges. The empty
+area between the two lanes' point buffers is a placement blockage.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 gates the clocks of the register groups that load under one
-condition (specification, section 6.4): 120 gates beside the three that the
-lanes and the solver had. This is the one RTL change after the freeze at
-commit 36b417a, and its reason is sign-off's power split on release 1.2,
-where the flops' own power at their clock pins was about 41.5 of
-89.53 mW. The clock tree loses release 1.2's sizing step, the SRAM inputs'
-hold is designed with delay cells beside the pins, and the closing stage
-trims slew and load (section 8.5). The placement regions of release 1.2
-stay.
+Release 1.4 keeps release 1.3's RTL and changes the flow where a
+measurement of release 1.3's layout named the cause (`runs/2026-12-25-handoff.rst`):
 
-The layout of release 1.3 is the one built by `make signoff` from a clean
-clone of commit 4a2bdd6 (run full9: every stage from committed files, the
-whole sign-off run with `--record`, beside the locked files, then
-`make checks`). Sign-off gives **SIGNOFF PASS** with release 1.3's goals
-(setup, hold, power and clock power in `signoff/galangal_icp.toml`).
-`make checks` fails on two of the project's own targets: the registers'
-mean clock insertion at the slow corner is 2.232 ns against 2.10, and the
-inputs need 1.616 ns of hold after the edge at the pin against 1.61. Each
-stands in `signoff/pending` with its attempts and cause: every clock gate
-adds its own delay and subtree, and the tree balances the other registers
-to the gated ones. So release 1.3 does not meet its own definition of the
-release, and `--release` was not run. CI (`.ci/run`) passed 23 steps on
-commit f13cfdd, with the routing stage's setup open as listed below; the
-commits after it change documents only.
+- The clock trunk from the `clk` pin to the tree's first branching, 35% of
+  the mean insertion, is built of buf_16 with its root beside the pin, and
+  the large upper subtrees get buf_16 (specification, section 8.5).
+- The gap between the two lanes' point-buffer stacks, where global routing
+  detoured 234 nets round the macros, is a placement blockage, and the reset
+  nets are built as trees by location (section 8.2).
+- The scan chains keep the flops behind one clock gate together within each
+  bin (section 8.4), which took the hold buffers from 919 to 396 on a trial.
+- The routing stage reads the constraints again on real wires, the balances
+  hold clock pins to the leaves' slew aim, and early port registers get a
+  clock buffer of their own (section 8.5).
 
-**Release 1.3 is the layout to hand off.** It meets every sign-off check
-and goal and takes 16% less power than release 1.1 (77.46 mW against
-92.13 mW). It is better than release 1.1 on setup, hold, clock power,
-the port-register window and the hold buffers, and within its targets but
-a little above release 1.1 on the clock-pin slew (91.4 against 90.7 ps in
-sign-off) and the worst slew against its limit (77.5% against 76.4% by the
-project's check). Measured the same way, its inputs' hold is within
-0.003 ns of release 1.1's (1.613 ns) and its clock insertion 0.08 ns later
-(2.154 ns); the hand-off views carry both, so the chip's tree can allow
-for them (`doc/integration.rst`, section 3). Releases 1.1 and 1.2 stay
-rebuildable at their commits.
+The lanes' sums were measured first. They already fill the band between
+each lane's inner bank row and the spine, between the residual and the
+solver, at the regions' density, so no place inside the fixed regions is
+nearer their data flow, and their wire target follows from that budget
+(section 8.2).
 
-The table gives the targets of release 1.3 against the results of full9,
-built by `make signoff` from a clean clone of commit 4a2bdd6.
+The layout of release 1.4 is the one built by `make signoff` from a clean
+clone of commit 222cfa7 (run full10: every stage from committed files, the
+whole sign-off run with `--record` beside the locked files, the hand-off
+views, then `make checks`). Sign-off gives **SIGNOFF PASS** with release
+1.4's goals (setup, hold, power and clock power in
+`signoff/galangal_icp.toml`), and `make checks` passes every one of its 17
+checks, release 1.3's layout targets among them. With nothing open,
+`signoff run --release` on the same layout, beside the locked files (run
+rel3), gives **SIGNOFF PASS** with 30 checks, the record check among them;
+its DRC leaves out the kit's extra rules, as sign-off does for a release of
+over 10,000 cells. CI (`.ci/run`) passed all 22 steps on commit 05d466b,
+the routing stage's check among them with no pending row, and again on
+CI_COMMIT; the commits in between change documents and empty
+`signoff/pending`.
 
-| Target | Goal | Release 1.3 (full9) | Release 1.2 (full7) | Release 1.1 (full5) |
-|---|---|---|---|---|
-| Sign-off, lock included | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; goals 8 of 8 | PASS, 28 (power goal failed) | PASS, 28; 30 with `--release` |
-| Setup slack, slow, func, gating checks included | at least +0.10 ns | +0.235 ns | +0.156 ns | +0.175 ns |
-| Hold slack, fast | at least +0.05 ns | +0.101 ns | +0.092 ns | +0.0996 ns |
-| Power on the sign-off workload | at most 86.0 mW | 77.46 mW | 89.53 mW | 92.13 mW |
-| Clock power, gates included | at most 16.0 mW | 12.50 mW | 13.49 mW | 16.07 mW |
-| Clock insertion, slow, mean of the registers | at most 2.10 ns | **2.232 ns, missed** (sign-off 2.172 ns) | 2.68 ns | 2.10 ns (2.154 by this check) |
-| Inputs' hold needed at the pins, slow | at most 1.61 ns | **1.616 ns, missed** | 2.26 ns | 1.61 ns (1.613 by this check) |
-| Clock-pin slew, typical | at most 100 ps | 93.5 ps (sign-off 91.4 ps) | 110.6 ps | 90.7 ps |
-| Port-register window | at most 0.15 ns | 0.076 ns (sign-off 0.107 ns) | 0.221 ns | 0.134 ns |
-| Worst slew against its limit, every pin | at most 80% | 77.5% | 96% | 75% (76.4% by this check) |
-| Hold buffers | at most 800 | 620 (and 468 SRAM input delay cells) | 1,203 | 727 |
-| Lanes in their halves, spine units on the spine | at least 98% and 90% | lane 0 99.80%, lane 1 99.94%; solver 99.19%, histogram 99.96%, control 99.07% | 99.7 to 100%, 98.6 to 100% | 58.7 to 62.8% |
-| SRAM clock advance, slow, func | 0.5 +- 0.15 ns | 0.351 to 0.556 ns, all 12 within | 0.393 to 0.539 ns | 0.427 to 0.553 ns |
-| Pass, point and pose latency | at most 692, 18, 180 cycles | 672, 16, 160 | same | same |
-| Cells, routed wire | reported | 113,127 synthesized; 6,796,848 um | 117,750; 6,978,175 um | 117,750; 6,808,427 um |
+**Release 1.4 is the layout to hand off.** It meets every target of its
+own and every layout target of release 1.3, where release 1.3 missed two,
+and takes 1.85 mW less power than release 1.3.
+
+The table gives the targets of release 1.4 against the results of full10
+and release 1.3's figures (run full9).
+
+| Target | Goal | Release 1.4 (full10) | Release 1.3 (full9) |
+|---|---|---|---|
+| Sign-off, lock included | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; goals 8 of 8; `--release`: PASS, 30 (rel3) | PASS, 29 checks; goals 8 of 8 |
+| Setup slack, slow, func, gating checks included | at least +0.10 ns | +0.267 ns | +0.235 ns |
+| Hold slack, fast | at least +0.05 ns | +0.094 ns | +0.101 ns |
+| Power on the sign-off workload | at most 79.0 mW | 75.61 mW | 77.46 mW |
+| Clock power, gates included | at most 13.0 mW | CLOCK75.61 mW | 12.50 mW |
+| Clock insertion, slow, mean of the registers | at most 2.10 ns | 2.091 ns (2.046) | 2.232 ns (2.172) |
+| Inputs' hold needed at the pins, slow | at most 1.61 ns | INPUT+0.094 ns | 1.616 ns |
+| Clock-pin slew, typical | at most 100 ps | 88.2 ps (86.6) | 93.5 ps (91.4) |
+| Port-register window | at most 0.15 ns | 0.093 ns (0.110) | 0.076 ns (0.107) |
+| Worst slew against its limit, every pin | at most 80% | 76.0% | 77.5% |
+| Hold buffers | at most 800 | +0.094 nsBUF | 620 (and 468 SRAM input delay cells) |
+| Lanes in their halves, spine units on the spine | at least 98% and 90% | lane 0 99.85%, lane 1 99.97%; solver 99.08%, histogram 99.94%, control 99.35% | 99.80%, 99.94%; 99.07 to 99.96% |
+| Routing stage (CI's route check) | no negative slack, no pending row | +0.028 ns, passes (CI and full10) | -2.438 ns, listed as open |
+| Each lane's sums, routed wire over three classes | at most 1,037 and 947 mm | 949.4 and 913.6 mm | 1,006.5 and 919.4 mm |
+| Views' mean insertion against sign-off's | accounted for within 10 ps | views 2.037, check 2.091, sign-off 2.046 ns; each step within 1 ps | not traced |
+| SRAM clock advance, slow, func | 0.5 +- 0.15 ns | 0.481 to 0.538 ns, all 12 within | 0.351 to 0.556 ns |
+| Pass, point and pose latency | at most 692, 18, 180 cycles | 672, 16, 160 | same |
+| Cells, routed wire | reported | 113,115 and 12 SRAMs; 6,533,432 um | 113,115 and 12 SRAMs; 6,796,848 um |
 
 Figures in the rows of clock insertion to hold buffers are the project's
-own check (`make check-targets`) on the final database with its metal fill,
-which reads delays 2 to 3% above sign-off's extraction; sign-off's own
-figures stand beside them where it reports one. The 1.2 and 1.1 columns give
-the figures that release 1.3's targets were set from.
+own check (`make check-targets`) on the final database with its metal fill;
+sign-off's own figures stand in brackets where it reports one. The sums
+figure is `make check-sums`, the views' row `make insertion`
+(specification, section 8.5). Synthesis counts 113,115 standard cells and
+the 12 SRAMs, 113,127 instances in all.
 
-## Open items
+## Open items and limits
 
-Each item below stands in `signoff/pending` with its figure and cause, or is
-a weakness found on the way.
+`signoff/pending` lists no open item. The limits and weaknesses below are
+known and written down.
 
-- Clock insertion (2.232 ns against 2.10) and the inputs' hold at the pins
-  (1.616 ns against 1.61), after four attempts on the tree
-  (`runs/2026-12-25-gating.rst`).
-- The routing stage, where CI ends, leaves lane 0's transform at -2.44 ns of
-  setup, which the closing stage repairs (+0.235 ns in sign-off); CI lists it
-  as open.
-- The lanes' sums are not placed by their data flow yet: their routed wire
-  is 205.8 and 164.1 mm on full9 (release 1.2: 182.1 and 164.0 mm;
-  release 1.1: 66.7 and 93.2 mm). A region beside the spine would need the
-  whole band between the spine and the inner bank row.
-- Equivalence of the frozen and the gated RTL: the equivalence checker
-  could not prove the two equal with each gate taken as a load enable,
-  because the change goes beyond the gates (the point loader's word loads
-  only under `keep_point`, and the reciprocal no longer holds on a flush).
-  Only simulation covers the change: the testbench, the latency probes, the
-  one-lane run, coverage and mutants. The final netlist is proved equal to
-  the gated RTL, in CI and in sign-off.
+- The lanes' sums stay in the band between each lane's inner bank row and
+  the spine, where release 1.3 had them. Their wire over the three classes
+  is 949.4 and 913.6 mm, and the solver's reads alone take 177.2 and
+  171.4 mm, against 66.7 and 93.2 mm on release 1.1, which placed a third
+  of each lane outside its half. The room budget of specification section 8.2 finds no
+  nearer place inside the fixed regions; no layout attempt was made.
+- The routing stage, where CI ends, reaches only +0.028 ns of setup,
+  because its repair aims at zero; the closing stage takes it to +0.267 ns
+  in sign-off.
+- Frozen against gated RTL: the units that the gating left equal are proved
+  one by one, and the rest of the change is covered by lockstep simulation
+  of both RTLs on every testbench run and six random seeds (962,414
+  cycles). The four narrower stages are compared only in the cycles in
+  which their readers use them, `scan_en` and `test_mode` are held at 0
+  (a gate opened by its test enable is never compared), and internal
+  registers outside those stages are compared through the ports only
+  (`tests/frozen/README.rst`).
 - The handshake proof runs at 8 data bits in CI; the full widths (253 and
   212 bits) were proved once, on the frozen RTL only.
-- The regions bind global placement only; the SRAM clock advance is judged
-  at the slow corner only (0.12 to 0.24 ns at fast); sign-off's DRC does
-  not check metal density, and the SRAMs are black boxes in DRC and LVS.
+- The SRAM clock advance is judged at the slow corner only (0.17 to 0.25 ns
+  at the fast corner). The insertion breakdown is taken at the slow corner
+  only.
+- Sign-off's RTL check rests 2,083 of its 40,734 compare points on random
+  simulation, and compares with `scan_en` at 0; the project's own
+  equivalence check proves the routed netlist equal to the RTL in CI.
+- The regions bind global placement only; sign-off's DRC does not check
+  metal density, and the SRAMs are black boxes in DRC and LVS.
 - Some mutants survive sign-off's draw; each is explained in
   `tb/README.rst`, section 7.
 - The project's configuration adds a functional input budget on `scan_in`,
@@ -126,15 +139,15 @@ step each one runs).
 
     bash .ci/run        # the test command: model, bench, coverage, mutants, proofs, flow to routing, checks
     make gds            # synthesis to GDS (about 10 minutes at 8 threads)
-    make signoff        # rebuild to GDS, the whole sign-off run (about an hour), then make checks (62 minutes for full9)
-    make checks         # the project's own checks on the built layout, the layout targets among them
-    make views check-views
-    make gating-duty    # each register group's enable duty on the workload
-    make handshake handshake-bad   # the crossings' handshake proof, and its mutant
-    make check-targets check-targets-bad
-    make check-clock check-clock-bad
-    make check-floorplan check-regions-bad
-    make costs unit-report picture
+    make signoff        # rebuild to GDS with the views, the whole sign-off run, then make checks
+    make checks         # every project check on the built layout; lists the failures at the end
+    make checks-ci checks-bad   # the subset on the routing stage's products, and the runner on two broken inputs
+    make frozen-units frozen-compare frozen-compare-bad   # frozen against gated RTL
+    make views check-views insertion ring-figures
+    make sums-wire check-sums congestion-near
+    make check-targets check-targets-bad check-clock check-clock-bad
+    make gating-duty handshake handshake-bad
+    make check-floorplan check-regions-bad costs unit-report picture
 
 `build/` is a link to a folder outside the checkout. Documents are in `doc/`
 (specification, interface, integration notes, design review, release
@@ -145,6 +158,8 @@ history); runs are recorded in `runs/`. Open items stand in `signoff/pending`.
 Each is rebuilt by `make signoff` at its commit; `doc/release_history.rst`
 holds their tables.
 
+- Release 1.3 (commit 4a2bdd6, run full9): 120 register clock gates; SIGNOFF
+  PASS with its goals at 77.46 mW, two of its own layout targets missed.
 - Release 1.2 (commit ee92c16, run full7): placement regions by data flow
   and a sized-down tree; SIGNOFF PASS without its power goal, power goal
   missed by 0.13 mW.
