@@ -328,6 +328,15 @@ budget. The SRAM clock advance at the slow corner is 0.481 to 0.538 ns
 on all 12 macros; at the fast corner it is 0.17 to 0.25 ns, which the
 specification does not judge.
 
+With nothing open, ``signoff run signoff/galangal_icp.toml --release``
+ran on the same layout beside the locked files (run rel3, 23 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1008 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS galangal_icp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run or not checked: the typical and fast corners of the insertion
 breakdown, the crowding measurement beside lane 1's stack before and after
 (it is printed but was not a target), and the sums' placement by any

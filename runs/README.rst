@@ -81,6 +81,7 @@ t50 scan by gate      eco          +0.160    0.000    +0.102    0 (b)     0     
 t51 trunk spacing     eco          +0.172    0.000    +0.101    0 (b)     0          insertion 2.107 (h)
 t52 upper tree        eco          +0.172    0.000    +0.101    0 (b)     0          six targets met (h)
 full10 (222cfa7)      sign-off     +0.267    0.000    +0.094    0 (b)     0          full10: PASS, 29
+rel3 (222cfa7)        sign-off     +0.267    0.000    +0.094    0 (b)     0          --release: PASS, 30
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
