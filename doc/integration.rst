@@ -364,8 +364,9 @@ not in the models, which only makes them tighter.
 
 The SDC of each mode stands alone: it sources no file, and every budget
 counts from a named register clock pin, the one nearest the mean clock
-arrival at the slow corner (``gen_lane[1].u_lane.u_transform.py[14]`` for
-``clk`` and ``u_ring_node.init_ty[11]`` for ``ring_clk``). The
+arrival at the slow corner (on full10
+``gen_lane[0].u_lane.u_sums.u_r2.upper_product[13]`` for ``clk`` and
+``u_status_crossing.sink_data[131]`` for ``ring_clk``). The
 budgets and their sources are given below. Every minimum delay is 0 ns.
 
 ======================  ==========  =========  ==========  =====  ===========  ===============================
