@@ -53,10 +53,10 @@ checks, release 1.3's layout targets among them. With nothing open,
 `signoff run --release` on the same layout, beside the locked files (run
 rel3), gives **SIGNOFF PASS** with 30 checks, the record check among them;
 its DRC leaves out the kit's extra rules, as sign-off does for a release of
-over 10,000 cells. CI (`.ci/run`) passed all 22 steps on commit 05d466b,
-the routing stage's check among them with no pending row, and again on
-CI_COMMIT; the commits in between change documents and empty
-`signoff/pending`.
+over 10,000 cells. CI (`.ci/run`) passed all 22 steps on commit 05d466b
+and again on 976d626, with the routing stage's check passing and no
+pending row; the commits between them change documents and empty
+`signoff/pending`, and the commits after 976d626 change documents only.
 
 **Release 1.4 is the layout to hand off.** It meets every target of its
 own and every layout target of release 1.3, where release 1.3 missed two,
