@@ -71,13 +71,13 @@ and release 1.3's figures (run full9).
 | Setup slack, slow, func, gating checks included | at least +0.10 ns | +0.267 ns | +0.235 ns |
 | Hold slack, fast | at least +0.05 ns | +0.094 ns | +0.101 ns |
 | Power on the sign-off workload | at most 79.0 mW | 75.61 mW | 77.46 mW |
-| Clock power, gates included | at most 13.0 mW | CLOCK75.61 mW | 12.50 mW |
+| Clock power, gates included | at most 13.0 mW | 11.77 mW | 12.50 mW |
 | Clock insertion, slow, mean of the registers | at most 2.10 ns | 2.091 ns (2.046) | 2.232 ns (2.172) |
-| Inputs' hold needed at the pins, slow | at most 1.61 ns | INPUT+0.094 ns | 1.616 ns |
+| Inputs' hold needed at the pins, slow | at most 1.61 ns | 1.501 ns | 1.616 ns |
 | Clock-pin slew, typical | at most 100 ps | 88.2 ps (86.6) | 93.5 ps (91.4) |
 | Port-register window | at most 0.15 ns | 0.093 ns (0.110) | 0.076 ns (0.107) |
 | Worst slew against its limit, every pin | at most 80% | 76.0% | 77.5% |
-| Hold buffers | at most 800 | +0.094 nsBUF | 620 (and 468 SRAM input delay cells) |
+| Hold buffers | at most 800 | 374 (and 397 SRAM input delay cells) | 620 (and 468 SRAM input delay cells) |
 | Lanes in their halves, spine units on the spine | at least 98% and 90% | lane 0 99.85%, lane 1 99.97%; solver 99.08%, histogram 99.94%, control 99.35% | 99.80%, 99.94%; 99.07 to 99.96% |
 | Routing stage (CI's route check) | no negative slack, no pending row | +0.028 ns, passes (CI and full10) | -2.438 ns, listed as open |
 | Each lane's sums, routed wire over three classes | at most 1,037 and 947 mm | 949.4 and 913.6 mm | 1,006.5 and 919.4 mm |
