@@ -459,10 +459,22 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
+# ------------------------------------------------------------------------------
+#  Spare groups
+# ------------------------------------------------------------------------------
+source flow/spares.tcl
+
 adopt_region_cells
 detailed_placement
 improve_placement
 check_placement
+
+# Spares stay where they were legalized, so that the tree and the routing
+# see them as placed.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 # ------------------------------------------------------------------------------
 #  Reports

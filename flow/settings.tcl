@@ -127,6 +127,29 @@ set REPORT_PATHS       20
 set RESET_TREE_FANOUT  8
 set RESET_TREE_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Spare groups: grid pitch, how far a grid point may move to free sites,
+# the band kept clear along the core edge for pin access, the groups at the
+# ring node (two fixes of ECO 1's size: 20 NAND2 at 3 a group), and each
+# group's cells by kind.
+set SPARE_PITCH          200.0
+set SPARE_SEARCH         60.0
+set SPARE_EDGE_CLEARANCE 10.0
+set SPARE_RING_GROUPS    7
+set SPARE_TIE_FANOUT     8
+set SPARE_GROUP {
+    flop  sg13g2_sdfrbp_1      2
+    mux   sg13g2_mux2_1        2
+    nand  sg13g2_nand2_1       3
+    nor   sg13g2_nor2_1        3
+    aoi   sg13g2_a21oi_1       1
+    oai   sg13g2_o21ai_1       1
+    xor   sg13g2_xor2_1        1
+    inv   sg13g2_inv_2         2
+    buf   sg13g2_buf_4         2
+    delay sg13g2_dlygate4sd3_1 1
+    diode sg13g2_antennanp     2
+}
+
 # ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------

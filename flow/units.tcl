@@ -9,7 +9,8 @@
 # without a path belongs to the unit of the named cells and output ports that
 # it drives through other such cells, and where these lie in several units,
 # to their lowest common level, as in the specification's cell count. Cells
-# that drive nothing (taps, fill) go to the top level, written "top".
+# that drive nothing (taps, fill) go to the top level, written "top", and
+# the spare groups to "spare".
 
 # A generate scope is joined to the instance inside it (gen_lane[0].u_lane).
 proc unit_of_name {name} {
@@ -39,6 +40,11 @@ proc cell_units {} {
         dict set unit [$inst getName] [unit_of_name [$inst getName]]
     }
 
+    # spare groups belong to no unit, whatever an ECO has joined to them
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} { dict set unit [$inst getName] spare }
+    }
+
     # loads of each unnamed cell: unnamed cells, and the units reached
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -54,6 +60,7 @@ proc cell_units {} {
                 if {![$load isInputSignal]} continue
                 set other [[$load getInst] getName]
                 set home [dict get $unit $other]
+                if {$home eq "spare"} continue
                 if {$home eq ""} { lappend next $other } else { dict set found $home 1 }
             }
         }
