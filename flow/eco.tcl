@@ -128,8 +128,15 @@ proc trim_port_clocks {route_args} {
             $round [llength $arrivals] $mean $worst [dict size $drivers] [llength $early]]
         if {[dict size $drivers] == 0 && [llength $early] == 0} break
         global_route -start_incremental
+        # A kept leaf (dont_touch, such as a channel leaf) is let go for its
+        # swap and kept again: it was the slowest stage of a late bank
+        # capture register on the spare layout (trial t60).
         dict for {name size} $drivers {
-            [$block findInst $name] swapMaster [[ord::get_db] findMaster $size]
+            set inst [$block findInst $name]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            $inst setDoNotTouch $kept
         }
         # A port register well before the mean (the reset synchronizer's
         # first stage at 0.153 ns on trial t46) gets a buffer of its own
