@@ -19,6 +19,9 @@ include tools/frozen_units.mk
 include tests/frozen/frozen.mk
 include tests/sums/sums.mk
 include tests/clock/clock.mk
+include eco/eco1.mk
+include tests/spares/spares.mk
+include tests/density/density.mk
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC      := $(wildcard constraints/*.sdc)
@@ -72,7 +75,7 @@ $(1): $(BUILD)/$(1).odb
 endef
 
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/power_sources.tcl,$(BUILD)/synth.v))
-$(eval $(call layout_stage,place,flow/place.tcl flow/scan.tcl,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,place,flow/place.tcl flow/scan.tcl flow/spares.tcl flow/units.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl flow/macro_clock.tcl,$(BUILD)/place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl flow/macro_clock.tcl,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,flow/eco.tcl flow/macro_clock.tcl flow/clock_sizing.tcl,$(BUILD)/route.odb))
@@ -200,13 +203,16 @@ check-regions:
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(BUILD)/finish.odb $(LAYOUT) tests/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions_final.log
 
-# The whole sign-off run and then the project's own checks, on a layout
-# rebuilt to the GDS with its hand-off views. Both run, and either failing
-# fails the target.
+# Both layouts rebuilt to the GDS with their hand-off views: the base and
+# ECO 1 on it. Then the whole sign-off run of each, one after the other, and
+# the project's own checks on both. Everything runs, and any failure fails
+# the target.
 SIGNOFF_ARGS ?=
-signoff: gds views
+signoff: gds views eco1-views
 	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco1 || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -143,6 +143,8 @@ The registers are 16 bits wide. Writable registers take effect at the next
 window that starts iterating once the configuration transfer has reached
 the core (block specification, section 4.10). A write to a read-only or
 unmapped address is ignored, and a read of an unmapped address returns 0.
+From layout revision 1.5.1, ``STATUS`` bits 6 and 7 are write-1-to-clear
+and ``ID`` reads 0x1C91 (section 5.4).
 Bits that the table does not list are not stored and read as 0. The
 three cycle counts saturate at 2,047.
 
@@ -206,3 +208,64 @@ The ring node runs in its own domain. During and after a core reset it
 answers reads with the status last sent by the core, and takes writes
 into its registers. The core receives the configuration with the next
 transfer after its reset ends.
+
+5.4 Sticky result flags (layout revision 1.5.1)
+-----------------------------------------------
+
+Layout revision 1.5.1 adds two sticky flags to ``STATUS`` and reads
+``ID`` as 0x1C91. Revision 1.5 and earlier read ``ID`` as 0x1C90, and
+``STATUS`` bits 6 and 7 read 0 there. Everything else in this section
+applies to revision 1.5.1 only.
+
+The following table gives the two flags.
+
+=====  ==================  ====  =====  ==================================================
+Bit    Name                Type  Reset  Contents
+=====  ==================  ====  =====  ==================================================
+6      ``OVERFLOW_SEEN``   W1C   0      1 once a result with the overflow flag (bit 4) has
+                                        reached the ring node since the last clear
+7      ``SINGULAR_SEEN``   W1C   0      the same for the singular flag (bit 2)
+=====  ==================  ====  =====  ==================================================
+
+A new result is recognized in the ring node from its own copy of the
+status, which the status transfer renews. The node keeps bit 0 of its
+``WINDOWS`` copy as it stood at the previous ``ring_clk`` edge. At every
+``ring_clk`` edge at which the copy's bit 0 differs from that kept value,
+the copy's bit 4 is ORed into ``OVERFLOW_SEEN`` and its bit 2 into
+``SINGULAR_SEEN``. A flag therefore rises at the first ``ring_clk``
+edge after the edge at which the status capture brought the new result,
+and a read whose data word reaches the node after that edge returns it
+set.
+
+This needs every result to reach the ring node in a status transfer of
+its own before the core loads the next one. The core loads a result at
+most once a window, and the shortest window lasts longer than the longest
+interval between two status captures (block specification, section 7.3).
+Two results in one interval would change bit 0 twice and leave it as it
+was, so neither would be collected.
+
+A write to ``STATUS`` clears ``OVERFLOW_SEEN`` where data bit 6 is 1 and
+``SINGULAR_SEEN`` where data bit 7 is 1, at the edge that ends the data
+word. Data bits 6 and 7 at 0 leave their flag as it is, and data bits
+5:0 and 15:8 are ignored, because the other bits are read-only. Where a
+set and a clear of one flag meet at the same edge, the set wins and the
+flag stays 1, so a result is never lost to a clear that the host sent
+before it saw it.
+
+A reset of one domain alone acts on the flags as follows.
+
+* A ring reset clears both flags, the kept bit and the node's status
+  copy. The next status capture refills the copy. If the core's
+  ``WINDOWS`` is odd at that time, bit 0 changes from 0 to 1 and the last
+  result's flags are collected again; if it is even, they are not.
+* A core reset leaves both flags as they are. The core clears its own
+  status, so its next transfer brings ``WINDOWS`` 0 and flags 0. Where
+  bit 0 changes from 1 to 0 this counts as a new result, but it carries
+  no flag, and nothing is set.
+
+A read in any of the first four ``ring_clk`` cycles after a ring reset
+ends is not taken, as section 5.1 states, because the node takes no word
+before the fifth edge after the release. The first read that is taken
+returns both flags at 0, unless a status capture has set one since. A read in the first ``ring_clk`` cycle after a core reset ends
+returns the flags as they stood before the reset, with the status bits
+last sent by the core before it was reset, until the next capture.
