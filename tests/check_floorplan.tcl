@@ -227,9 +227,35 @@ proc clock_port {inst} {
     return ""
 }
 
-set scan_flops 0
+# A spare flop that no fix has taken has its clock and scan enable on a low
+# tie and both outputs open. It stays off the chains and is counted apart.
+proc unused_spare {inst} {
+    if {![string match spare_*_flop_* [$inst getName]]} { return 0 }
+    foreach pin {CLK SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { return 0 }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { set tied 1 }
+        }
+        if {!$tied} { return 0 }
+    }
+    foreach pin {Q Q_N} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { return 0 }
+        }
+    }
+    return 1
+}
+
+set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[unused_spare $inst]} { incr spare_flops } else { lappend scan_flops $inst }
 }
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -238,7 +264,7 @@ foreach inst [$block getInsts] {
         lappend plain_flops [$inst getName]
     }
 }
-result [expr {![llength $plain_flops]}] scan_flops "$scan_flops scan flops, [llength $plain_flops] others"
+result [expr {![llength $plain_flops]}] scan_flops "[llength $scan_flops] scan flops and $spare_flops unused spare flops, [llength $plain_flops] others"
 
 # SCD pins reached from a net through buffers and delay cells alone
 proc scan_loads {net} {
@@ -280,6 +306,7 @@ proc unbuffered {net} {
 
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set chained 0
+set on_chain {}
 set faults {}
 set lengths {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
@@ -294,6 +321,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
         set next [lindex $loads 0]
         dict set clocks [clock_port $next] 1
         incr count
+        dict set on_chain $next 1
         set last $next
         set net [[$next findITerm Q] getNet]
         if {$count > 100000} { lappend faults "chain $chain loops"; break }
@@ -333,7 +361,9 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
         if {$first_stage} { lappend faults "chain $chain ends on synchronizer stage [$last getName]" }
     }
 }
-result [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops on chains ([join $lengths /])"
+set off_chain [lmap inst $scan_flops { if {[dict exists $on_chain $inst]} continue; $inst getName }]
+result [expr {$chained == [llength $scan_flops] && ![llength $off_chain]}] scan_coverage \
+    "$chained of [llength $scan_flops] scan flops on chains ([join $lengths /]), $spare_flops unused spare flops apart[expr {[llength $off_chain] ? ", off the chains: [join [lrange $off_chain 0 2] {, }]" : ""}]"
 result [expr {![llength $faults]}] scan_chains [expr {[llength $faults] ? [join [lrange $faults 0 3] {; }] : "$SCAN_CHAINS chains, one clock each, gated ends"}]
 
 # ------------------------------------------------------------------------------

@@ -17,7 +17,7 @@ RUN_BENCH   := python3 tests/run_bench.py
 
 .PHONY: checks checks-ci checks-bad scan-shift reset-xcheck reset-xcheck-gates two-copies \
         layout-facts bench-probes lanes1 ring-map gating-duty check-targets check-targets-bad \
-        handshake handshake-bad congestion-near
+        handshake handshake-bad congestion-near scan-shift-eco1
 
 # ------------------------------------------------------------------------------
 #  Check lists
@@ -31,7 +31,8 @@ CHECK_MAKE_OPTIONS ?=
 
 ALL_CHECKS := scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
               bench-probes lanes1 ring-map check-regions check-targets handshake \
-              check-sums check-views insertion ring-figures frozen-units frozen-compare
+              check-sums check-views insertion ring-figures frozen-units frozen-compare \
+              scan-shift-eco1 check-spares check-spares-eco1 bench-probes-eco1
 
 checks:
 	+$(RUN_CHECKS) --logs $(CHECKS)/logs $(CHECK_MAKE_OPTIONS) $(ALL_CHECKS)
@@ -73,12 +74,13 @@ checks-bad:
 #  Scan shift on the stitched netlist
 # ------------------------------------------------------------------------------
 SCAN_STAGE   ?= finish
+SCAN_BUILD   ?= $(BUILD)
 SCAN_NETLIST ?= $(CHECKS)/scan/$(SCAN_STAGE).v
-SCAN_REPORT  ?= $(BUILD)/scan_chains.rpt
+SCAN_REPORT  ?= $(SCAN_BUILD)/scan_chains.rpt
 
 $(CHECKS)/scan/%.v: FORCE
 	@mkdir -p $(@D)
-	SCAN_DB=$(BUILD)/$*.odb SCAN_NETLIST=$@ $(LAYOUT) tests/scan_shift/write_netlist.tcl 2>&1 | tee $(CHECKS)/scan/write_$*.log
+	SCAN_DB=$(SCAN_BUILD)/$*.odb SCAN_NETLIST=$@ $(LAYOUT) tests/scan_shift/write_netlist.tcl 2>&1 | tee $(CHECKS)/scan/write_$*.log
 	@test -s $@
 
 scan-shift: $(SCAN_NETLIST)
@@ -88,6 +90,11 @@ scan-shift: $(SCAN_NETLIST)
 	$(RUN_BENCH) --name scan_shift --log $(CHECKS)/scan/scan_shift.log -- \
 	    $(SIMULATE_GATES) scan_shift_tb tests/scan_shift/scan_shift_tb.sv $(SCAN_NETLIST) $(MODELS) \
 	    -f $(CHECKS)/scan/chains.f
+
+# The same on the final layout of ECO 1, whose chain report holds the ECO's
+# flops on the ring chain
+scan-shift-eco1:
+	+$(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(ECO1_DIR) SCAN_STAGE=finish CHECKS=$(CHECKS)/eco1
 
 # ------------------------------------------------------------------------------
 #  Four-state reset
@@ -136,10 +143,11 @@ layout-facts:
 BENCH_RUNS  := python3 tests/bench_runs.py
 PROBE_BENCH := tb/galangal_icp_tb.sv tb/galangal_icp_probes.sv
 PROBE_RTL   ?= $(CHECK_RTL)
+PROBE_JSON  ?= design.json
 
 bench-probes:
 	@mkdir -p $(CHECKS)/bench_probes
-	$(BENCH_RUNS) --name bench_probes --log-dir $(CHECKS)/bench_probes --source probes -- \
+	$(BENCH_RUNS) --name bench_probes --log-dir $(CHECKS)/bench_probes --source probes --design $(PROBE_JSON) -- \
 	    $(SIMULATE_RTL) galangal_icp_tb $(PROBE_BENCH) $(PROBE_RTL) $(MODELS) +latency_probes
 
 # ------------------------------------------------------------------------------
