@@ -41,7 +41,8 @@ checks:
 # and judges the netlists without a GDS. The region shares and the release
 # targets need the closed layout and run only in make checks.
 CI_CHECKS   := scan-shift reset-xcheck reset-xcheck-gates two-copies layout-facts \
-               bench-probes lanes1 ring-map handshake "check-sums SUMS_DB=$(BUILD)/route.odb"
+               bench-probes lanes1 ring-map handshake "check-sums SUMS_DB=$(BUILD)/route.odb" \
+               "check-spares SPARES_DB=$(BUILD)/route.odb"
 CI_SETTINGS := SCAN_STAGE=route LAYOUT_GDS= 'LAYOUT_NETLISTS=$(BUILD)/synth.v $(CHECKS)/scan/route.v'
 
 checks-ci:

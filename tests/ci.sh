@@ -39,6 +39,8 @@ step() {
 # Specification and function
 step model_test        python3 tests/test_model.py
 step function          signoff run signoff/galangal_icp.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step eco1_source       make eco1-source
+step eco1_function     signoff run signoff/galangal_icp_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/eco1_function
 step handshake_check_bad make handshake-bad
 step frozen_units      make frozen-units
 step frozen_compare    make frozen-compare
@@ -76,6 +78,7 @@ step equivalence       make equivalence EQUIVALENCE_STAGE=route
 step checks            make checks-ci
 step checks_bad        make checks-bad
 step sums_check_bad    make check-sums-bad
+step spares_check_bad  make check-spares-bad SPARES_BAD_SOURCE=build/galangal_icp/route.odb
 
 echo "open: $open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
