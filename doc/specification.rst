@@ -726,6 +726,77 @@ transfer is never mistaken for the old one. A sink reset in the middle of
 a transfer captures the same held data again, which is harmless because
 every transfer carries the complete state.
 
+7.3 Result rate against the status transfer
+-------------------------------------------
+
+From layout revision 1.5.1 the ring node takes a change of bit 0 of its
+``WINDOWS`` copy as a new result (interface specification, section 5.4).
+This is sound only if the status crossing launches at least once between
+two results, so that each result reaches the ring node in a transfer of
+its own. ``WINDOWS``, the result registers and the flags of ``STATUS``
+change at the ``clk`` edge that samples ``result_load``, and both figures
+below count from that edge.
+
+The shortest spacing of two results comes from back-to-back windows of one
+point, with a point offered in every cycle and ``pose_ready`` held high. A
+window of one point runs one pass and is always singular, because one
+point gives a normal matrix of rank one at most, so its solve stops at the
+first pivot test. The following table gives the terms, counted between the
+``clk`` edges that sample the named pulses.
+
+=====================  =======================================================  ==========
+Term                   RTL events                                               Cycles
+=====================  =======================================================  ==========
+Next window stored     ``window_free`` clears ``window_closed``, the point      3
+                       waiting in the beat register is stored, and ``start``
+                       raises ``window_begin``
+Window start           solver begin run to ``solver_done``, then                16
+                       ``pass_start``
+Pass over one point    ``pass_start`` to ``pass_done`` of lane 0, then          18
+                       ``solve_start``
+Singular solve         ``solve_start`` to ``solver_done`` (abort at the first   5
+                       pivot), then ``window_end``
+Window end             solver end run to ``solver_done``, state                 15
+                       ``STATE_HAND``, then ``result_load``
+Shortest spacing       ``result_load`` to ``result_load``                       57 (445.2 ns)
+=====================  =======================================================  ==========
+
+A point taken from the port instead of the beat register adds one cycle,
+so back-to-back windows alternate between 57 and 58 cycles.
+
+The status crossing repeats its four-phase cycle without a pause (section
+7.1). Three ``clk`` periods fit in one ``ring_clk`` period, so each launch
+falls two to three ``clk`` cycles after a ``ring_clk`` edge, the captures
+are six ``ring_clk`` cycles (300 ns) apart, and launches at most six
+``ring_clk`` cycles and one ``clk`` cycle (307.8 ns). A result that changes
+the status on a launch edge waits for the next launch, and is captured
+latest. The following table gives the terms with ``clk`` at 7.81 ns (Tc)
+and ``ring_clk`` at 50 ns (Tr).
+
+=====================================  ======================================  ===============
+Term                                   RTL events                              Longest
+=====================================  ======================================  ===============
+Launch to the first ``ring_clk`` edge  ``launch``, first stage of              Tr - 2 Tc
+that samples the request               ``u_request_sync``                      (34.4 ns)
+Old status captured, acknowledge       ``request_seen``, ``sink_capture``      2 Tr
+raised
+Request dropped and seen low,          ``u_acknowledge_sync``, ``request``,    3 Tr
+acknowledge dropped                    ``u_request_sync``
+Next launch takes the new status,      ``u_acknowledge_sync``, ``launch``,     1 Tr
+its request sampled                    ``hold``
+New status captured                    ``request_seen``, ``sink_capture``      2 Tr
+Longest latency                        status change to ``sink_capture``       9 Tr - 2 Tc
+                                                                               (434.4 ns)
+=====================================  ======================================  ===============
+
+The shortest result spacing (445.2 ns) is longer than the launch spacing
+(307.8 ns) by 137 ns and than the longest latency (434.4 ns) by 10.8 ns,
+so every result is captured before the next one is loaded. The margin on
+the launch spacing holds for a ``ring_clk`` period up to 72.9 ns. The
+testbench's ``back_to_back`` run reaches the 57-cycle spacing, and the
+testbench of revision 1.5.1 asserts at every capture that the ``WINDOWS``
+copy has advanced by at most one, except to 0 after a core reset.
+
 8 Physical plan
 ===============
 
@@ -1295,3 +1366,202 @@ window. On release 1.1 (full5) the final advances lay between 0.427 and
 the slow corner and 0.123 and 0.243 ns at the fast corner, after the
 closing stage built lane 0's east bank branch again from another tap
 (``runs/2026-12-25-gating.rst``).
+
+8.6 Spare cells
+---------------
+
+The base layout holds groups of spare cells, so that a fix found after the
+base layers are made can be built in the metal layers alone. The groups
+serve such later fixes and take part in no function of the base. Every
+input of a spare cell is tied through the group's own tie cells, at most 8
+loads to a tie, so a spare flop holds 0 and draws no clock power, and
+every output is open. The following table gives one group.
+
+=====  ========================  =====  ==========================================
+Kind   Cell                      Count  Use
+=====  ========================  =====  ==========================================
+flop   ``sg13g2_sdfrbp_1``       2      register with reset, scan-ready
+mux    ``sg13g2_mux2_1``         2      select, read multiplexer bit
+nand   ``sg13g2_nand2_1``        3      logic
+nor    ``sg13g2_nor2_1``         3      logic
+aoi    ``sg13g2_a21oi_1``        1      logic
+oai    ``sg13g2_o21ai_1``        1      logic
+xor    ``sg13g2_xor2_1``         1      compare, toggle
+inv    ``sg13g2_inv_2``          2      logic
+buf    ``sg13g2_buf_4``          2      logic, or a full clock, reset or fanout leaf
+delay  ``sg13g2_dlygate4sd3_1``  1      hold fix
+diode  ``sg13g2_antennanp``      2      antenna repair of a long new wire
+tielo  ``sg13g2_tielo``          5      39 inputs tied low
+tiehi  ``sg13g2_tiehi``          1      the two flops' resets tied high
+=====  ========================  =====  ==========================================
+
+A group is 26 cells and 364.8 um2. The groups stand on a grid of 200 um
+pitch over the core, 12 by 8 points, so that a cell in the open core lies
+within about 141 um (half the diagonal) of a group. At the regions'
+placement density of 72%, a 200 um square holds about 11,200 um2 of free
+sites, and a group takes 3.3% of them, so the legalization puts every
+group within a few rows of its point without moving the base's cells far
+(34.9 um at most, on run full10's placement). A point inside a macro, its
+halo, a channel region, the placement blockage between the point-buffer
+stacks or the 10 um band along the core edge moves to the nearest clear
+edge, and a point that would move more than 60 um (inside a macro) is
+dropped. Each unit region that the grid leaves without a group gets one at
+the centre of its largest box. ``flow/spares.tcl`` places the groups by
+query from the rows, macros, regions and blockages, after the placement's
+repairs and before its legalization, and then fixes them, so the clock tree
+and the routing see them as placed. Their gates, ties and tie nets are
+``dont_touch`` against resizing, buffering and tie repair. The flops stay
+free, because the tree builder stops on a ``dont_touch`` flop.
+
+The first fixes are expected in the ring node, whose registers' middle 90%
+lies in the box from (1923, 718) to (2123, 960) um on run full10. ECO 1
+takes 10 ``sg13g2_nand2_1`` (section 9.3), three a group, so two fixes of
+its size need 7 groups. Four grid points stand in or within half a pitch
+of that box, and the box's centre and two of its quarter points take the
+other three.
+
+The following table gives the groups and their share on trial t61, which
+rebuilt release 1.4's flow from run full10's floorplan with the spares.
+
+=============================  ===========================================
+Figure                         Value
+=============================  ===========================================
+Grid points kept               73 of 96 (23 inside macros)
+Groups added                   1 pose, 1 edge, 3 ring node
+Groups                         78, 2,028 cells, 28,446 um2
+Share of the core              0.75% of 3.78 mm2
+Share of the placed cells      1.5% of 132,067 (fill aside)
+Leakage, typical corner        0.34 uW, 1.3% of the standard cells' 26.7 uW
+Groups by region               lane 0 28, lane 1 25, spine 21, pose 1, edge 3
+Farthest cell, open core       153.6 um
+Farthest cell in a channel     281.2 um
+=============================  ===========================================
+
+Cells in the bank and point-buffer channels lie behind their macro rows,
+where no group stands, and are served across the macro or from a channel's
+mouth. The spare check (``make check-spares``) judges the open core to
+160 um and the channels to 300 um, the 191 um of a point-buffer macro and
+its halo, half a 60 um channel and half a pitch across. Spare cells belong
+to no unit, are left out of the regions' shares, the scan chains and the
+unit report, and are counted on their own in every cell figure. The scan
+checks count the unused spare flops apart and fail on any other flop off
+the chains.
+
+9 Layout revisions and ECO 1
+============================
+
+9.1 Layout revisions
+--------------------
+
+Release 1.5 has two layouts, both built by ``make signoff`` from a clean
+checkout. The following table gives them.
+
+================  ==========================================  ======  ==================================
+Layout            Built from                                  ``ID``  Signed off with
+================  ==========================================  ======  ==================================
+1.5 (base)        release 1.4's RTL and flow, with the spare  0x1C90  ``signoff/galangal_icp.toml``
+                  groups
+1.5.1 (ECO 1)     1.5's final database, ``eco/eco1.tcl``      0x1C91  ``signoff/galangal_icp_eco1.toml``
+                  and the patches in ``eco/``
+================  ==========================================  ======  ==================================
+
+Release 1.5.1 is the layout to hand off. Its RTL, testbench and model are
+the base's with the patches in ``eco/``, which ``make eco1-source`` applies
+to a copy under ``build/galangal_icp_eco1/src``, and its netlist for the
+equivalence check is that copy synthesized.
+
+9.2 ECO 1 logic
+---------------
+
+ECO 1 adds the sticky flags of interface section 5.4 in the ring node with
+three flops and gates, and changes no port, crossing or path of the core.
+With ``w`` the ``WINDOWS`` copy's bit 0, ``k`` its value at the previous
+edge, ``write`` the write strobe of a data word to 0x20 and ``d`` the ring
+data word:
+
+* ``k <= w``
+* ``OVERFLOW_SEEN <= ((w ^ k) & STATUS[4]) | (OVERFLOW_SEEN & ~(write & d[6]))``
+* ``SINGULAR_SEEN <= ((w ^ k) & STATUS[2]) | (SINGULAR_SEEN & ~(write & d[7]))``
+
+all cleared by the ring reset. A read of 0x20 forwards the two flags in
+bits 6 and 7, and a read of 0x00 forwards bit 0 set.
+
+9.3 Cell budget and mapping
+---------------------------
+
+Synthesis of the ring node alone takes 1,401 cells for the base RTL and
+1,425 for the patched RTL, 3 flops and 21 gates more (``tools/`` holds the
+script). Mapped by hand onto the spare cells, with four decodes of the base
+taken as they stand, the change needs the cells in the following table,
+which is the ECO's cell budget.
+
+=====  =====  ============================================================
+Kind   Count  Roles
+=====  =====  ============================================================
+flop   3      kept bit, ``OVERFLOW_SEEN``, ``SINGULAR_SEEN``
+nand   10     write to 0x20, each flag's clear, hold, set and next state,
+              read of 0x20
+inv    3      write to 0x20, read of 0x20, ``ID`` bit 0
+mux    2      read bits 6 and 7 at the ``ring_out_data`` D pins
+xor    1      new result
+aoi    1      ``ID`` bit 0 at the ``ring_out_data`` D pin
+=====  =====  ============================================================
+
+The base decodes are the read data word of a packet for this node, the
+write strobe, and the addresses 0x00 and 0x20, each a synthesized gate
+named by its instance pin in ``eco/eco1_map.tcl``. Ring data bits 6 and 7
+are taken at the D pins of ``selected_address[6]`` and ``[7]``. The three
+changed output bits are spliced in at the D pins of their ``ring_out_data``
+flops, where the base holds 0 on such a read, so header and passed words
+are not touched. The read decode drove 8 loads already, and the change
+takes it to 10, so a spare ``sg13g2_buf_4`` takes the change's two loads
+and one old load. The map, applied to run full10's netlist, was proved
+equal to the patched RTL by the equivalence checker, with ``scan_en`` and
+``test_mode`` at 0.
+
+9.4 Joins
+---------
+
+The three flops join ``ring_clk``, the ring reset tree and the scan enable
+at leaves of the base. These are built with at most 8 loads a leaf. On run
+full10, 7 of the 134 ``ring_clk`` leaves of the ring node, 27 of its 46
+reset leaves and 37 of its 67 scan-enable leaves hold 8 loads. The ECO
+script takes, for each flop and pin, the leaf with room whose driver is
+nearest, within 150 um, and where none is, the nearest leaf through a spare
+buffer that takes one of its loads with the flop. The clock is never
+buffered. The following table gives the joins on release 1.5, with each
+leaf's loads before the ECO.
+
+===================  =======  ===========================  =====  ========
+Flop                 Pin      Leaf                         Loads  Distance
+===================  =======  ===========================  =====  ========
+``spare_75_flop_0``  CLK      ``clknet_leaf_74_ring_clk``  1      38.5 um
+``spare_75_flop_0``  RESET_B  ``reset_net85494``           5      17.6 um
+``spare_75_flop_0``  SCE      ``net74528``                 5      22.7 um
+``spare_75_flop_1``  CLK      ``clknet_leaf_74_ring_clk``  2      25.1 um
+``spare_75_flop_1``  RESET_B  ``reset_net85494``           6      31.0 um
+``spare_75_flop_1``  SCE      ``net74528``                 6      20.9 um
+``spare_77_flop_0``  CLK      ``clknet_leaf_50_ring_clk``  7      11.5 um
+``spare_77_flop_0``  RESET_B  ``reset_net85504``           4      12.9 um
+``spare_77_flop_0``  SCE      ``net89794``                 4      22.9 um
+===================  =======  ===========================  =====  ========
+
+Every leaf had room, so no spare buffer joins a tree. The flops are
+stitched into the ``ring_clk`` chain (chain 15) ahead of the ring node
+register nearest the first of them, which takes the chain from 758 to 761
+flops, so the block stays full scan.
+
+9.5 ECO stage
+-------------
+
+``flow/eco_patch.tcl`` reads the base's final database, never writes the
+base's folder, and writes ``build/galangal_icp_eco1``. It takes the metal
+fill off, lets ``eco/eco1.tcl`` take the nearest free spares of each kind,
+reconnect their pins from the ties and splice the changed bits, removes the
+wires of every net whose pins changed (55 nets), routes them incrementally
+on Metal1 to Metal5, repairs antennas with free spare diodes, fills again,
+and puts back the TopMetal1 fill of the base exactly. It stops if any cell
+differs from the base in master, place or orientation. The ECO's sign-off
+configuration holds the layout to the base's placement, base layers, pins,
+outline and clock tree, with the three flops excepted as new sinks, and to
+TopVia1 and TopMetal1 as drawn.
