@@ -102,3 +102,11 @@ bench-probes-eco1: $(ECO1_SRC)/design.json
 	+$(MAKE) --no-print-directory bench-probes CHECKS=$(CHECKS)/eco1 PROBE_JSON=$(ECO1_SRC)/design.json \
 	    'PROBE_BENCH=$(ECO1_SRC)/tb/galangal_icp_tb.sv $(ECO1_SRC)/tb/galangal_icp_probes.sv' \
 	    'PROBE_RTL=$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(CHECK_RTL))'
+
+# Picture of the ECO's layout for the README, with the spare groups and the
+# spare cells that the ECO used
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_DIR)/finish.odb
+	PICTURE_DEF=$(ECO1_DIR)/final.def PICTURE_SPARES_USED=$(ECO1_DIR)/spares_used.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(ECO1_LOGS)/picture.log
+	@test -s doc/layout.png

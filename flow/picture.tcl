@@ -112,6 +112,35 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+#  Spare groups
+# ------------------------------------------------------------------------------
+# Each spare group gets an orange mark at its centre, and each spare cell
+# that an ECO used (PICTURE_SPARES_USED, one name a line) a red one.
+set used {}
+if {[info exists env(PICTURE_SPARES_USED)] && $env(PICTURE_SPARES_USED) ne ""} {
+    set channel [open $env(PICTURE_SPARES_USED)]
+    foreach name [split [string trim [read $channel]] \n] { dict set used $name 1 }
+    close $channel
+}
+set group_sums {}
+set used_marks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {![dict exists $group_sums $group]} { dict set group_sums $group {0.0 0.0 0} }
+    lassign [dict get $group_sums $group] sx sy count
+    dict set group_sums $group [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+    if {[dict exists $used [$inst getName]]} { lappend used_marks $x $y }
+}
+set spare_marks {}
+dict for {group sums} $group_sums {
+    lassign $sums sx sy count
+    lappend spare_marks [expr {$sx / $count}] [expr {$sy / $count}]
+}
+
+# ------------------------------------------------------------------------------
 #  Drawing
 # ------------------------------------------------------------------------------
 # Nets stay visible so that the pins are drawn, and their routing shapes are
@@ -159,6 +188,16 @@ set view {
     }
     gui::add_label 0.0 [lindex $legend_rows 2] \
         "white x: register clock gates" "left center" "white" 16
+    foreach {x y} $spare_marks {
+        gui::add_label $x $y "o" "center" "#ff9000" 16
+    }
+    foreach {x y} $used_marks {
+        gui::add_label $x $y "+" "center" "#ff2020" 16
+    }
+    gui::add_label $legend_pitch [lindex $legend_rows 2] \
+        "orange o: spare groups" "left center" "#ff9000" 16
+    gui::add_label [expr {3 * $legend_pitch}] [lindex $legend_rows 2] \
+        "red +: spare cells of ECO 1" "left center" "#ff2020" 16
 
     save_image -area $image_area -width 1600 $picture
 }
