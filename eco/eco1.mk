@@ -88,7 +88,8 @@ ECO1_CHECKS   := "check-targets FLOW_TRIAL=$(ECO1_SETTINGS) CHECK_TARGETS_OUT=$(
                  "check-sums SUMS_DB=$(ECO1_DIR)/finish.odb SUMS_OUT=$(CHECKS)/eco1/sums" \
                  "insertion FLOW_TRIAL=$(ECO1_SETTINGS) INSERTION_OUT=$(CHECKS)/eco1/insertion INSERTION_SIGNOFF=build/signoff/$(DESIGN)_eco1" \
                  "check-views BUILD=$(ECO1_DIR)" \
-                 "layout-facts LAYOUT_GDS=$(ECO1_DIR)/final.gds LAYOUT_NETLISTS=$(ECO1_DIR)/final.v"
+                 "layout-facts LAYOUT_GDS=$(ECO1_DIR)/final.gds LAYOUT_NETLISTS=$(ECO1_DIR)/final.v" \
+                 "layer-density DENSITY_GDS=$(ECO1_DIR)/final.gds DENSITY_OUT=$(CHECKS)/eco1/layer_density.rst"
 
 .PHONY: checks-eco1
 checks-eco1:
@@ -110,3 +111,12 @@ picture-eco1: $(ECO1_DIR)/finish.odb
 	PICTURE_DEF=$(ECO1_DIR)/final.def PICTURE_SPARES_USED=$(ECO1_DIR)/spares_used.txt QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(ECO1_LOGS)/picture.log
 	@test -s doc/layout.png
+
+# Shapes that the ECO changed on each layer of the GDS, and the placed
+# instances, for the integration notes (a report, not a check)
+.PHONY: mask-changes
+mask-changes: $(ECO1_DIR)/final.gds
+	@mkdir -p $(CHECKS)/eco1
+	klayout -zz -r tests/eco/mask_changes.py -rd base=$(BUILD)/final.gds -rd eco=$(ECO1_DIR)/final.gds \
+	    -rd out=$(CHECKS)/eco1/mask_changes.txt 2>&1 | tee $(CHECKS)/eco1/mask_changes.log
+	@test -s $(CHECKS)/eco1/mask_changes.txt
