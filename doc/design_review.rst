@@ -13,9 +13,10 @@ The plan was read against the requirements, and each finding below was
 shown with a failing case. The table gives the fix taken into the
 specification and the test or run that covers it. R1 to R9 come from the
 first reading, C1 to C4 from a second one, R10 to R14 from the reading
-of the register clock gating (specification 6.4), and R15 to R19 from the
+of the register clock gating (specification 6.4), R15 to R19 from the
 reading of release 1.4's plan (hand-off figures, routing and the lanes'
-sums). The status column says
+sums), and R20 to R25 from the reading of release 1.5's plan (spare cells
+and the first metal-only ECO, specification 8.6 and 9). The status column says
 whether the covering test or run exists and passes today.
 
 .. list-table::
@@ -280,3 +281,78 @@ whether the covering test or run exists and passes today.
        ``make signoff``.
      - pass: CI steps ``checks`` (10 of 10) and ``checks_bad``; full10's
        ``make checks`` ran 17 checks, all passed
+   * - R20
+     - Collecting the result flags in the core loses or repeats them: a
+       core reset between launch and capture clears a new bit in the hold
+       register and not the rest, and a collector on the pose data's gated
+       clock never clears after a launch.
+     - high
+     - The flags stay in the ring node and take a change of ``WINDOWS``
+       bit 0 as a new result. Derived in specification 7.3: shortest result
+       spacing 445.2 ns (57 cycles, a one-point window is singular and
+       aborts the solve), launches at most 307.8 ns apart, longest status
+       latency 434.4 ns.
+     - The ECO's testbench: the assertion that the ``WINDOWS`` copy
+       advances by at most one at each capture, back-to-back one-point
+       windows, each reset alone in mid-traffic.
+     - pass: ECO bench 16 of 16 runs and mutants on the patched RTL (CI
+       step ``eco1_function``), ``make bench-probes-eco1`` 12 of 12
+   * - R21
+     - With sign-off's density option on, the kit's deck asks for 25% of
+       TopMetal2, which the block leaves to the chip, so no layout can
+       pass it and no release run can be made.
+     - high
+     - The option stays off. The integration notes give the density of
+       every layer that the block draws, measured on the GDS after fill,
+       beside the kit's global rules.
+     - ``make layer-density`` on the ECO's GDS, in ``make checks-eco1``.
+     - pass: table in the integration notes; Metal1 to Metal5 lie below
+       the kit's 35% global minimum and are left to the chip's fill
+   * - R22
+     - Naming Metal1 to Metal5 and their vias under ``[frozen] layers``
+       fails ``frozen`` on the ECO, because taking a spare's input off its
+       tie changes Metal1 and Via1 and the fill taken again changes every
+       metal.
+     - high
+     - ``layers`` names TopVia1 and TopMetal1 only; ``placement`` and
+       ``base_layers`` hold the rest, and the ECO stage puts TopMetal1's
+       fill back as drawn.
+     - Sign-off ``frozen`` on release 1.5.1; ``make mask-changes``.
+     - pass on trial t61: ``frozen`` 10 of 10, TopVia1 and TopMetal1
+       unchanged
+   * - R23
+     - The ring domain's clock, reset and scan-enable leaves are built at
+       the fanout limit of 8, so a flop joined to a full leaf breaks the
+       limit, and the ECO may add no cell.
+     - medium
+     - The ECO script joins each flop to the nearest leaf with room and
+       takes a spare ``sg13g2_buf_4`` where a reset or scan-enable leaf is
+       full; the clock is never buffered. A base decode that the change
+       takes past 8 loads gets a spare buffer the same way.
+     - Sign-off ``electrical`` on release 1.5.1; the join table in
+       specification 9.4.
+     - pass on trial t61: every leaf had room; the read decode at 10
+       loads took a spare buffer after ``electrical`` failed on it
+   * - R24
+     - The scan check counts every scan flop as chained, so about 150
+       unchained spare flops fail it, while leaving them out by name
+       would hide a used spare flop left off the chains.
+     - medium
+     - Unused spare flops (clock and scan enable on a tie, outputs open)
+       are counted apart, and any other unchained flop fails. The ECO's
+       flops join the ``ring_clk`` chain.
+     - ``make check-floorplan``, ``scan-shift`` and ``scan-shift-eco1``.
+     - pass on trial t61: 12,558 chained and 156 spare flops apart on the
+       base; chain 15 flushes through 761 flops on the ECO
+   * - R25
+     - Tie repair can split the groups' ties, the ECO script wrote into
+       the base's build folder and routed over the base's fill, and the
+       grid left the ring node's area with fewer groups than a fix needs.
+     - medium
+     - Spare gates, ties and tie nets are ``dont_touch``; the ECO writes
+       ``build/galangal_icp_eco1`` and takes the fill off first; the ring
+       node's area takes 7 groups.
+     - ``make check-spares`` on both layouts, in CI on the routing stage,
+       and ``check-spares-bad``.
+     - pass on trial t61: 78 complete groups, ties at most 8 loads, 16
+       groups within 100 um of the ring-side registers

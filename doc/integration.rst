@@ -416,3 +416,130 @@ up to about 3 ps. A lost derate moves a clock-to-output arc by about
 difference of 4.89 ps at slow, 3.94 ps at typ and 1.12 ps at fast. The
 views take about a minute with four threads in seven sessions, none of
 which used more than 1.1 GB, and the check about the same.
+
+10 Layout revisions
+===================
+
+10.1 Revisions
+--------------
+
+Release 1.5 has two layouts of one die, pin map and outline. The base
+(layout revision 1.5) holds release 1.4's logic and 78 spare groups, and
+revision 1.5.1 adds ECO 1, the sticky result flags, in the metal layers
+alone. Revision 1.5.1 is the one to hand off, and its views stand in
+``build/galangal_icp_eco1/views``. Both read ``ID`` so that the host can
+tell them apart.
+
+10.2 Register map change
+------------------------
+
+The following table gives the registers that revision 1.5.1 changes
+(interface specification, sections 5.2 and 5.4).
+
+=======  ==========  ====================  ====================================
+Address  Register    Revision 1.5          Revision 1.5.1
+=======  ==========  ====================  ====================================
+0x00     ``ID``      0x1C90                0x1C91
+0x20     ``STATUS``  bits 15:6 read 0,     bit 6 ``OVERFLOW_SEEN`` and bit 7
+                     writes ignored        ``SINGULAR_SEEN``, write 1 to clear;
+                                           bits 15:8 read 0
+=======  ==========  ====================  ====================================
+
+A host that reads ``STATUS`` less often than the block finishes windows
+can now see that an overflowed or singular window occurred since its last
+clear. Every other register, port and timing arc is unchanged.
+
+10.3 Masks changed by ECO 1
+---------------------------
+
+ECO 1 changes wires and vias on Metal1 to Metal5 and the metal fill taken
+again on Metal2 to Metal5. Every cell instance, the base layers, TopVia1,
+TopMetal1 and its fill are unchanged, so every mask below Metal1 and the
+TopVia1 and TopMetal1 masks of revision 1.5 serve revision 1.5.1. The
+following table gives the shapes that changed on each layer, from ``make
+mask-changes`` (``tests/eco/mask_changes.py``) on the two GDS files of run
+full11, which equal those of trial t61.
+
+================  ==========  ==========  =======  =======
+Layer             Base        ECO         Removed  Added
+================  ==========  ==========  =======  =======
+Metal1            166,394     166,375     46       27
+Via1              446,723     446,748     49       74
+Metal2            614,970     615,026     175      231
+Metal2 fill       8,414       8,414       2        2
+Via2              381,637     381,736     83       182
+Metal3            337,648     337,763     85       200
+Metal3 fill       8,608       8,602       7        1
+Via3              85,064      85,135      20       91
+Metal4            81,176      81,254      14       92
+Metal4 fill       31,381      31,310      195      124
+Via4              40,506      40,550      4        48
+Metal5            37,156      37,187      3        34
+Metal5 fill       77,857      77,807      87       37
+TopVia1           4,008       4,008       0        0
+TopMetal1         32          32          0        0
+TopMetal1 fill    31,347      31,347      0        0
+================  ==========  ==========  =======  =======
+
+Metal1 fill also stands as drawn. Vias count as placed via cells.
+
+10.4 Spare cells left
+---------------------
+
+ECO 1 used 21 spare cells of groups 45, 75, 76 and 77, which stand in and
+beside the ring node (specification 9). The ring node's area holds groups
+34, 35, 44, 45, 75, 76 and 77. The following table gives the
+spare cells left for the next fix, over the whole block and in the seven
+groups of the ring node's area.
+
+=====  ========================  =====  ====  =========
+Kind   Cell                      Block  Used  Ring node
+=====  ========================  =====  ====  =========
+flop   ``sg13g2_sdfrbp_1``       153    3     11
+mux    ``sg13g2_mux2_1``         154    2     12
+nand   ``sg13g2_nand2_1``        224    10    11
+nor    ``sg13g2_nor2_1``         234    0     21
+aoi    ``sg13g2_a21oi_1``        77     1     6
+oai    ``sg13g2_o21ai_1``        78     0     7
+xor    ``sg13g2_xor2_1``         77     1     6
+inv    ``sg13g2_inv_2``          153    3     11
+buf    ``sg13g2_buf_4``          155    1     13
+delay  ``sg13g2_dlygate4sd3_1``  78     0     7
+diode  ``sg13g2_antennanp``      156    0     14
+=====  ========================  =====  ====  =========
+
+A spare is taken into use by reconnecting its pins from its group's tie
+cells; its place is fixed. ``make check-spares-eco1`` lists what is left
+on the built layout.
+
+11 Layer densities
+==================
+
+The kit's density rules are chip rules, and one of them asks for 25% of
+TopMetal2, which the block leaves to the chip, so sign-off's density
+check stays off. The following table gives the global density of every
+layer that the block draws, over the die, measured on revision 1.5.1's
+GDS after fill (``make layer-density``, ``tests/density/layer_density.py``),
+beside the kit's global rules (IHP SG13G2 layout rules, sections 5 and 9,
+rule names in brackets). Each layer counts its drawn and fill shapes, and
+the SRAMs' own shapes.
+
+=========  =======  ======  =========  ============  ============  ======================
+Layer      Drawn %  Fill %  Density %  Min %         Max %         Against the rule
+=========  =======  ======  =========  ============  ============  ======================
+Activ      36.30    0.00    36.30      35 (AFil.g)   55 (AFil.g1)  within
+GatPoly    18.79    0.00    18.79      15 (GFil.g)   none          within
+Metal1     34.08    0.67    34.76      35 (M1.j)     60 (M1.k)     below the minimum
+Metal2     18.38    2.19    20.57      35 (M2.j)     60 (M2.k)     below the minimum
+Metal3     23.49    2.24    25.73      35 (M3.j)     60 (M3.k)     below the minimum
+Metal4     20.56    8.17    28.73      35 (M4.j)     60 (M4.k)     below the minimum
+Metal5     10.40    20.29   30.70      35 (M5.j)     60 (M5.k)     below the minimum
+TopMetal1  4.09     40.88   44.97      25 (TM1.c)    70 (TM1.d)    within
+TopMetal2  0.00     0.00    0.00       25 (TM2.c)    70 (TM2.d)    not drawn by the block
+=========  =======  ======  =========  ============  ============  ======================
+
+Metal1 to Metal5 stay below the 35% global minimum after the block's own
+fill, which keeps clear of the routing, so the chip's fill plan must add
+about 1 to 15 points on these layers over the block or count the block
+within a larger window. The 800 um window rules and the slit rule were not
+measured.

@@ -13,7 +13,140 @@ Each release below was built by ``make signoff`` from a clean clone of the
 commit named in its section and judged by the sign-off command. The
 figures are those of that release's runs, as recorded when it was made.
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+Release 1.4 keeps release 1.3's RTL and changes the flow where a
+measurement of release 1.3's layout named the cause (``runs/2026-12-25-handoff.rst``):
+
+- The clock trunk from the ``clk`` pin to the tree's first branching, 35% of
+  the mean insertion, is built of buf_16 with its root beside the pin, and
+  the large upper subtrees get buf_16 (specification, section 8.5).
+- The gap between the two lanes' point-buffer stacks, where global routing
+  detoured 234 nets round the macros, is a placement blockage, and the reset
+  nets are built as trees by location (section 8.2).
+- The scan chains keep the flops behind one clock gate together within each
+  bin (section 8.4), which took the hold buffers from 919 to 396 on a trial.
+- The routing stage reads the constraints again on real wires, the balances
+  hold clock pins to the leaves' slew aim, and early port registers get a
+  clock buffer of their own (section 8.5).
+
+The lanes' sums were measured first. They already fill the band between
+each lane's inner bank row and the spine, between the residual and the
+solver, at the regions' density, so no place inside the fixed regions is
+nearer their data flow, and their wire target follows from that budget
+(section 8.2).
+
+The layout of release 1.4 is the one built by ``make signoff`` from a clean
+clone of commit 222cfa7 (run full10: every stage from committed files, the
+whole sign-off run with ``--record`` beside the locked files, the hand-off
+views, then ``make checks``). Sign-off gave **SIGNOFF PASS** with release
+1.4's goals (setup, hold, power and clock power in
+``signoff/galangal_icp.toml``), and ``make checks`` passed every one of its 17
+checks, release 1.3's layout targets among them. With nothing open,
+``signoff run --release`` on the same layout, beside the locked files (run
+rel3), gave **SIGNOFF PASS** with 30 checks, the record check among them;
+its DRC leaves out the kit's extra rules, as sign-off does for a release of
+over 10,000 cells. CI (``.ci/run``) passed all 22 steps on commit 05d466b
+and again on 976d626, with the routing stage's check passing and no
+pending row; the commits between them change documents and empty
+``signoff/pending``, and the commits after 976d626 change documents only.
+
+Release 1.4 was handed off in place of release 1.3. It met every target
+of its own and every layout target of release 1.3, where release 1.3
+missed two, and took 1.85 mW less power than release 1.3.
+
+The table gives the targets of release 1.4 against the results of full10
+and release 1.3's figures (run full9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Release 1.4 (full10)
+     - Release 1.3 (full9)
+   * - Sign-off, lock included
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 29 checks; goals 8 of 8; ``--release``: PASS, 30 (rel3)
+     - PASS, 29 checks; goals 8 of 8
+   * - Setup slack, slow, func, gating checks included
+     - at least +0.10 ns
+     - +0.267 ns
+     - +0.235 ns
+   * - Hold slack, fast
+     - at least +0.05 ns
+     - +0.094 ns
+     - +0.101 ns
+   * - Power on the sign-off workload
+     - at most 79.0 mW
+     - 75.61 mW
+     - 77.46 mW
+   * - Clock power, gates included
+     - at most 13.0 mW
+     - 11.77 mW
+     - 12.50 mW
+   * - Clock insertion, slow, mean of the registers
+     - at most 2.10 ns
+     - 2.091 ns (2.046)
+     - 2.232 ns (2.172)
+   * - Inputs' hold needed at the pins, slow
+     - at most 1.61 ns
+     - 1.501 ns
+     - 1.616 ns
+   * - Clock-pin slew, typical
+     - at most 100 ps
+     - 88.2 ps (86.6)
+     - 93.5 ps (91.4)
+   * - Port-register window
+     - at most 0.15 ns
+     - 0.093 ns (0.110)
+     - 0.076 ns (0.107)
+   * - Worst slew against its limit, every pin
+     - at most 80%
+     - 76.0%
+     - 77.5%
+   * - Hold buffers
+     - at most 800
+     - 374 (and 397 SRAM input delay cells)
+     - 620 (and 468 SRAM input delay cells)
+   * - Lanes in their halves, spine units on the spine
+     - at least 98% and 90%
+     - lane 0 99.85%, lane 1 99.97%; solver 99.08%, histogram 99.94%, control 99.35%
+     - 99.80%, 99.94%; 99.07 to 99.96%
+   * - Routing stage (CI's route check)
+     - no negative slack, no pending row
+     - +0.028 ns, passes (CI and full10)
+     - -2.438 ns, listed as open
+   * - Each lane's sums, routed wire over three classes
+     - at most 1,037 and 947 mm
+     - 949.4 and 913.6 mm
+     - 1,006.5 and 919.4 mm
+   * - Views' mean insertion against sign-off's
+     - accounted for within 10 ps
+     - views 2.037, check 2.091, sign-off 2.046 ns; each step within 1 ps
+     - not traced
+   * - SRAM clock advance, slow, func
+     - 0.5 +- 0.15 ns
+     - 0.481 to 0.538 ns, all 12 within
+     - 0.351 to 0.556 ns
+   * - Pass, point and pose latency
+     - at most 692, 18, 180 cycles
+     - 672, 16, 160
+     - same
+   * - Cells, routed wire
+     - reported
+     - 113,115 and 12 SRAMs; 6,533,432 um
+     - 113,115 and 12 SRAMs; 6,796,848 um
+
+Figures in the rows of clock insertion to hold buffers are the project's
+own check (``make check-targets``) on the final database with its metal fill;
+sign-off's own figures stand in brackets where it reports one. The sums
+figure is ``make check-sums``, the views' row ``make insertion``
+(specification, section 8.5). Synthesis counts 113,115 standard cells and
+the 12 SRAMs, 113,127 instances in all.
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 gates the clocks of the register groups that load under one
@@ -126,7 +259,7 @@ fill; sign-off's own figures stand beside them where it reports one.
      - 117,750; 6,978,175 um
      - 117,750; 6,808,427 um
 
-1.2 Release 1.2
+1.3 Release 1.2
 ---------------
 
 Release 1.2 places the logic by its data flow, as the specification's
@@ -242,7 +375,7 @@ unless named) and release 1.1's figures (run full5).
      - PASS, 28; release bars 30 (rel2)
 
 
-1.3 Release 1.1
+1.4 Release 1.1
 ---------------
 
 Release 1.1 gives each SRAM the clock advance that the specification plans
