@@ -1407,9 +1407,13 @@ stacks or the 10 um band along the core edge moves to the nearest clear
 edge, and a point that would move more than 60 um (inside a macro) is
 dropped. Each unit region that the grid leaves without a group gets one at
 the centre of its largest box. ``flow/spares.tcl`` places the groups by
-query from the rows, macros, regions and blockages, after the placement's
-repairs and before its legalization, and then fixes them, so the clock tree
-and the routing see them as placed. Their gates, ties and tie nets are
+query from the rows, macros, regions and blockages, once the placement is
+legalized and improved. A second legalization then moves only the cells
+beside each group, and the groups are fixed, so the clock tree and the
+routing see them as placed. Groups placed before the placement's own
+improvement let it shift every register a little, and the clock tree then
+took 9% more leaf buffers and 0.95 mW more clock power (run full11,
+``runs/2026-12-25-eco1.rst``). Their gates, ties and tie nets are
 ``dont_touch`` against resizing, buffering and tie repair. The flops stay
 free, because the tree builder stops on a ``dont_touch`` flop.
 

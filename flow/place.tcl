@@ -459,15 +459,17 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+adopt_region_cells
+detailed_placement
+improve_placement
 
 # ------------------------------------------------------------------------------
 #  Spare groups
 # ------------------------------------------------------------------------------
+# The groups come in after the placement's own improvement, so that only
+# the cells beside a group move when it is legalized.
 source flow/spares.tcl
-
-adopt_region_cells
 detailed_placement
-improve_placement
 check_placement
 
 # Spares stay where they were legalized, so that the tree and the routing
