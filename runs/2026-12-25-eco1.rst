@@ -96,13 +96,35 @@ mask-changes`` found Metal1 to Metal5, their fill and Via1 to Via4
 changed, and TopVia1, TopMetal1 with its fill and every cell instance
 as in the base.
 
-3 Release run
-=============
+3 Release run full11 and the placement order
+============================================
 
-Run full11 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
-commit 4513f13 beside the locked files: both layouts from committed files,
-their views, sign-off of each configuration with ``--record``, then
-``make checks`` and ``make checks-eco1``.
+Run full11 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 4513f13 beside the locked files. Its layouts equal trial t61's bit
+for bit (base and ECO DEF). Sign-off of the base gave SIGNOFF PASS with 29
+checks, setup +0.198 ns, hold +0.0956 ns and power 76.40 mW, but clock
+power came to 12.72 mW against full10's 11.77::
+
+    full10  clock_sizing: 3166 buffers in the tree of clk, clock power 11.681 mW (slow)
+    full11  clock_sizing: 3516 buffers in the tree of clk, clock power 12.484 mW (slow)
+
+Both trees have 11,800 sinks. The tree builder made 2,784 leaf buffers
+against 2,553, and the leaves' loads moved from 7 and 8 (581 leaves on
+full10) to 5 (686 leaves, against 360), all over the core and not only
+beside the groups (54% of the leaves within 40 um of a group had fewer than
+5 loads, 50% elsewhere). The groups had been placed before the placement's
+own improvement, which then shifted every register a little, and the SRAM
+inputs also took 568 delay cells against 397. Trial t62 places the groups
+after the improvement, with a second legalization that moves only the
+cells beside them (34.9 um at most). Its tree has 2,610 leaf buffers and
+3,231 buffers from the tree builder, the leaves' loads are spread as on
+full10 (559 leaves of 7 and 8 loads), and the SRAM inputs take 394 delay
+cells.
+
+The ECO sign-off of full11 passed every check up to ``lvs`` (lock,
+design, bench, coverage, mutants, gatesim, equiv, rtl, frozen, timing,
+layout) and was stopped during ``drc`` to release the machine for the
+next release run on t62's flow.
 
 4 Not checked
 =============
