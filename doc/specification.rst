@@ -1424,8 +1424,8 @@ its size need 7 groups. Four grid points stand in or within half a pitch
 of that box, and the box's centre and two of its quarter points take the
 other three.
 
-The following table gives the groups and their share on trial t61, which
-rebuilt release 1.4's flow from run full10's floorplan with the spares.
+The following table gives the groups and their share on the base of run
+full12 (release 1.5).
 
 =============================  ===========================================
 Figure                         Value
@@ -1434,11 +1434,11 @@ Grid points kept               73 of 96 (23 inside macros)
 Groups added                   1 pose, 1 edge, 3 ring node
 Groups                         78, 2,028 cells, 28,446 um2
 Share of the core              0.75% of 3.78 mm2
-Share of the placed cells      1.5% of 132,067 (fill aside)
+Share of the placed cells      1.5% of 131,297 (fill aside)
 Leakage, typical corner        0.34 uW, 1.3% of the standard cells' 26.7 uW
 Groups by region               lane 0 28, lane 1 25, spine 21, pose 1, edge 3
-Farthest cell, open core       153.6 um
-Farthest cell in a channel     281.2 um
+Farthest cell, open core       148.2 um
+Farthest cell in a channel     280.5 um
 =============================  ===========================================
 
 Cells in the bank and point-buffer channels lie behind their macro rows,
@@ -1517,9 +1517,11 @@ named by its instance pin in ``eco/eco1_map.tcl``. Ring data bits 6 and 7
 are taken at the D pins of ``selected_address[6]`` and ``[7]``. The three
 changed output bits are spliced in at the D pins of their ``ring_out_data``
 flops, where the base holds 0 on such a read, so header and passed words
-are not touched. The read decode drove 8 loads already, and the change
-takes it to 10, so a spare ``sg13g2_buf_4`` takes the change's two loads
-and one old load. The map, applied to run full10's netlist, was proved
+are not touched. A base net that the change takes past the fanout limit
+of 8 gets a spare ``sg13g2_buf_4``, which takes the change's loads and the
+old loads nearest it. On run full11's base the read decode drove 8 loads
+and took such a buffer; on release 1.5 it drives 3 and the address 0x20
+decode 6, and no buffer is needed. The map, applied to run full10's netlist, was proved
 equal to the patched RTL by the equivalence checker, with ``scan_en`` and
 ``test_mode`` at 0.
 
@@ -1539,18 +1541,20 @@ leaf's loads before the ECO.
 ===================  =======  ===========================  =====  ========
 Flop                 Pin      Leaf                         Loads  Distance
 ===================  =======  ===========================  =====  ========
-``spare_75_flop_0``  CLK      ``clknet_leaf_74_ring_clk``  1      38.5 um
-``spare_75_flop_0``  RESET_B  ``reset_net85494``           5      17.6 um
-``spare_75_flop_0``  SCE      ``net74528``                 5      22.7 um
-``spare_75_flop_1``  CLK      ``clknet_leaf_74_ring_clk``  2      25.1 um
-``spare_75_flop_1``  RESET_B  ``reset_net85494``           6      31.0 um
-``spare_75_flop_1``  SCE      ``net74528``                 6      20.9 um
-``spare_77_flop_0``  CLK      ``clknet_leaf_50_ring_clk``  7      11.5 um
-``spare_77_flop_0``  RESET_B  ``reset_net85504``           4      12.9 um
-``spare_77_flop_0``  SCE      ``net89794``                 4      22.9 um
+``spare_75_flop_1``  CLK      ``clknet_leaf_25_ring_clk``  7      26.0 um
+``spare_75_flop_1``  RESET_B  ``reset_net85495``           4      55.6 um
+``spare_75_flop_1``  SCE      ``net89549``                 5      14.3 um
+``spare_75_flop_0``  CLK      ``clknet_leaf_36_ring_clk``  7      28.6 um
+``spare_75_flop_0``  RESET_B  ``reset_net85495``           5      37.4 um
+``spare_75_flop_0``  SCE      ``net74528``                 4      15.2 um
+``spare_77_flop_0``  CLK      ``clknet_leaf_24_ring_clk``  6      14.8 um
+``spare_77_flop_0``  RESET_B  ``reset_net85504``           4      12.4 um
+``spare_77_flop_0``  SCE      ``net89414``                 4      27.7 um
 ===================  =======  ===========================  =====  ========
 
-Every leaf had room, so no spare buffer joins a tree. The flops are
+Every leaf had room, so no spare buffer joins a tree. The kept bit
+(``windows_kept``) stands on ``spare_75_flop_1``, ``OVERFLOW_SEEN`` on
+``spare_75_flop_0`` and ``SINGULAR_SEEN`` on ``spare_77_flop_0``. The flops are
 stitched into the ``ring_clk`` chain (chain 15) ahead of the ring node
 register nearest the first of them, which takes the chain from 758 to 761
 flops, so the block stays full scan.
@@ -1562,7 +1566,7 @@ flops, so the block stays full scan.
 base's folder, and writes ``build/galangal_icp_eco1``. It takes the metal
 fill off, lets ``eco/eco1.tcl`` take the nearest free spares of each kind,
 reconnect their pins from the ties and splice the changed bits, removes the
-wires of every net whose pins changed (55 nets), routes them incrementally
+wires of every net whose pins changed (55 nets on release 1.5), routes them incrementally
 on Metal1 to Metal5, repairs antennas with free spare diodes, fills again,
 and puts back the TopMetal1 fill of the base exactly. It stops if any cell
 differs from the base in master, place or orientation. The ECO's sign-off
