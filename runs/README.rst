@@ -82,6 +82,15 @@ t51 trunk spacing     eco          +0.172    0.000    +0.101    0 (b)     0     
 t52 upper tree        eco          +0.172    0.000    +0.101    0 (b)     0          six targets met (h)
 full10 (222cfa7)      sign-off     +0.267    0.000    +0.094    0 (b)     0          full10: PASS, 29
 rel3 (222cfa7)        sign-off     +0.267    0.000    +0.094    0 (b)     0          --release: PASS, 30
+t60 spare groups      eco          n/a       n/a      n/a       n/a       n/a        stopped, ODB-0368
+so_t60                sign-off (d) +0.198    0.000    +0.096    0 (b)     0          window 0.1765 (h)
+t61 kept leaf swap    eco          0.000     0.000    +0.100    0 (b)     0          six targets met (h)
+so_t61_eco1 (ECO 1)   sign-off (d) +0.198    0.000    +0.095    0 (b)     0          fanout 10 on a decode
+so_t61_eco1 fanout    sign-off (d) +0.198    0.000    +0.095    0 (b)     0          frozen, equiv pass
+full11 (4513f13)      sign-off     +0.198    0.000    +0.096    0 (b)     0          PASS, clock 12.72 mW
+t62 spares last       eco          0.000     0.000    +0.100    0 (b)     0          six targets met (h)
+so_t62                sign-off (d) +0.226    0.000    +0.097    0 (b)     0          clock 12.27 mW
+so_t62_eco1 (ECO 1)   sign-off (d) +0.226    0.000    +0.097    0 (b)     0          frozen, equiv pass
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -128,5 +137,7 @@ release 1.3 (t29 to t43, full8, full9) are in ``2026-12-25-gating.rst``;
 t29 started from full5's netlist, the others from the gated netlist. The
 records of release 1.4 (t44 to t52 and the release run full10) are in
 ``2026-12-25-handoff.rst``; those trials started from full9's netlist and
-floorplan.
+floorplan. The records of release 1.5 (t60 to t62, ECO 1 and the release
+runs full11 and full12) are in ``2026-12-25-eco1.rst``; those trials
+started from full10's netlist and floorplan.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
