@@ -89,7 +89,8 @@ ECO1_CHECKS   := "check-targets FLOW_TRIAL=$(ECO1_SETTINGS) CHECK_TARGETS_OUT=$(
                  "insertion FLOW_TRIAL=$(ECO1_SETTINGS) INSERTION_OUT=$(CHECKS)/eco1/insertion INSERTION_SIGNOFF=build/signoff/$(DESIGN)_eco1" \
                  "check-views BUILD=$(ECO1_DIR)" \
                  "layout-facts LAYOUT_GDS=$(ECO1_DIR)/final.gds LAYOUT_NETLISTS=$(ECO1_DIR)/final.v" \
-                 "layer-density DENSITY_GDS=$(ECO1_DIR)/final.gds DENSITY_OUT=$(CHECKS)/eco1/layer_density.rst"
+                 "layer-density DENSITY_GDS=$(ECO1_DIR)/final.gds DENSITY_OUT=$(CHECKS)/eco1/layer_density.rst" \
+                 eco-paths
 
 .PHONY: checks-eco1
 checks-eco1:
@@ -120,3 +121,22 @@ mask-changes: $(ECO1_DIR)/final.gds
 	klayout -zz -r tests/eco/mask_changes.py -rd base=$(BUILD)/final.gds -rd eco=$(ECO1_DIR)/final.gds \
 	    -rd out=$(CHECKS)/eco1/mask_changes.txt 2>&1 | tee $(CHECKS)/eco1/mask_changes.log
 	@test -s $(CHECKS)/eco1/mask_changes.txt
+
+# Setup and hold of the ECO's own paths, slow and fast, func and shift, on
+# sign-off's parasitics and constraints of the ECO's run; fails under the
+# project's goals of +0.10 ns setup and +0.05 ns hold
+ECO_PATHS_SIGNOFF ?= build/signoff/$(DESIGN)_eco1
+ECO_PATHS_USED    ?= $(ECO1_DIR)/spares_used.txt
+ECO_PATHS         := $(CHECKS)/eco1/eco_paths
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS)
+	@rm -f $(ECO_PATHS)/*.txt
+	pids=""; for corner in slow fast; do for mode in func shift; do \
+	    ECO_PATHS_DB=$(ECO1_DIR)/finish.odb ECO_PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) ECO_PATHS_USED=$(ECO_PATHS_USED) \
+	    ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=$$mode ECO_PATHS_OUT=$(ECO_PATHS)/$${mode}_$$corner.txt \
+	    $(LAYOUT_SIDE) tests/eco/eco_paths.tcl > $(ECO_PATHS)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(ECO_PATHS)/*.txt; test $$status -eq 0 && test $$(cat $(ECO_PATHS)/*.txt | wc -l) -eq 8 && \
+	awk '($$3 == "setup" && $$4 < 0.10) || ($$3 == "hold" && $$4 < 0.05) { print "FAIL  eco_paths  " $$0; bad = 1 } END { exit bad }' $(ECO_PATHS)/*.txt
