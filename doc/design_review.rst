@@ -318,8 +318,8 @@ whether the covering test or run exists and passes today.
        ``base_layers`` hold the rest, and the ECO stage puts TopMetal1's
        fill back as drawn.
      - Sign-off ``frozen`` on release 1.5.1; ``make mask-changes``.
-     - pass on trial t61: ``frozen`` 10 of 10, TopVia1 and TopMetal1
-       unchanged
+     - pass on full12: ``frozen`` 10 of 10, TopVia1, TopMetal1 and every
+       cell instance unchanged
    * - R23
      - The ring domain's clock, reset and scan-enable leaves are built at
        the fanout limit of 8, so a flop joined to a full leaf breaks the
@@ -331,8 +331,9 @@ whether the covering test or run exists and passes today.
        takes past 8 loads gets a spare buffer the same way.
      - Sign-off ``electrical`` on release 1.5.1; the join table in
        specification 9.4.
-     - pass on trial t61: every leaf had room; the read decode at 10
-       loads took a spare buffer after ``electrical`` failed on it
+     - pass on full12: ``electrical`` 19 of 19, every leaf had room; on
+       full11 the read decode at 10 loads took a spare buffer after
+       ``electrical`` failed on it
    * - R24
      - The scan check counts every scan flop as chained, so about 150
        unchained spare flops fail it, while leaving them out by name
@@ -342,7 +343,7 @@ whether the covering test or run exists and passes today.
        are counted apart, and any other unchained flop fails. The ECO's
        flops join the ``ring_clk`` chain.
      - ``make check-floorplan``, ``scan-shift`` and ``scan-shift-eco1``.
-     - pass on trial t61: 12,558 chained and 156 spare flops apart on the
+     - pass on full12: 12,558 chained and 156 spare flops apart on the
        base; chain 15 flushes through 761 flops on the ECO
    * - R25
      - Tie repair can split the groups' ties, the ECO script wrote into
@@ -354,5 +355,5 @@ whether the covering test or run exists and passes today.
        node's area takes 7 groups.
      - ``make check-spares`` on both layouts, in CI on the routing stage,
        and ``check-spares-bad``.
-     - pass on trial t61: 78 complete groups, ties at most 8 loads, 16
+     - pass on full12: 78 complete groups, ties at most 8 loads, 16
        groups within 100 um of the ring-side registers
