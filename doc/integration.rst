@@ -15,10 +15,11 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``, part of ``make signoff``) on the layout of the whole
-sign-off run full10 (release 1.4), built from a clean clone of commit
-222cfa7. Earlier releases' figures, where they differ, are given beside
-them. The README gives the sign-off status. A new layout needs both
+``make check-views``, part of ``make signoff``) on layout revision 1.5.1
+(ECO 1 on the release 1.5 base, section 10) of the whole sign-off run
+full12, built from a clean clone of commit 46cfcf8. Earlier releases'
+figures, where they differ, are given beside them, release 1.4's from
+run full10. The README gives the sign-off status. A new layout needs both
 targets run again and its figures taken anew.
 
 2 Register ring
@@ -46,25 +47,26 @@ example hop 2 on this ring. After a ring reset the host must keep
 ``ring_clk`` and may share ``ring_rst_n``.
 
 A ring word crosses from one copy to the next within one ``ring_clk``
-cycle. The timing models of run full10 give the figures below at the slow
-corner, with a clock edge and data of zero transition at the pins and
+cycle. The timing models of revision 1.5.1 give the figures below at the
+slow corner, with a clock edge and data of zero transition at the pins and
 20 fF on each output (``make ring-figures``). Clock-to-output is the
 models' nominal delay, to which the chip applies its own derate, and the
-setup includes the block's derates.
+setup includes the block's derates. Release 1.4's figures are given
+beside them.
 
-=====================  ======================  ========  =====================
-Port                   Figure                  ns        Worst pin
-=====================  ======================  ========  =====================
-``ring_out_data``      clock to output         2.912     ``ring_out_data[13]``
-``ring_out_valid``     clock to output         2.377     ``ring_out_valid``
-``ring_in_data``       setup                   3.609     ``ring_in_data[9]``
-``ring_in_valid``      setup                   4.084     ``ring_in_valid``
-=====================  ======================  ========  =====================
+=====================  ======================  ========  ===========  =====================
+Port                   Figure                  ns        Release 1.4  Worst pin
+=====================  ======================  ========  ===========  =====================
+``ring_out_data``      clock to output         2.707     2.912        ``ring_out_data[13]``
+``ring_out_valid``     clock to output         2.289     2.377        ``ring_out_valid``
+``ring_in_data``       setup                   3.666     3.609        ``ring_in_data[8]``
+``ring_in_valid``      setup                   4.281     4.084        ``ring_in_valid``
+=====================  ======================  ========  ===========  =====================
 
-The chip's wire between the copies therefore has about 43.0 ns, less the
-chip's ``ring_clk`` skew between the two clock pins. Release 1.1's views,
-with the ring node in the north-east of the core, gave 4.32 ns and
-3.84 ns.
+The chip's wire between the copies therefore has about 43.0 ns, as on
+release 1.4, less the chip's ``ring_clk`` skew between the two clock
+pins. Release 1.1's views, with the ring node in the north-east of the
+core, gave 4.32 ns and 3.84 ns.
 
 3 Clocks
 ========
@@ -75,54 +77,60 @@ clock and drives none out.
 ============  ========  ========  =====  ======  ===============
 Clock         func      shift     Edge   Layer   Position (um)
 ============  ========  ========  =====  ======  ===============
-``clk``       7.81 ns   50 ns     south  Metal4  x = 617.28
-``ring_clk``  50 ns     50 ns     north  Metal2  x = 586.56
+``clk``       7.81 ns   50 ns     south  Metal2  x = 608.64
+``ring_clk``  50 ns     50 ns     north  Metal4  x = 585.60
 ============  ========  ========  =====  ======  ===============
 
 The insertion delay from each clock pin is given below for each corner,
-as the views of run full10 state it in their comment. The mean is taken
-over the register clock pins of the clock, each at the rising edge's
-arrival midway between early and late, and is the arrival from which the
-port budgets of section 9.3 count. Early is the earliest early-derated and
+as the views of revision 1.5.1 state it in their comment, with release
+1.4's figures beside them. The mean is taken over the register clock pins
+of the clock, each at the rising edge's arrival midway between early and
+late, and is the arrival from which the port budgets of section 9.3
+count. Early is the earliest early-derated and
 late the latest late-derated arrival over the register and SRAM clock
 pins, with the block's 5% derates. The figures were taken with a clock
 edge of zero transition at the pin, and the timing models give the
 insertion for other transitions as their clock tree arcs.
 
-=======  ============  =========  ========  =========
-Corner   Clock         Early      Mean      Late
-=======  ============  =========  ========  =========
-slow     ``clk``       1.444 ns   2.037 ns  2.665 ns
-slow     ``ring_clk``  1.232 ns   1.326 ns  1.410 ns
-typ      ``clk``       0.932 ns   1.307 ns  1.668 ns
-typ      ``ring_clk``  0.783 ns   0.842 ns  0.895 ns
-fast     ``clk``       0.644 ns   0.887 ns  1.102 ns
-fast     ``ring_clk``  0.529 ns   0.568 ns  0.606 ns
-=======  ============  =========  ========  =========
+=======  ============  =========  ========  =========  =======================
+Corner   Clock         Early      Mean      Late       Release 1.4 (ns)
+=======  ============  =========  ========  =========  =======================
+slow     ``clk``       1.392 ns   1.910 ns  2.436 ns   1.444, 2.037, 2.665
+slow     ``ring_clk``  1.196 ns   1.273 ns  1.348 ns   1.232, 1.326, 1.410
+typ      ``clk``       0.899 ns   1.229 ns  1.526 ns   0.932, 1.307, 1.668
+typ      ``ring_clk``  0.763 ns   0.811 ns  0.860 ns   0.783, 0.842, 0.895
+fast     ``clk``       0.622 ns   0.840 ns  1.026 ns   0.644, 0.887, 1.102
+fast     ``ring_clk``  0.520 ns   0.553 ns  0.588 ns   0.529, 0.568, 0.606
+=======  ============  =========  ========  =========  =======================
 
-The SRAM clock pins take their clock from branches of their own, 0.48 to
-0.54 ns ahead of the flops that capture their data at the slow corner
-(specification, section 8.5), and they set the early figure of ``clk``:
-1.444 ns against 1.705 ns for the earliest register. The late figure of
-2.665 ns is the latest register, 0.501 ns after the mean, with the late
-derate of 0.127 ns on its whole path. The chip's clock tree must allow for
-this latency at the ``clk`` pin of each copy.
+The SRAM clock pins take their clock from branches of their own, 0.46 to
+0.51 ns ahead of the flops that capture their data at the slow corner
+(specification, section 8.5, release 1.4: 0.48 to 0.54 ns), and they set
+the early figure of ``clk``: 1.392 ns against 1.609 ns for the earliest
+register (release 1.4: 1.444 ns and 1.705 ns). The late figure of
+2.436 ns is the latest register, 0.410 ns after the mean, with the late
+derate of 0.116 ns on its whole path (release 1.4: 0.501 ns and
+0.127 ns). The chip's clock tree must allow for this latency at the
+``clk`` pin of each copy.
 
-Sign-off reads a mean of 2.046 ns on full10 and the project's check of the
-layout targets 2.091 ns. The three figures differ only in how they are
-taken (``make insertion``). The check and sign-off drive ``clk`` through
-the constraints' ``sg13g2_buf_4``, which adds 53 ps to the views' mean of
-zero transition. The check counts the metal fill in its extraction, which
-adds 46 ps, and sign-off's extraction does not count it; 1 ps lies between
-the two extractions. Each figure is recomputed within 1 ps of its report.
+On full12 the project's check of the layout targets reads a mean of
+1.964 ns and sign-off 1.919 ns (full10: 2.091 ns and 2.046 ns). The
+figures differ only in how they are taken (``make insertion``). The check
+and sign-off drive ``clk`` through the constraints' ``sg13g2_buf_4``,
+which adds 53 ps to the views' mean of zero transition. The check counts
+the metal fill in its extraction, which adds 41 ps (full10: 46 ps), and
+sign-off's extraction does not count it. The two extractions lie 4 ps
+apart (full10: 1 ps). Each figure is recomputed within 1 ps of its report.
 
-The inputs need up to 1.501 ns of hold after the edge at the pin at the
-slow corner (``scan_in``; ``pose_ready`` 1.446 ns, ``pts_tdata``
-1.413 ns), 0.964 ns at the typical corner and 0.660 ns at the fast corner.
-These are the largest hold checks of the models at zero transition.
-Release 1.3's tree had a mean of 2.059 ns in its views (2.232 ns by the
-check) and needed up to 1.616 ns of hold at the inputs, release 1.2's
-2.681 ns and 2.26 ns, and release 1.1's 2.102 ns and 1.61 ns.
+The inputs need up to 1.398 ns of hold after the edge at the pin at the
+slow corner (``pose_ready``; ``scan_in`` 1.338 ns, ``pts_tdata``
+1.306 ns), 0.905 ns at the typical corner and 0.646 ns at the fast corner.
+These are the largest hold checks of the models at zero transition, and
+the check of the layout targets finds the same 1.398 ns. Release 1.4's
+tree had a mean of 2.037 ns in its views (2.091 ns by the check) and
+needed up to 1.501 ns of hold at the inputs, release 1.3's 2.059 ns
+(2.232 ns by the check) and 1.616 ns, release 1.2's 2.681 ns and
+2.26 ns, and release 1.1's 2.102 ns and 1.61 ns.
 
 4 Resets
 ========
@@ -137,7 +145,7 @@ while ``pose_valid`` is high.
 ==============  =====  ======  ===============  =======================================
 Reset           Edge   Layer   Position (um)    Effect when asserted alone
 ==============  =====  ======  ===============  =======================================
-``rst_n``       south  Metal2  x = 602.88       discards the window being loaded or
+``rst_n``       south  Metal4  x = 615.36       discards the window being loaded or
                                                 iterated and any result held on the
                                                 pose port, and clears model valid and
                                                 configuration valid, so points are
@@ -163,34 +171,36 @@ Signal pins are 0.20 x 0.72 um rectangles on the die edge. The east and
 west edges use Metal3. The north and south edges use Metal2 and Metal4,
 and a Metal2 pin and a Metal4 pin can stand at the same position, so each
 must be reached on its own layer. The table was written by
-``flow/pin_table.py`` from the final DEF.
+``flow/pin_table.py`` from the final DEF of revision 1.5.1, and the
+final DEFs of release 1.4 and of the release 1.5 base give the same
+table.
 
 =====  ==================  ====  ==============  ============================
 Edge   Port                Pins  Layers          Position along the edge (um)
 =====  ==================  ====  ==============  ============================
 north  ``ring_rst_n``      1     Metal4          568.32
-north  ``ring_out_data``   16    Metal2, Metal4  569.28 to 577.92
-north  ``ring_out_valid``  1     Metal2          569.28
-north  ``mdl_tready``      1     Metal4          576.00
-north  ``mdl_tvalid``      1     Metal2          576.00
-north  ``ring_in_valid``   1     Metal4          577.92
-north  ``ring_in_data``    16    Metal2, Metal4  578.88 to 585.60
-north  ``mdl_tlast``       1     Metal4          586.56
-north  ``ring_clk``        1     Metal2          586.56
+north  ``ring_out_data``   16    Metal2, Metal4  569.28 to 576.96
+north  ``ring_out_valid``  1     Metal4          569.28
+north  ``ring_in_valid``   1     Metal2          576.96
+north  ``ring_in_data``    16    Metal2, Metal4  577.92 to 584.64
+north  ``mdl_tvalid``      1     Metal2          585.60
+north  ``ring_clk``        1     Metal4          585.60
+north  ``mdl_tlast``       1     Metal2          586.56
+north  ``mdl_tready``      1     Metal4          586.56
 north  ``mdl_tdata``       64    Metal2, Metal4  587.52 to 617.28
-east   ``pose_data``       160   Metal3          855.96 to 1086.96
-east   ``pose_valid``      1     Metal3          875.28
-east   ``pose_ready``      1     Metal3          876.12
-south  ``scan_in``         16    Metal2, Metal4  20.16 to 609.60
-south  ``scan_out``        16    Metal2          335.04 to 368.64
-south  ``rst_n``           1     Metal2          602.88
-south  ``test_mode``       1     Metal2          605.76
-south  ``clk``             1     Metal4          617.28
-south  ``scan_en``         1     Metal2          617.28
-west   ``pts_tdata``       64    Metal3          1312.08 to 1382.64
-west   ``pts_tlast``       1     Metal3          1357.44
-west   ``pts_tready``      1     Metal3          1358.28
-west   ``pts_tvalid``      1     Metal3          1359.12
+east   ``pose_data``       160   Metal3          731.64 to 865.20
+east   ``pose_ready``      1     Metal3          866.04
+east   ``pose_valid``      1     Metal3          866.88
+south  ``scan_in``         16    Metal2, Metal4  20.16 to 604.80
+south  ``clk``             1     Metal2          608.64
+south  ``scan_out``        16    Metal2, Metal4  608.64 to 617.28
+south  ``rst_n``           1     Metal4          615.36
+south  ``scan_en``         1     Metal2          615.36
+south  ``test_mode``       1     Metal4          617.28
+west   ``pts_tvalid``      1     Metal3          1312.08
+west   ``pts_tready``      1     Metal3          1312.92
+west   ``pts_tlast``       1     Metal3          1313.76
+west   ``pts_tdata``       64    Metal3          1314.60 to 1367.52
 =====  ==================  ====  ==============  ============================
 
 Positions are measured from the lower left corner of the block, along x on
@@ -239,13 +249,13 @@ Net      Pitch of each net   Strap centres (y, um)          Feed points
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.34% on ``VDD``
-(4.03 mV) and 0.66% on ``VSS`` (7.96 mV, sign-off run full10; release 1.3:
-0.28% and 0.54%; release 1.2: 0.39% and 0.68%; release 1.1: 0.62% and
-0.45%), against the block's
-share of 3% on each rail. The chip's straps, TopMetal2 grid and pads add
-their own drop. A chip strap that misses a feed point, or a wider pitch,
-leaves these figures without cover.
+counted in the block. With these feeds the drop is 0.35% on ``VDD``
+(4.18 mV) and 0.63% on ``VSS`` (7.55 mV, sign-off run full12, revision
+1.5.1; release 1.4: 0.34% and 0.66%; release 1.3: 0.28% and 0.54%;
+release 1.2: 0.39% and 0.68%; release 1.1: 0.62% and 0.45%), against the
+block's share of 3% on each rail. The chip's straps, TopMetal2 grid and
+pads add their own drop. A chip strap that misses a feed point, or a
+wider pitch, leaves these figures without cover.
 
 6.3 TopMetal2 spacing over the block
 ------------------------------------
@@ -261,13 +271,13 @@ other TopMetal2 wire over the block must keep 5 um from a strap wider than
 -------------------------
 
 On the sign-off workload (the testbench's sustained run, 175 us) the block
-takes 75.61 mW at the typical corner in sign-off's power check of run
-full10, of which the clock network with its 123 clock gates takes
-11.77 mW, the sequential cells 36.10 mW, the combinational cells 20.22 mW
-and the SRAMs 7.52 mW. Release 1.3 took 77.46 mW, release 1.2 89.53 mW and
-release 1.1 92.13 mW.
-The chip's power budget for two copies is twice this figure at the same
-activity.
+takes 76.11 mW at the typical corner in sign-off's power check of
+revision 1.5.1 (run full12), of which the clock network with its 123
+clock gates takes 12.27 mW, the sequential cells 36.10 mW, the
+combinational cells 20.21 mW and the SRAMs 7.52 mW. Release 1.4 took
+75.61 mW (clock network 11.77 mW), release 1.3 77.46 mW, release 1.2
+89.53 mW and release 1.1 92.13 mW. The chip's power budget for two copies
+is twice this figure at the same activity.
 
 7 Blockages
 ===========
@@ -290,13 +300,16 @@ Pins       LEF value             Origin
 =========  ====================  ==============================================
 inputs     ``ANTENNAGATEAREA``   gate area of the cells that the pin's net
                                  drives inside, from the kit's cell LEF
-                                 (0.1092 to 1.6276 um2)
+                                 (0.1092 to 1.7415 um2)
 outputs    ``ANTENNADIFFAREA``   diffusion area of the cell that drives the
-                                 pin, from the kit's cell LEF (0.7086 to
-                                 2.0154 um2)
+                                 pin, from the kit's cell LEF (0.6324 to
+                                 0.7086 um2)
 all        partial metal areas   the block's own wire between the pin and its
                                  cell
 =========  ====================  ==============================================
+
+Nine inputs whose nets hold an antenna diode inside also carry its
+diffusion area, 2.0154 um2, as ``ANTENNADIFFAREA``.
 
 ``make check-views`` recomputes the gate and diffusion areas from the
 final DEF and the kit's cell LEFs and compares them with the abstract. The
@@ -364,9 +377,9 @@ not in the models, which only makes them tighter.
 
 The SDC of each mode stands alone: it sources no file, and every budget
 counts from a named register clock pin, the one nearest the mean clock
-arrival at the slow corner (on full10
-``gen_lane[0].u_lane.u_sums.u_r2.upper_product[13]`` for ``clk`` and
-``u_status_crossing.sink_data[131]`` for ``ring_clk``). The
+arrival at the slow corner (on full12
+``u_histogram.count[20][2]`` for ``clk`` and
+``u_configuration_crossing.hold[36]`` for ``ring_clk``). The
 budgets and their sources are given below. Every minimum delay is 0 ns.
 
 ======================  ==========  =========  ==========  =====  ===========  ===============================
@@ -412,10 +425,11 @@ The tolerance on the timing is 5 ps. Both sides come from the same timer
 on the same parasitics at a point of the model's tables, so only the
 model's rounding and its merged slews on late clock-to-output arcs remain,
 up to about 3 ps. A lost derate moves a clock-to-output arc by about
-150 ps. On the views run 140 arcs a corner were compared, with a worst
-difference of 4.89 ps at slow, 3.94 ps at typ and 1.12 ps at fast. The
-views take about a minute with four threads in seven sessions, none of
-which used more than 1.1 GB, and the check about the same.
+150 ps. On the views of revision 1.5.1, 140 arcs a corner were compared,
+with a worst difference of 1.98 ps at slow, 1.43 ps at typ and 1.14 ps at
+fast, and every other comparison passed. The views take about 22 s with
+eight threads in seven sessions, none of which used more than 1 GB, and
+the check 39 s with four threads and about 1.3 GB.
 
 10 Layout revisions
 ===================
@@ -458,24 +472,24 @@ TopMetal1 and its fill are unchanged, so every mask below Metal1 and the
 TopVia1 and TopMetal1 masks of revision 1.5 serve revision 1.5.1. The
 following table gives the shapes that changed on each layer, from ``make
 mask-changes`` (``tests/eco/mask_changes.py``) on the two GDS files of run
-full11, which equal those of trial t61.
+full12.
 
 ================  ==========  ==========  =======  =======
 Layer             Base        ECO         Removed  Added
 ================  ==========  ==========  =======  =======
-Metal1            166,394     166,375     46       27
-Via1              446,723     446,748     49       74
-Metal2            614,970     615,026     175      231
-Metal2 fill       8,414       8,414       2        2
-Via2              381,637     381,736     83       182
-Metal3            337,648     337,763     85       200
-Metal3 fill       8,608       8,602       7        1
-Via3              85,064      85,135      20       91
-Metal4            81,176      81,254      14       92
-Metal4 fill       31,381      31,310      195      124
-Via4              40,506      40,550      4        48
-Metal5            37,156      37,187      3        34
-Metal5 fill       77,857      77,807      87       37
+Metal1            164,885     164,893     32       40
+Via1              446,223     446,244     65       86
+Metal2            620,800     620,821     208      229
+Metal2 fill       8,487       8,490       0        3
+Via2              392,356     392,414     124      182
+Metal3            343,396     343,466     133      203
+Metal3 fill       8,856       8,852       5        1
+Via3              89,762      89,823      45       106
+Metal4            82,958      83,045      28       115
+Metal4 fill       30,604      30,562      143      101
+Via4              42,056      42,125      2        71
+Metal5            37,875      37,922      1        48
+Metal5 fill       77,697      77,609      148      60
 TopVia1           4,008       4,008       0        0
 TopMetal1         32          32          0        0
 TopMetal1 fill    31,347      31,347      0        0
@@ -486,7 +500,7 @@ Metal1 fill also stands as drawn. Vias count as placed via cells.
 10.4 Spare cells left
 ---------------------
 
-ECO 1 used 21 spare cells of groups 45, 75, 76 and 77, which stand in and
+ECO 1 used 20 spare cells of groups 45, 75, 76 and 77, which stand in and
 beside the ring node (specification 9). The ring node's area holds groups
 34, 35, 44, 45, 75, 76 and 77. The following table gives the
 spare cells left for the next fix, over the whole block and in the seven
@@ -503,7 +517,7 @@ aoi    ``sg13g2_a21oi_1``        77     1     6
 oai    ``sg13g2_o21ai_1``        78     0     7
 xor    ``sg13g2_xor2_1``         77     1     6
 inv    ``sg13g2_inv_2``          153    3     11
-buf    ``sg13g2_buf_4``          155    1     13
+buf    ``sg13g2_buf_4``          156    0     14
 delay  ``sg13g2_dlygate4sd3_1``  78     0     7
 diode  ``sg13g2_antennanp``      156    0     14
 =====  ========================  =====  ====  =========

@@ -1228,7 +1228,7 @@ check lists each register with its gates and its slowest stage.
 
 The mean divides as below, with the constraints' driver on ``clk``. The
 trunk is the part that every register shares: from the pin at
-x = 617.28 um on the south edge to the root buffer ``clkbuf_0_clk``
+x = 608.64 um on the south edge to the root buffer ``clkbuf_0_clk``
 (``sg13g2_buf_16``) at (729.6, 332.6) um, then ``clkbuf_1_0__f_clk``, an
 ``sg13g2_buf_4`` that alone takes 0.24 ns, and ``clkbuf_leaf_0_clk`` near
 the core's centre. Each stage counts a cell with the net that it drives,
