@@ -533,7 +533,8 @@ The kit's density rules are chip rules, and one of them asks for 25% of
 TopMetal2, which the block leaves to the chip, so sign-off's density
 check stays off. The following table gives the global density of every
 layer that the block draws, over the die, measured on revision 1.5.1's
-GDS after fill (``make layer-density``, ``tests/density/layer_density.py``),
+GDS of run full12 after fill (``make layer-density``,
+``tests/density/layer_density.py``, in ``make checks-eco1``),
 beside the kit's global rules (IHP SG13G2 layout rules, sections 5 and 9,
 rule names in brackets). Each layer counts its drawn and fill shapes, and
 the SRAMs' own shapes.
@@ -542,12 +543,12 @@ the SRAMs' own shapes.
 Layer      Drawn %  Fill %  Density %  Min %         Max %         Against the rule
 =========  =======  ======  =========  ============  ============  ======================
 Activ      36.30    0.00    36.30      35 (AFil.g)   55 (AFil.g1)  within
-GatPoly    18.79    0.00    18.79      15 (GFil.g)   none          within
-Metal1     34.08    0.67    34.76      35 (M1.j)     60 (M1.k)     below the minimum
-Metal2     18.38    2.19    20.57      35 (M2.j)     60 (M2.k)     below the minimum
-Metal3     23.49    2.24    25.73      35 (M3.j)     60 (M3.k)     below the minimum
-Metal4     20.56    8.17    28.73      35 (M4.j)     60 (M4.k)     below the minimum
-Metal5     10.40    20.29   30.70      35 (M5.j)     60 (M5.k)     below the minimum
+GatPoly    18.82    0.00    18.82      15 (GFil.g)   none          within
+Metal1     34.08    0.67    34.75      35 (M1.j)     60 (M1.k)     below the minimum
+Metal2     18.38    2.21    20.59      35 (M2.j)     60 (M2.k)     below the minimum
+Metal3     23.61    2.31    25.92      35 (M3.j)     60 (M3.k)     below the minimum
+Metal4     20.66    7.97    28.63      35 (M4.j)     60 (M4.k)     below the minimum
+Metal5     10.48    20.24   30.72      35 (M5.j)     60 (M5.k)     below the minimum
 TopMetal1  4.09     40.88   44.97      25 (TM1.c)    70 (TM1.d)    within
 TopMetal2  0.00     0.00    0.00       25 (TM2.c)    70 (TM2.d)    not drawn by the block
 =========  =======  ======  =========  ============  ============  ======================

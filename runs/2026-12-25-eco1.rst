@@ -126,7 +126,45 @@ design, bench, coverage, mutants, gatesim, equiv, rtl, frozen, timing,
 layout) and was stopped during ``drc`` to release the machine for the
 next release run on t62's flow.
 
-4 Not checked
+4 Release run full12
+====================
+
+Run full12 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 46cfcf8 beside the locked files. Its base and ECO layouts equal
+trial t62's bit for bit. The following lines come from its log::
+
+    SIGNOFF PASS galangal_icp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS galangal_icp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    21 checks, 21 passed, 0 failed
+    7 checks, 7 passed, 0 failed
+
+The following table gives the main figures of both layouts against
+full10 (release 1.4).
+
+==============================  ==========  ==========  ==========
+Figure                          full10      full12      full12 ECO
+==============================  ==========  ==========  ==========
+Setup, sign-off, slow           +0.267      +0.226      +0.226
+Hold, sign-off, fast            +0.094      +0.097      +0.097
+Power, sign-off                 75.61 mW    76.10 mW    76.11 mW
+Clock power, sign-off           11.77 mW    12.27 mW    12.27 mW
+Clock insertion (check)         2.091       1.964       1.964
+Inputs' hold at the pins        1.501       1.397       1.398
+Port-register window            0.093       0.105       0.105
+Worst slew against its limit    76.0%       74.1%       74.1%
+Hold buffers                    374         369         369
+Sums wire, lane 0 and lane 1    949.4/913.6 959.8/921.0 959.8/921.0
+Cells added, moved, resized     n/a         n/a         0, 0, 0
+Nets routed again               n/a         n/a         61
+==============================  ==========  ==========  ==========
+
+``make eco-paths``, run afterwards on full12's ECO layout and sign-off
+folder, gives the ECO's own paths a worst setup of +7.109 ns (shift,
+slow, ``spare_77_flop_0/RESET_B``) and a worst hold of +0.164 ns (fast,
+``spare_75_flop_0/SCD``). ``make mask-changes`` on its two GDS files gives
+the table of integration notes section 10.3.
+
+5 Not checked
 =============
 
 The set-and-clear meeting of a flag in one ring cycle is judged only by

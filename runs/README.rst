@@ -91,6 +91,8 @@ full11 (4513f13)      sign-off     +0.198    0.000    +0.096    0 (b)     0     
 t62 spares last       eco          0.000     0.000    +0.100    0 (b)     0          six targets met (h)
 so_t62                sign-off (d) +0.226    0.000    +0.097    0 (b)     0          clock 12.27 mW
 so_t62_eco1 (ECO 1)   sign-off (d) +0.226    0.000    +0.097    0 (b)     0          frozen, equiv pass
+full12 (46cfcf8)      sign-off     +0.226    0.000    +0.097    0 (b)     0          full12: PASS, 29
+full12 ECO 1          sign-off     +0.226    0.000    +0.097    0 (b)     0          PASS, 30, frozen
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
