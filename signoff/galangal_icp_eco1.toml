@@ -36,9 +36,9 @@ input_ns = [0.0, 3.9]
 # ------------------------------------------------------------------------------
 #  Goals of the project
 # ------------------------------------------------------------------------------
-# Release 1.5.1's own targets: release 1.4's setup, hold, power and clock
-# power goals, and a metal-only change that adds, removes, moves and resizes
-# no cell of the base. These are the project's targets, not limits of the
+# Release 1.5's own targets for ECO 1 (revision 1.5.1): release 1.4's
+# setup, hold, power and clock power goals, and a metal-only change that
+# adds, removes, moves and resizes no cell of the base. These are the project's targets, not limits of the
 # specification.
 [[goal]]
 figure = "setup_slack_ns"
