@@ -238,9 +238,10 @@ and a read whose data word reaches the node after that edge returns it
 set.
 
 This needs every result to reach the ring node in a status transfer of
-its own before the core loads the next one. The core loads a result at
-most once a window, and the shortest window lasts longer than the longest
-interval between two status captures (block specification, section 7.3).
+its own, so the status transfer must launch at least once between two
+results. The core loads a result at most once a window, and the shortest
+window (445.2 ns) lasts longer than the longest interval between two
+launches (307.8 ns, block specification, section 7.3).
 Two results in one interval would change bit 0 twice and leave it as it
 was, so neither would be collected.
 
