@@ -158,6 +158,12 @@ Cells added, moved, resized     n/a         n/a         0, 0, 0
 Nets routed again               n/a         n/a         61
 ==============================  ==========  ==========  ==========
 
+With nothing open, ``signoff run --release`` on full12's layouts, in the
+same clone beside the locked files, gave SIGNOFF PASS on ECO 1 with 31
+checks (run rel4) and on the base with 30 checks (run rel5), the record
+check among them. Their DRC left out the kit's extra rules, as sign-off
+does for a release of over 10,000 cells.
+
 ``make eco-paths``, run afterwards on full12's ECO layout and sign-off
 folder, gives the ECO's own paths a worst setup of +7.109 ns (shift,
 slow, ``spare_77_flop_0/RESET_B``) and a worst hold of +0.164 ns (fast,

@@ -93,6 +93,8 @@ so_t62                sign-off (d) +0.226    0.000    +0.097    0 (b)     0     
 so_t62_eco1 (ECO 1)   sign-off (d) +0.226    0.000    +0.097    0 (b)     0          frozen, equiv pass
 full12 (46cfcf8)      sign-off     +0.226    0.000    +0.097    0 (b)     0          full12: PASS, 29
 full12 ECO 1          sign-off     +0.226    0.000    +0.097    0 (b)     0          PASS, 30, frozen
+rel4 ECO 1 (46cfcf8)  sign-off     +0.226    0.000    +0.097    0 (b)     0          --release: PASS, 31
+rel5 base (46cfcf8)   sign-off     +0.226    0.000    +0.097    0 (b)     0          --release: PASS, 30
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
