@@ -1,12 +1,19 @@
 # ==============================================================================
-#  galangal_icp_func.sdc             Functional mode constraints
+#  galangal_icp_func.sdc             Functional mode constraints, 128 MHz
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 #  Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk      -period 7.81 [get_ports clk]
+# The speed grades differ in this period alone.
+set clk_period 7.81
+
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+# Bound of the resets and crossings into the synchronizers: one core period
+# less 0.81 ns kept in hand (7.0 ns at 128 MHz).
+set crossing_max_delay [expr {$clk_period - 0.81}]
 
 # ------------------------------------------------------------------------------
 #  Mode
@@ -25,7 +32,7 @@ source [file join [file dirname [info script]] galangal_icp_interface.sdc]
 # rst_n and ring_rst_n are asynchronous to both clocks and reach only the first
 # stages of their reset synchronizers, which must see them within one core
 # period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers take the metastability of an edge at any time, so no
 # hold check applies from the pins.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,8 +1,8 @@
 # ==============================================================================
 #  galangal_icp_interface.sdc        Port budgets, derates and clock crossings
 # ==============================================================================
-# Sourced by the mode files once their clocks, case analysis and scan_in
-# driver are set.
+# Sourced by the mode files once their clocks, case analysis, scan_in driver
+# and crossing bound are set.
 
 # ------------------------------------------------------------------------------
 #  Margins
@@ -67,9 +67,10 @@ set_output_delay {*}$ring_edge -min 0.0  [get_ports {ring_out_valid ring_out_dat
 # The two clocks are asynchronous. Every crossing is a request/acknowledge
 # handshake whose request passes a two-flop synchronizer and whose data is held
 # until the acknowledge returns, so request and data must only arrive within
-# one core period of leaving their register.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# one core period of leaving their register, less the margin that the mode
+# file keeps in crossing_max_delay.
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between unrelated edges has no meaning. The synchronizers take the
 # metastability that a short path could cause.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -16,6 +16,8 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set scan_in_driver sg13g2_buf_2
+# The crossings keep the functional bound of 128 MHz, as at every grade.
+set crossing_max_delay 7.0
 
 source [file join [file dirname [info script]] galangal_icp_interface.sdc]
 

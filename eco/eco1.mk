@@ -47,7 +47,7 @@ $(ECO1_DIR)/synth.sha: $(ECO1_SRC)/design.json $(BUILD)/macros.tcl FORCE
 $(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.sha
 	python3 -c 'import json; print("\n".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' > $(ECO1_DIR)/rtl.f
 	BUILD_DIR=$(ECO1_DIR) DESIGN=$(DESIGN) MACRO_LIST=$(BUILD)/macros.tcl RTL_LIST=$(ECO1_DIR)/rtl.f \
-	SDC_FILE=constraints/$(DESIGN)_func.sdc $(SYNTHESIS) 2>&1 | tee $(ECO1_LOGS)/synth.log
+	SDC_FILE=$(FLOW_SDC) $(SYNTHESIS) 2>&1 | tee $(ECO1_LOGS)/synth.log
 	@test -s $@
 
 eco1-synth: $(ECO1_DIR)/synth.v

@@ -21,7 +21,9 @@ set RCX_RULES     [file join $PLATFORM_DIR rcx_patterns.rules]
 
 set MACRO_LIST    [file join $BUILD_DIR macros.tcl]
 set NETLIST       [file join $BUILD_DIR synth.v]
-set SDC_FUNC      constraints/galangal_icp_func.sdc
+# The flow closes both layouts to the faster grade, 140 MHz; the 128 MHz
+# sign-off judges the same layouts with constraints/galangal_icp_func.sdc.
+set SDC_FUNC      constraints/galangal_icp_func_140.sdc
 
 set DONT_USE      {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
