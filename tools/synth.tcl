@@ -50,9 +50,17 @@ set_thread_count $env(THREADS)
 # ------------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-# The scan multiplexers added after synthesis cost about 0.2 ns on every
-# register path, so synthesis keeps that much more setup margin on clk.
-set_clock_uncertainty -setup 0.435 [get_clocks clk]
+# Synthesis keeps 0.8 ns of setup margin on clk, the constraints' 0.235 and
+# 0.565 ns more: about 0.2 ns for the scan multiplexers added after
+# synthesis, and the rest for the wires and fanout that the layout adds to
+# the lanes' products at 7.14 ns (trials t82 and t83).
+set_clock_uncertainty -setup 0.8 [get_clocks clk]
+
+# The SRAM read paths end at capture flops beside the macro pins with no
+# logic between. Synthesis can gain nothing on them, and with the margin
+# above they would miss by so much that it relaxes the whole clock, so they
+# are left to the layout's clock advance.
+set_false_path -from [get_cells -hierarchical *u_macro]
 
 # ------------------------------------------------------------------------------
 #  Synthesis and reports
