@@ -23,9 +23,14 @@ include eco/eco1.mk
 include tests/spares/spares.mk
 include tests/density/density.mk
 include tests/fill/fill.mk
+include tests/paths/paths.mk
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC      := $(wildcard constraints/*.sdc)
+# The flow closes to the 140 MHz grade, and its pending rows stand under
+# that configuration.
+FLOW_SDC   := constraints/$(DESIGN)_func_140.sdc
+FLOW_GRADE := $(DESIGN)_140
 FLOW     := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
 FILLS    := flow/fill.json flow/fill_nets.txt
 
@@ -57,7 +62,7 @@ $(BUILD)/synth.sha: $(BUILD)/macros.tcl FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.sha
 	printf '%s\n' $(RTL) > $(BUILD)/rtl.f
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) MACRO_LIST=$(BUILD)/macros.tcl RTL_LIST=$(BUILD)/rtl.f \
-	SDC_FILE=constraints/$(DESIGN)_func.sdc $(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
+	SDC_FILE=$(FLOW_SDC) $(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
 	@test -s $@
 
 synth: $(BUILD)/synth.v
@@ -205,16 +210,47 @@ check-regions:
 	@mkdir -p $(LOGS)
 	CHECK_DB=$(BUILD)/finish.odb $(LAYOUT) tests/check_regions.tcl 2>&1 | tee $(LOGS)/check_regions_final.log
 
-# Both layouts rebuilt to the GDS with their hand-off views: the base and
-# ECO 1 on it. Then the whole sign-off run of each, one after the other, and
-# the project's own checks on both. Everything runs, and any failure fails
-# the target.
+# Folders of the flow's grade configuration, one for each layout: the design
+# file with clk at the period of the flow's SDC, and links to the layout's
+# netlist, DEF and GDS. They need the sources alone, so the links may point
+# at files not built yet.
+GRADE_DIR    := build/$(FLOW_GRADE)
+GRADE_PERIOD := $(shell awk '$$1 == "set" && $$2 == "clk_period" { print $$3 }' $(FLOW_SDC))
+
+# $(call grade_folder,SOURCE DESIGN FILE,LAYOUT BUILD FOLDER)
+define grade_folder
+@mkdir -p $(@D)
+python3 signoff/grade_design.py $(1) $(GRADE_PERIOD) --sdc $(FLOW_SDC) > $@.new
+mv $@.new $@
+for file in synth.v final.def final.gds; do ln -sfr $(2)/$$file $(@D)/$$file; done
+endef
+
+$(GRADE_DIR)/base/design.json: $(DESIGN_JSON) $(FLOW_SDC) signoff/grade_design.py
+	$(call grade_folder,$(DESIGN_JSON),$(BUILD))
+$(GRADE_DIR)/eco1/design.json: $(ECO1_SRC)/design.json $(FLOW_SDC) signoff/grade_design.py
+	$(call grade_folder,$(ECO1_SRC)/design.json,$(ECO1_DIR))
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DIR)/base/design.json $(GRADE_DIR)/eco1/design.json
+
+# Both layouts rebuilt to the GDS with their hand-off views: the base, then
+# ECO 1 on it. Each layout is signed off whole at 128 MHz and at the flow's
+# grade, except that the base is judged at the grade on timing and power
+# only, before ECO 1 is built, because ECO 1 can no longer move or resize a
+# cell. The project's own checks on both follow. Everything runs, except the
+# ECO's runs and checks where ECO 1 fails to build, and any failure fails the
+# target.
 SIGNOFF_ARGS ?=
-signoff: gds views eco1-views
+signoff: gds views grade-designs
 	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco1 || status=1; exit $$status
+	signoff run signoff/$(FLOW_GRADE).toml -D layout=base --only timing,power \
+	    --out build/signoff/$(FLOW_GRADE)-base $(SIGNOFF_ARGS) || status=1; \
+	if $(MAKE) eco1-views; then \
+	    signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/$(FLOW_GRADE).toml -D layout=eco1 $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) checks-eco1 || status=1; \
+	else status=1; fi; \
+	$(MAKE) checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -46,11 +46,17 @@ step frozen_units      make frozen-units
 step frozen_compare    make frozen-compare
 step frozen_compare_bad make frozen-compare-bad
 
+# Both layouts' design files at 140 MHz, and their benches
+step grade_designs     make grade-designs
+step function_140      signoff run signoff/galangal_icp_140.toml --only lock,design,bench --out build/ci/function_140
+step function_140_base signoff run signoff/galangal_icp_140.toml -D layout=base --only lock,design,bench --out build/ci/function_140_base
+
 # Flow at full size, as far as the level has been routed
 step synthesis         make synth
 step floorplan         make floorplan
 step placement         make place
 step early             signoff run signoff/galangal_icp.toml --early build/galangal_icp/place.def --out build/ci/early
+step early_140         signoff run signoff/galangal_icp_140.toml -D layout=base --early build/galangal_icp/place.def --out build/ci/early_140
 step floorplan_check   make check-floorplan
 step regions_check_bad make check-regions-bad
 step route             make route

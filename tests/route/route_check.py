@@ -4,11 +4,28 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
 
 EXPECTED = ("drc_violations", "unrouted_nets",
             "setup_slow", "hold_slow", "setup_fast", "hold_fast")
+MAKEFILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "Makefile")
+
+
+def makefile_grade(path=MAKEFILE):
+    assignments = {}
+    try:
+        for line in open(path):
+            match = re.match(r"^(\w+)\s*:?=\s*(.*?)\s*$", line)
+            if match:
+                assignments[match.group(1)] = match.group(2)
+    except FileNotFoundError:
+        return None
+    grade = assignments.get("FLOW_GRADE")
+    if grade is None:
+        return None
+    return re.sub(r"\$\((\w+)\)", lambda name: assignments.get(name.group(1), ""), grade)
 
 
 def pending_keys(path):
@@ -27,7 +44,16 @@ def main():
     parser.add_argument("summary")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--stage", default="route")
+    parser.add_argument("--grade", default=None)
     args = parser.parse_args()
+
+    # A miss is listed under the grade that the flow closes to, the Makefile's
+    # FLOW_GRADE, in a key without a colon. Sign-off refuses a pending row
+    # that names its configuration with a check that it does not have.
+    grade = args.grade or makefile_grade()
+    if not grade:
+        print(f"FAIL  {args.stage}  no --grade, and no FLOW_GRADE in the Makefile")
+        return 1
 
     figures = {}
     try:
@@ -51,7 +77,7 @@ def main():
             continue
         value = figures[name]
         good = value == 0 if name in ("drc_violations", "unrouted_nets") else value >= 0
-        key = f"galangal_icp:{args.stage}:{name}"
+        key = f"{grade}_{args.stage}_{name}"
         if good:
             print(f"PASS  {args.stage}  {name} {value:g}")
         elif key in listed:
