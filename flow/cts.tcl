@@ -165,6 +165,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $strong upper tree buffers made $CTS_ROOT_BUFFER"
 
+# ------------------------------------------------------------------------------
+#  Large clock gates on the trunk
+# ------------------------------------------------------------------------------
+# The lanes' clock gates hold most of the registers. The builder hung them
+# one buffer below the trunk on trial t83, where full13 had them on the
+# trunk's last net, and every lane register came 0.14 to 0.18 ns later. A
+# gate with at least CLOCK_GATE_TRUNK_SINKS registers below it therefore
+# moves to the trunk's last net while that net has room under the fanout
+# limit. With the solver's gate moved as well, the trunk's last net reached
+# 738 ps of slew at the typical corner (trial t87).
+set trunk_net [[[lindex $trunk end] findITerm X] getNet]
+set hoisted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $CLOCK_GATE_CELL} continue
+    if {![info exists sink_counts($name)] || $sink_counts($name) < $CLOCK_GATE_TRUNK_SINKS} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[[$clock_pin getNet] getName] eq [$trunk_net getName]} continue
+    set room [expr {$CTS_CLUSTER_SIZE - [llength [lmap iterm [$trunk_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]}]
+    if {$room <= 0} break
+    $clock_pin disconnect
+    $clock_pin connect $trunk_net
+    lappend hoisted $name
+}
+puts "cts: [llength $hoisted] large clock gates moved to the trunk: $hoisted"
+
 split_channel_clock_nets clkbuf_*
 pull_clock_buffers_into_regions clkbuf_*
 adopt_region_cells

@@ -86,6 +86,8 @@ proc spare_connect {inst pin net} {
         $iterm disconnect
         lappend eco_nets [$old getName]
     }
+    # the base keeps its reset tree's nets from repairs, not from the change
+    $net setDoNotTouch 0
     $iterm connect $net
     lappend eco_nets [$net getName]
 }

@@ -241,7 +241,7 @@ proc feeds_branch {net} {
 }
 
 # The tap and stage count whose latency and branch delay come nearest the
-# target. A branch may have one buffer more than its way needs, or one
+# target. A branch may have up to two buffers more than its way needs, or one
 # fewer where its segments stay within a quarter over SRAM_BRANCH_SEGMENT,
 # which makes the steps between the choices finer. A tap net full under the fanout
 # limit, one that feeds a branch already, and one whose driver is not
@@ -259,11 +259,15 @@ proc pick_tap {taps target x0 y0 scale} {
         if {$master ni $SRAM_TAP_DRIVERS || [feeds_branch $net]} continue
         set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
         set least [branch_stages $distance]
-        foreach stages [list [expr {$least - 1}] $least [expr {$least + 1}]] {
+        foreach stages [list [expr {$least - 1}] $least [expr {$least + 1}] [expr {$least + 2}]] {
             # one buffer fewer only while the segments stay within a quarter
-            # over SRAM_BRANCH_SEGMENT
-            if {$stages < 1 || ($stages < 2 && $least > 1)} continue
-            if {$stages < $least && $distance / ($stages - 1) > 1.25 * $SRAM_BRANCH_SEGMENT} continue
+            # over SRAM_BRANCH_SEGMENT. A single buffer at the branch point
+            # leaves the way on the tap net, so it stands only within one
+            # segment: at the advance of 0.65 ns the nearest taps of lane 1's
+            # point buffers were a stage too late for two (trial t83).
+            if {$stages < 1} continue
+            if {$stages == 1 && $least > 1 && $distance > $SRAM_BRANCH_SEGMENT} continue
+            if {$stages > 1 && $stages < $least && $distance / ($stages - 1) > 1.25 * $SRAM_BRANCH_SEGMENT} continue
             set predicted [expr {$latency + [branch_delay $stages $distance $scale]}]
             # 5 ps for each 100 um and 5 ps a buffer, so that of two equal
             # choices the shorter wins, whose delay the model knows better
@@ -485,7 +489,7 @@ proc tune_branches {branches refresh update} {
             set shown [expr {[branch_clock $insts] - [tap_latency [$block findNet $tap_net]]}]
             remove_branch $insts $cells
             lassign [dict get $best $name] best_error best_tap best_stages
-            if {$best_error < abs($error) - 0.02 && ![feeds_branch [$block findNet $best_tap]]} {
+            if {$best_error < abs($error) - 0.005 && ![feeds_branch [$block findNet $best_tap]]} {
                 # a build that came out worse than an earlier one: the
                 # earlier one is built again, and the branch stays so,
                 # unless another branch has taken its tap since

@@ -459,6 +459,32 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+
+# The reset tree is kept as built here. At 7.14 ns the tree stage's setup
+# repair took the recovery checks apart and strung them again through
+# repeaters that ran 1.8 mm down the die and back (trial t80: 55 stages and
+# -1.94 ns after routing, against 19 stages and 3.7 ns of delay here).
+# Its buffers take at least RESET_TREE_LEAST_BUFFER first, because the
+# design repair sizes some down to buf_1 on the estimate, and those lost
+# 0.7 to 1.0 ns each on the routed wires once nothing could size them up
+# again (trial t82).
+if {$RESET_TREE_KEEP} {
+    set kept 0
+    set least [[ord::get_db] findMaster $RESET_TREE_LEAST_BUFFER]
+    set strength [dict create sg13g2_buf_1 1 sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16]
+    foreach name [reset_tree_buffers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $strength $master] && [dict get $strength $master] < [dict get $strength $RESET_TREE_LEAST_BUFFER]} {
+            $inst swapMaster $least
+        }
+        $inst setDoNotTouch 1
+        [[$inst findITerm A] getNet] setDoNotTouch 1
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+        incr kept
+    }
+    puts "place: $kept reset tree buffers and their nets kept from later repairs"
+}
 adopt_region_cells
 detailed_placement
 improve_placement

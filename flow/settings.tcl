@@ -128,6 +128,10 @@ set REPORT_PATHS       20
 # buffer of each level from the registers up
 set RESET_TREE_FANOUT  8
 set RESET_TREE_BUFFERS {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree's buffers, at least RESET_TREE_LEAST_BUFFER, and nets are then
+# kept from the later stages' repairs
+set RESET_TREE_KEEP          1
+set RESET_TREE_LEAST_BUFFER  sg13g2_buf_4
 
 # Spare groups: grid pitch, how far a grid point may move to free sites,
 # the band kept clear along the core edge for pin access, the groups at the
@@ -180,6 +184,9 @@ set TRUNK_SPACING      750
 # Tree buffers with at least this many register clock pins below them are
 # made CTS_ROOT_BUFFER (flow/cts.tcl).
 set CTS_STRONG_SINKS   500
+# Clock gates with at least this many register clock pins below them (the
+# lanes') hang on the trunk's last net (flow/cts.tcl).
+set CLOCK_GATE_TRUNK_SINKS 2000
 # SRAM clock branches (flow/macro_clock.tcl): each macro's clock comes
 # SRAM_CLOCK_ADVANCE ahead of the mean clock of its capture flops, within
 # SRAM_ADVANCE_WINDOW at the slow corner; the window is derived in the
@@ -191,7 +198,8 @@ set CTS_STRONG_SINKS   500
 # branch that misses its target by more than SRAM_BRANCH_AIM is built again
 # with that model scaled to what it showed, up to SRAM_BRANCH_ROUNDS times,
 # and its buffers then take the size of SRAM_BRANCH_SIZES that comes nearest.
-set SRAM_CLOCK_ADVANCE  0.5
+# The advance was 0.5 ns up to release 1.6; at 7.14 ns the reads need more.
+set SRAM_CLOCK_ADVANCE  0.65
 set SRAM_ADVANCE_WINDOW 0.15
 set SRAM_PAIR_SPAN      150.0
 set SRAM_BRANCH_SEGMENT 350.0
@@ -247,15 +255,20 @@ set HOLD_MEND_CELL     sg13g2_dlygate4sd1_1
 set HOLD_MEND_ROUNDS   3
 set HOLD_MEND_LIMIT    100
 set HOLD_MEND_SETUP_ROOM 0.5
-set SETUP_MARGIN       0.0
+# The repairs at placement and after the tree aim 0.3 ns past zero on the
+# placement estimate, which read the lanes' products about 0.6 ns better
+# than the routed extraction at 7.14 ns (trials t82 to t85).
+set SETUP_MARGIN       0.3
 # The closing repair aims past the project's setup goal of 0.10 ns by what
 # remains between the flow's extraction at sign-off's RC corners and
 # sign-off's own, on the same ends of the first routed layouts: at most
 # 0.013 ns of setup read better by the flow over the 200 worst ends, and
 # loads within 5 fF of 300. With the former aim of 0.05 ns the reset
-# tree's recovery check ended at +0.063 ns (trial t38). The derivation is in
-# the specification's closure section.
-set ECO_SETUP_MARGIN   0.12
+# tree's recovery check ended at +0.063 ns (trial t38). At 7.14 ns the
+# metal fill then takes about 0.14 ns of it on the flow's extraction (trial
+# t83), so the aim is 0.2 ns. The derivation is in the specification's
+# closure section.
+set ECO_SETUP_MARGIN   0.2
 set ECO_LIMIT_MARGIN   5
 # After the closing repair, pins above SLEW_LIMIT_AIM of their slew limit at
 # the slow or fast corner get a stronger driver (flow/eco.tcl), for up to
