@@ -1,9 +1,12 @@
 # ==============================================================================
 #  eco1_map.tcl                      ECO 1 on spare cells of the ring node
 # ==============================================================================
-# Base nets are named by an instance pin of the release 1.4 netlist, never by
+# Base nets are named by an instance pin of the synthesized netlist, never by
 # net name, because the layout's repairs rename nets. The combinational cells
 # named here come from synthesis and keep their names through the layout.
+# Synthesis names them afresh when it runs with other settings: the four
+# decodes below are those of release 1.7's netlist, found by
+# eco/eco1_names.py from the cells of release 1.4 to 1.6.
 # The output pin of each kind is given with its cell.
 
 # ------------------------------------------------------------------------------
@@ -26,8 +29,8 @@ set eco_kinds {
 #  Spare cells
 # ------------------------------------------------------------------------------
 # Each row is {ROLE KIND {PIN SOURCE ...}}. Four decodes are taken from the
-# base: _135206_/Y is high in the data word of a read for this node,
-# _116086_/Y in that of a write, _102395_/Y at address 0x00 and _135409_/Y at
+# base: _102172_/Y is high in the data word of a read for this node,
+# _132512_/Y in that of a write, _102789_/Y at address 0x00 and _102116_/Y at
 # address 0x20. The D pin of a selected_address flop carries the ring input
 # bit of the same number.
 # A flag's next state is (new_result & flag) | (seen & ~clear), so a set wins
@@ -41,8 +44,8 @@ set eco_cells {
     {new_result         xor   {A       {pin {u_status_crossing.sink_data[6]$_DFFE_PP0P_} Q}
                                B       {role windows_kept}}}
 
-    {status_write_low   nand  {A       {pin _116086_ Y}
-                               B       {pin _135409_ Y}}}
+    {status_write_low   nand  {A       {pin _132512_ Y}
+                               B       {pin _102116_ Y}}}
     {status_write       inv   {A       {role status_write_low}}}
 
     {overflow_keep      nand  {A       {role status_write}
@@ -73,8 +76,8 @@ set eco_cells {
                                SCD     {scan}
                                SCE     {scan_enable}}}
 
-    {status_read_low    nand  {A       {pin _135206_ Y}
-                               B       {pin _135409_ Y}}}
+    {status_read_low    nand  {A       {pin _102172_ Y}
+                               B       {pin _102116_ Y}}}
     {status_read        inv   {A       {role status_read_low}}}
     {overflow_read      mux   {A0      {pin {u_ring_node.ring_out_data[6]$_DFF_PP0_} D}
                                A1      {role overflow_seen}
@@ -83,8 +86,8 @@ set eco_cells {
                                A1      {role singular_seen}
                                S       {role status_read}}}
 
-    {identifier_low     aoi   {A1      {pin _135206_ Y}
-                               A2      {pin _102395_ Y}
+    {identifier_low     aoi   {A1      {pin _102172_ Y}
+                               A2      {pin _102789_ Y}
                                B1      {pin {u_ring_node.ring_out_data[0]$_DFF_PP0_} D}}}
     {identifier         inv   {A       {role identifier_low}}}
 }
