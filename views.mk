@@ -7,7 +7,9 @@
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES   := func shift
+# One SDC for each mode, and the functional mode at each speed grade
+# (galangal_icp_func.sdc at 128 MHz, galangal_icp_func_140.sdc at 140 MHz)
+VIEW_MODES   := func func_140 shift
 RUN_VIEWS     = BUILD_DIR=$(BUILD) $(LAYOUT) flow/views.tcl
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \

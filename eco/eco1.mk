@@ -122,21 +122,36 @@ mask-changes: $(ECO1_DIR)/final.gds
 	    -rd out=$(CHECKS)/eco1/mask_changes.txt 2>&1 | tee $(CHECKS)/eco1/mask_changes.log
 	@test -s $(CHECKS)/eco1/mask_changes.txt
 
-# Setup and hold of the ECO's own paths, slow and fast, func and shift, on
-# sign-off's parasitics and constraints of the ECO's run; fails under the
-# project's goals of +0.10 ns setup and +0.05 ns hold
-ECO_PATHS_SIGNOFF ?= build/signoff/$(DESIGN)_eco1
-ECO_PATHS_USED    ?= $(ECO1_DIR)/spares_used.txt
-ECO_PATHS         := $(CHECKS)/eco1/eco_paths
+# Setup and hold of the ECO's own paths, slow and fast, on sign-off's
+# parasitics and constraints of the ECO's run at each speed grade: func and
+# shift at 128 MHz, func alone at 140 MHz, whose shift constraints are the
+# same. A sign-off folder whose clk period is not its grade's fails. Fails
+# under the project's goals of +0.10 ns setup and +0.05 ns hold, which
+# sign-off keeps at both grades.
+ECO_PATHS_SIGNOFF     ?= build/signoff/$(DESIGN)_eco1
+ECO_PATHS_SIGNOFF_140 ?= build/signoff/$(DESIGN)_140-eco1
+ECO_PATHS_USED        ?= $(ECO1_DIR)/spares_used.txt
+ECO_PATHS             := $(CHECKS)/eco1/eco_paths
+ECO_PATHS_GRADES       = 128:$(ECO_PATHS_SIGNOFF):constraints/$(DESIGN)_func.sdc:func,shift \
+                         140:$(ECO_PATHS_SIGNOFF_140):constraints/$(DESIGN)_func_140.sdc:func
+ECO_PATHS_PERIOD      := import json, sys; period = json.load(open(sys.argv[1]))["figures"]["period_clk_ns"]; \
+                         sys.exit(abs(period - float(sys.argv[2])) > 1e-3)
 
 .PHONY: eco-paths
 eco-paths:
 	@mkdir -p $(ECO_PATHS)
-	@rm -f $(ECO_PATHS)/*.txt
-	pids=""; for corner in slow fast; do for mode in func shift; do \
-	    ECO_PATHS_DB=$(ECO1_DIR)/finish.odb ECO_PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) ECO_PATHS_USED=$(ECO_PATHS_USED) \
-	    ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=$$mode ECO_PATHS_OUT=$(ECO_PATHS)/$${mode}_$$corner.txt \
-	    $(LAYOUT_SIDE) tests/eco/eco_paths.tcl > $(ECO_PATHS)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(ECO_PATHS)/*.txt; test $$status -eq 0 && test $$(cat $(ECO_PATHS)/*.txt | wc -l) -eq 8 && \
-	awk '($$3 == "setup" && $$4 < 0.10) || ($$3 == "hold" && $$4 < 0.05) { print "FAIL  eco_paths  " $$0; bad = 1 } END { exit bad }' $(ECO_PATHS)/*.txt
+	@rm -f $(ECO_PATHS)/*.txt $(ECO_PATHS)/eco_paths.rpt
+	status=0; for entry in $(ECO_PATHS_GRADES); do \
+	    IFS=: read grade signoff sdc modes <<< "$$entry"; \
+	    period=$$(awk '$$1 == "set" && $$2 == "clk_period" { print $$3 }' $$sdc); \
+	    python3 -c '$(ECO_PATHS_PERIOD)' $$signoff/report.json $$period 2> /dev/null || \
+	        { echo "FAIL  eco_paths  $$signoff holds no sign-off run at $$grade MHz ($$period ns)"; status=1; continue; }; \
+	    pids=""; for corner in slow fast; do for mode in $${modes//,/ }; do \
+	        ECO_PATHS_DB=$(ECO1_DIR)/finish.odb ECO_PATHS_SIGNOFF=$$signoff ECO_PATHS_USED=$(ECO_PATHS_USED) \
+	        ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=$$mode ECO_PATHS_OUT=$(ECO_PATHS)/$${grade}_$${mode}_$$corner.txt \
+	        $(LAYOUT_SIDE) tests/eco/eco_paths.tcl > $(ECO_PATHS)/$${grade}_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; done; for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for file in $(ECO_PATHS)/*.txt; do sed "s/^/$$(basename $$file | cut -d_ -f1) MHz  /" $$file; done > $(ECO_PATHS)/eco_paths.rpt; \
+	cat $(ECO_PATHS)/eco_paths.rpt; test $$status -eq 0 && test $$(wc -l < $(ECO_PATHS)/eco_paths.rpt) -eq 12 && \
+	awk '($$5 == "setup" && $$6 < 0.10) || ($$5 == "hold" && $$6 < 0.05) { print "FAIL  eco_paths  " $$0; bad = 1 } END { exit bad }' $(ECO_PATHS)/eco_paths.rpt

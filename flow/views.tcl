@@ -2,9 +2,9 @@
 #  views.tcl                         Hand-off views of the finished layout
 # ==============================================================================
 # VIEW_STEP names the step of this session: parasitics, model (with
-# VIEW_CORNER), abstract or constraints (with VIEW_MODE). Each timing model
-# gets a session of its own, because with several corners loaded the fast
-# model takes the slow clock-to-output.
+# VIEW_CORNER), abstract or constraints (with VIEW_MODE: func, func_140 or
+# shift). Each timing model gets a session of its own, because with several
+# corners loaded the fast model takes the slow clock-to-output.
 
 source flow/settings.tcl
 if {[info exists env(BUILD_DIR)]} {
@@ -98,10 +98,12 @@ if {$step eq "model"} {
         close $channel
     }
 
-    # The SDC's loads need the parasitics read again after it.
+    # The models are written from the 128 MHz constraints. Their arcs do not
+    # depend on the clk period, the only difference between the grades. The
+    # SDC's loads need the parasitics read again after it.
     set spef [file join $views ${DESIGN}_$corner.spef]
     read_spef $spef
-    read_sdc [file join $constraints ${DESIGN}_func.sdc]
+    read_sdc [file join $constraints galangal_icp_func.sdc]
     read_spef $spef
 
     set library [file join $work ${DESIGN}_$corner.lib]
@@ -147,10 +149,20 @@ if {$step eq "abstract"} {
 #  Constraints of one mode
 # ------------------------------------------------------------------------------
 # The port budgets count from the register nearest the mean clock arrival,
-# which is chosen here on the slow parasitics and written out by name.
+# which is chosen here on the slow parasitics and written out by name. Each
+# view keeps the name of its source.
+set VIEW_SDC {
+    func     galangal_icp_func.sdc
+    func_140 galangal_icp_func_140.sdc
+    shift    galangal_icp_shift.sdc
+}
 if {$step eq "constraints"} {
     set mode $env(VIEW_MODE)
+    if {![dict exists $VIEW_SDC $mode]} {
+        error "views: unknown VIEW_MODE $mode"
+    }
+    set sdc [dict get $VIEW_SDC $mode]
     read_spef [file join $views ${DESIGN}_slow.spef]
-    read_sdc [file join constraints ${DESIGN}_$mode.sdc]
-    write_sdc [file join $views ${DESIGN}_$mode.sdc]
+    read_sdc [file join constraints $sdc]
+    write_sdc [file join $views $sdc]
 }

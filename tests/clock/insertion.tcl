@@ -287,9 +287,12 @@ proc load_session {sdc} {
 }
 
 # Zero transition at the pin first, because the timer keeps port drivers
-# through a reset of its constraints.
+# through a reset of its constraints. The insertion does not depend on the
+# clk period, and the 128 MHz constraints are those of the views and the
+# sign-off run that it is compared with.
+set FUNC_SDC galangal_icp_func.sdc
 set figure {}
-foreach {pin_edge sdc} [list zero [file join $constraints ${DESIGN}_func.sdc] driver constraints/${DESIGN}_func.sdc] {
+foreach {pin_edge sdc} [list zero [file join $constraints $FUNC_SDC] driver [file join constraints $FUNC_SDC]] {
     load_session $sdc
     dict set tree $pin_edge [tree_arrivals]
     foreach rc $parasitics {

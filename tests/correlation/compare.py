@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import statistics
@@ -34,18 +35,34 @@ def signoff_slacks(folder, corner, side):
     return slacks
 
 
-def flow_table(path):
+def signoff_period(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.exists(path):
+        fail(f"no sign-off report {path}")
+    figures = json.load(open(path))["figures"]
+    if "period_clk_ns" not in figures:
+        fail(f"no period_clk_ns in {path}")
+    return figures["period_clk_ns"]
+
+
+def flow_table(path, period):
     slacks, loads = {}, {}
     if not os.path.exists(path):
         fail(f"missing {path}")
+    seen = None
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if fields[0] == "slack" and len(fields) == 4:
+        if fields[0] == "period" and len(fields) == 3:
+            seen = float(fields[2])
+        elif fields[0] == "slack" and len(fields) == 4:
             slacks[fields[2]] = float(fields[3])
         elif fields[0] == "load" and len(fields) == 4:
             loads.setdefault(fields[2], {})[fields[1]] = float(fields[3])
         else:
             fail(f"unparsed line in {path}: {line.strip()}")
+    # The flow's table and the sign-off run must be of one speed grade.
+    if seen is None or abs(seen - period) > 1e-3:
+        fail(f"{path} was timed at a clk period of {seen} ns, the sign-off run at {period} ns")
     return slacks, loads
 
 
@@ -93,6 +110,7 @@ def main():
             out.write("\n".join(heaviest_nets(args.signoff, args.loads)) + "\n")
         return 0
 
+    period = signoff_period(args.signoff)
     setup = signoff_slacks(args.signoff, "slow", "max")
     hold = signoff_slacks(args.signoff, "fast", "min")
     worst_setup = sorted(setup, key=setup.get)[:args.ends]
@@ -104,8 +122,8 @@ def main():
     print(f"{'extraction':<12} {'check':<20} {'ends':>5} {'median':>8} {'90%':>8} {'max':>8} {'min':>8}")
     for spec in args.flow:
         label, slow_path, fast_path = spec.split(":")
-        slow_slacks, loads = flow_table(slow_path)
-        fast_slacks, _ = flow_table(fast_path)
+        slow_slacks, loads = flow_table(slow_path, period)
+        fast_slacks, _ = flow_table(fast_path, period)
         for check, ends, reference, flow in (("setup slow", worst_setup, setup, slow_slacks),
                                               ("hold fast", worst_hold, hold, fast_slacks)):
             missing = [end for end in ends if end not in flow]

@@ -2,16 +2,25 @@
 #  flow_side.tcl                     Flow's slacks and loads at one corner
 # ==============================================================================
 # CORRELATION_CORNER (slow or fast), CORRELATION_RC (corner or nominal),
-# CORRELATION_DB, CORRELATION_OUT (TSV), CORRELATION_NETS (nets to load,
-# one a line) and CORRELATION_SPEF (sign-off's parasitics of the corner).
-# One corner a session, with the mode's constraints as sign-off reads them.
+# CORRELATION_GRADE (128 or 140), CORRELATION_DB, CORRELATION_OUT (TSV),
+# CORRELATION_NETS (nets to load, one a line) and CORRELATION_SPEF
+# (sign-off's parasitics of the corner). One corner a session, with the
+# functional constraints of the grade as sign-off reads them. The table
+# carries the clk period, which compare.py matches to the sign-off run.
 
 source flow/common.tcl
+set GRADE_SDC {
+    128 constraints/galangal_icp_func.sdc
+    140 constraints/galangal_icp_func_140.sdc
+}
+if {![info exists env(CORRELATION_GRADE)] || ![dict exists $GRADE_SDC $env(CORRELATION_GRADE)]} {
+    error "flow_side: CORRELATION_GRADE must be 128 or 140"
+}
 set corner $env(CORRELATION_CORNER)
 load_libraries [list $corner]
 read_db $env(CORRELATION_DB)
 set ::clock_tree_built 1
-read_sdc $SDC_FUNC
+read_sdc [dict get $GRADE_SDC $env(CORRELATION_GRADE)]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -32,6 +41,7 @@ read_spef $spef
 #  Slacks at every end
 # ------------------------------------------------------------------------------
 set out [open $env(CORRELATION_OUT) w]
+puts $out "period\tclk\t[get_property [get_clocks clk] period]"
 set side [expr {$corner eq "slow" ? "slack_max" : "slack_min"}]
 foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
     set slack [get_property $pin $side]

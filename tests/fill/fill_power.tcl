@@ -3,8 +3,10 @@
 # ==============================================================================
 # Run by OpenROAD from the repository root after the typical session of
 # tests/fill/fill_timing.tcl, on the DEF and parasitics that it left in
-# FILL_OUT for FILL (with or without). FILL_ACTIVITY names the activity file
-# of a sign-off run.
+# FILL_OUT for FILL (with or without). FILL_GRADE (128 or 140) picks the
+# functional SDC, and FILL_ACTIVITY names the activity file of a sign-off
+# run at the same grade, because the workload's toggle rates follow the
+# period at which it ran.
 #
 # Power is taken here rather than in the layout tool, whose own report read
 # the sequential group 11.4 mW (32%) under OpenROAD's and sign-off's on
@@ -13,7 +15,7 @@
 
 source flow/common.tcl
 
-foreach name {FILL FILL_OUT FILL_ACTIVITY} {
+foreach name {FILL FILL_OUT FILL_GRADE FILL_ACTIVITY} {
     if {![info exists env($name)] || $env($name) eq ""} {
         puts "fill_power: $name is not set"
         exit 1
@@ -21,8 +23,19 @@ foreach name {FILL FILL_OUT FILL_ACTIVITY} {
 }
 set folder  $env(FILL_OUT)
 set session $env(FILL)_typ
+set grade   $env(FILL_GRADE)
 set def     [file join $folder $session.def]
 set spef    [file join $folder $session.spef]
+
+set GRADE_SDC {
+    128 constraints/galangal_icp_func.sdc
+    140 constraints/galangal_icp_func_140.sdc
+}
+if {![dict exists $GRADE_SDC $grade]} {
+    puts "fill_power: FILL_GRADE must be 128 or 140"
+    exit 1
+}
+set sdc [dict get $GRADE_SDC $grade]
 foreach file [list $def $spef $env(FILL_ACTIVITY)] {
     if {![file readable $file]} {
         puts "fill_power: missing $file"
@@ -37,7 +50,7 @@ load_libraries {typ}
 read_def $def
 set ::clock_tree_built 1
 read_spef $spef
-read_sdc constraints/${DESIGN}_func.sdc
+read_sdc $sdc
 read_spef $spef
 set_propagated_clock [all_clocks]
 
@@ -94,8 +107,9 @@ foreach port [all_inputs] {
 with_output_to_variable text {
     report_power -format json -digits 6
 }
-set report [open [file join $folder ${session}_power.rpt] w]
+set report [open [file join $folder ${session}_power_$grade.rpt] w]
 puts $report "power on the workload, W, $annotated pins and ports annotated of [array size activity] in $env(FILL_ACTIVITY)"
+puts $report "constraints $sdc, clk period [get_property [get_clocks clk] period] ns"
 puts $report $text
 close $report
 
@@ -108,11 +122,11 @@ foreach {name group} {power Total clock_power Clock} {
     lappend lines [format "%s %.4f" $name [expr {1000.0 * $watts}]]
 }
 lappend lines "power_annotated $annotated"
+lappend lines [format "power_period %.4f" [get_property [get_clocks clk] period]]
 
-set part [file join $folder ${session}_power.part]
+set part [file join $folder ${session}_power_$grade.part]
 set channel [open $part.new w]
 puts $channel [join $lines \n]
 close $channel
 file rename -force $part.new $part
-file delete $def $spef
 puts "fill_power: $part"

@@ -47,7 +47,7 @@ set report [open [file join $folder $session.rpt] w]
 set listing [open [file join $folder $session.tsv.new] w]
 puts $report "session  $session"
 puts $report "database $database"
-puts $listing "fill\tcorner\tmode\tcheck\tvalue\tstartpoint\tendpoint\tnets"
+puts $listing "fill\tcorner\ttiming\tcheck\tvalue\tstartpoint\tendpoint\tnets"
 
 proc figure {name value detail} {
     global figures report
@@ -133,19 +133,20 @@ proc pin_net {name} {
     return [get_full_name $net]
 }
 
-proc list_row {mode check value start end nets} {
+proc list_row {timing check value start end nets} {
     global listing fill corner
-    puts $listing [join [list $fill $corner $mode $check $value $start $end [join $nets " "]] \t]
+    puts $listing [join [list $fill $corner $timing $check $value $start $end [join $nets " "]] \t]
 }
 
 # Worst slack of each check, the worst paths in the report, and every
-# endpoint under the bound in the listing, each by its worst path.
-proc slack_figures {mode} {
+# endpoint under the bound in the listing, each by its worst path. A timing
+# is a mode at one speed grade (func_128, func_140) or the shift mode.
+proc slack_figures {timing} {
     global PATH_COUNT LIST_SETUP LIST_HOLD report
     foreach {check delay bound} [list setup max $LIST_SETUP hold min $LIST_HOLD] {
         set worst [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
         if {[llength $worst] == 0} {
-            error "fill_timing: no $check paths in $mode"
+            error "fill_timing: no $check paths in $timing"
         }
         set worst_slack [get_property [lindex $worst 0] slack]
         set ends [find_timing_paths -path_delay $delay -sort_by_slack -slack_max $bound \
@@ -161,14 +162,14 @@ proc slack_figures {mode} {
             dict set listed $end 1
             set slack [get_property $path slack]
             if {$slack < 0} { incr violating }
-            list_row $mode $check [format %.4f $slack] \
+            list_row $timing $check [format %.4f $slack] \
                 [get_full_name [get_property $path startpoint]] $end [path_nets $path]
         }
-        figure ${check}_$mode $worst_slack "worst $check slack"
-        figure ${check}_violating_$mode $violating "endpoints below zero"
+        figure ${check}_$timing $worst_slack "worst $check slack"
+        figure ${check}_violating_$timing $violating "endpoints below zero"
 
         puts $report ""
-        puts $report "$check $mode, worst paths"
+        puts $report "$check $timing, worst paths"
         foreach path $shown {
             set nets [path_nets $path]
             puts $report [format "  %9.4f  %s -> %s" [get_property $path slack] \
@@ -292,10 +293,14 @@ proc insertion_figures {} {
 }
 
 proc advance_figures {} {
-    global SRAM_CLOCK_ADVANCE SRAM_ADVANCE_WINDOW report
+    global SRAM_CLOCK_ADVANCE SRAM_ADVANCE_WINDOW report corner
     lassign [macro_advance_lines [macro_advances clk] $SRAM_CLOCK_ADVANCE $SRAM_ADVANCE_WINDOW] lines outside advances
     puts $report "SRAM clock advance, aim $SRAM_CLOCK_ADVANCE ns within $SRAM_ADVANCE_WINDOW ns"
     puts $report [join $lines \n]
+    if {$corner eq "slow"} {
+        figure sram_advance_aim $SRAM_CLOCK_ADVANCE "settings of the layout"
+        figure sram_advance_window $SRAM_ADVANCE_WINDOW "settings of the layout"
+    }
     figure sram_advance_min [tcl::mathfunc::min {*}$advances] "[llength $advances] SRAMs"
     figure sram_advance_max [tcl::mathfunc::max {*}$advances] "[llength $advances] SRAMs"
     figure sram_advance_outside $outside "outside the window"
@@ -319,20 +324,31 @@ proc clock_pin_slew_figure {} {
 }
 
 # ------------------------------------------------------------------------------
-#  Modes
+#  Modes and speed grades
 # ------------------------------------------------------------------------------
-# Slack is judged at every corner, the clock pins' slew at the typical one,
-# insertion and the port window at the slow one.
+# The functional mode is timed at both grades, each from its own SDC. The
+# shift constraints are the same at both grades and are timed once. Slack
+# is judged at every corner, the clock pins' slew at the typical one,
+# insertion and the port window at the slow one. Slews and the clock
+# figures do not depend on the period, so they are taken at 140 MHz only.
+set TIMINGS {
+    func_128 constraints/galangal_icp_func.sdc     {}
+    func_140 constraints/galangal_icp_func_140.sdc {slews clock}
+    shift    constraints/galangal_icp_shift.sdc    {slews}
+}
 source flow/macro_clock.tcl
-foreach mode {func shift} {
+foreach {timing sdc measured} $TIMINGS {
     read_spef $spef
-    read_sdc constraints/${DESIGN}_$mode.sdc
+    read_sdc $sdc
     read_spef $spef
     set_propagated_clock [all_clocks]
+    figure clk_period_$timing [get_property [get_clocks clk] period] $sdc
 
-    slack_figures $mode
-    slew_figures $mode
-    if {$mode eq "func"} {
+    slack_figures $timing
+    if {"slews" in $measured} {
+        slew_figures [lindex [split $timing _] 0]
+    }
+    if {"clock" in $measured} {
         switch $corner {
             slow {
                 insertion_figures

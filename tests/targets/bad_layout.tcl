@@ -18,7 +18,8 @@ set BAD_HOLD_BUFFERS 850
 load_libraries {slow}
 read_db $env(BAD_SOURCE)
 set ::clock_tree_built 1
-read_sdc $SDC_FUNC
+# the constraints of the target check, at 128 MHz
+read_sdc constraints/galangal_icp_func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 foreach {layer adjustment} $GRT_ADJUSTMENT {

@@ -97,6 +97,10 @@ if {!$scaled} {
 # ------------------------------------------------------------------------------
 #  Hold needed at the inputs, slow corner
 # ------------------------------------------------------------------------------
+# The release 1.6 layout targets are judged on the 128 MHz constraints as
+# before. None of them depends on the clk period.
+set FUNC_SDC galangal_icp_func.sdc
+
 # Timed on a copy of the constraints without the port drivers, so that
 # every input switches with zero transition. Each input of clk gets its
 # edge at the clk pin, and the hold it needs is its worst hold slack with
@@ -117,7 +121,7 @@ if {$corner eq "slow"} {
         close $channel
     }
     read_spef $spef
-    read_sdc [file join $constraints ${DESIGN}_func.sdc]
+    read_sdc [file join $constraints $FUNC_SDC]
     read_spef $spef
     set_propagated_clock [all_clocks]
 
@@ -161,7 +165,7 @@ if {$corner eq "slow"} {
 #  Functional constraints
 # ------------------------------------------------------------------------------
 read_spef $spef
-read_sdc constraints/galangal_icp_func.sdc
+read_sdc [file join constraints $FUNC_SDC]
 read_spef $spef
 set_propagated_clock [all_clocks]
 

@@ -41,6 +41,9 @@ GROUPS = {
     "scan": ("scan_in", "scan_out"),
 }
 
+# SDC views: each mode, and the functional mode at each speed grade
+VIEW_MODES = ("func", "func_140", "shift")
+
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 OBSTRUCTED_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
 SUPPLY_LAYER = "TopMetal1"
@@ -728,8 +731,18 @@ def check_antenna(arguments, macro, design):
            "gate and diffusion areas equal the cells on each port net" + (f", differ: {wrong[:3]} ({len(wrong)})" if wrong else ""))
 
 
+def source_period(path):
+    with open(path) as channel:
+        text = channel.read()
+    match = re.search(r"^set clk_period\s+([0-9.]+)", text, re.M) or \
+        re.search(r"^create_clock -name clk\s+-period\s+([0-9.]+)", text, re.M)
+    if not match:
+        raise Unparsed(f"no clk period in {path}")
+    return float(match.group(1))
+
+
 def check_constraints(arguments, design):
-    for mode in ("func", "shift"):
+    for mode in VIEW_MODES:
         path = os.path.join(arguments.views, f"{arguments.design}_{mode}.sdc")
         with open(path) as channel:
             text = channel.read()
@@ -739,8 +752,15 @@ def check_constraints(arguments, design):
         references = set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", text))
         unknown = [pin for pin in references if pin.rsplit("/", 1)[0] not in design["plain_components"]]
         delays = len(re.findall(r"^set_(?:input|output)_delay ", text, re.M))
-        ok = not sourced and not helpers and clocks == {"clk", "ring_clk"} and references and not unknown and delays > 0
-        result(ok, f"sdc:{mode}", f"clocks {sorted(clocks)}, {delays} port delays, reference pins {sorted(references)}" +
+        # Each view must carry the clk period of its source, so that the
+        # grades' files cannot stand in for each other.
+        period = re.search(r"^create_clock -name clk -period (\S+)", text, re.M)
+        period = float(period.group(1)) if period else None
+        wanted = source_period(os.path.join(arguments.constraints, f"{arguments.design}_{mode}.sdc"))
+        ok = not sourced and not helpers and clocks == {"clk", "ring_clk"} and references and not unknown and delays > 0 \
+            and period is not None and abs(period - wanted) < 1e-3
+        result(ok, f"sdc:{mode}", f"clk period {period} ns against {wanted:g} in its source, clocks {sorted(clocks)}, "
+               f"{delays} port delays, reference pins {sorted(references)}" +
                (f", source lines {sourced}" if sourced else "") + (f", unknown pins {unknown}" if unknown else ""))
 
 
@@ -774,6 +794,7 @@ def main():
     parser.add_argument("--cell-lef", action="append", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--timing-status", type=int, default=0)
+    parser.add_argument("--constraints", default="constraints", help="folder of the source SDC files")
     arguments = parser.parse_args()
     arguments.lef = arguments.lef or os.path.join(arguments.views, f"{arguments.design}.lef")
     libraries = {corner: os.path.join(arguments.views, f"{arguments.design}_{corner}.lib") for corner in arguments.corners}
@@ -788,7 +809,7 @@ def main():
              arguments.def_file, *arguments.cell_lef]
     names += list(libraries.values())
     names += [os.path.join(arguments.views, f"{design_name}_{corner}.spef") for corner in arguments.corners]
-    names += [os.path.join(arguments.views, f"{design_name}_{mode}.sdc") for mode in ("func", "shift")]
+    names += [os.path.join(arguments.views, f"{design_name}_{mode}.sdc") for mode in VIEW_MODES]
     if not check_files(arguments, names):
         return 1
 

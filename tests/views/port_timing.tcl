@@ -91,8 +91,9 @@ foreach sdc [glob constraints/*.sdc] {
     puts -nonewline $channel [join $kept "\n"]
     close $channel
 }
+# The 128 MHz constraints, from which the timing models are written
 read_spef $spef
-read_sdc [file join $constraints ${DESIGN}_func.sdc]
+read_sdc [file join $constraints galangal_icp_func.sdc]
 read_spef $spef
 
 # The model leaves the clock uncertainty out of its checks and the derates
