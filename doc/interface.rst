@@ -16,7 +16,7 @@ ready are 1, and a source holds valid and data until the transfer.
 ==================  ====  =====  ==========  ===================================
 Port                Dir   Width  Clock       Function
 ==================  ====  =====  ==========  ===================================
-``clk``             in    1                  core clock, 128 MHz
+``clk``             in    1                  core clock, 128 or 140 MHz by grade
 ``rst_n``           in    1      async       core reset, active low
 ``ring_clk``        in    1                  ring clock, 20 MHz
 ``ring_rst_n``      in    1      async       ring reset, active low
@@ -43,6 +43,18 @@ Port                Dir   Width  Clock       Function
 
 Every ready and valid output is driven from a flop. ``pose_ready`` acts on
 the result register in the same cycle, so a result transfers exactly once.
+
+The block is built in one layout for two speed grades, which differ only
+in the ``clk`` period. Every cycle count in this specification holds at
+both grades, and the port budgets of the integration notes are the same
+absolute times at both.
+
+=====  ===========  ===========  ==========================================
+Grade  ``clk``      Period       Iteration over a full window (692 cycles)
+=====  ===========  ===========  ==========================================
+128    128 MHz      7.81 ns      5.40 us
+140    140 MHz      7.14 ns      4.94 us
+=====  ===========  ===========  ==========================================
 
 2 Edge points
 =============
