@@ -189,10 +189,13 @@ hook_repair_routed -rules $rules_slow -route_args $route_args -closing -skip_hol
 # The hold repair can leave a few ends under its margin (RSZ-0064): on the
 # first layouts with SRAM clock branches it left point-buffer data inputs at
 # 0.031 ns at the fast corner, three rounds running. Each end still under
-# the margin on the fast corner's RC, and whose setup has room for it, gets
+# the margin on its corner's RC, and whose setup has room for it, gets
 # a delay cell beside its pin, and the cells are routed incrementally, for
 # up to HOLD_MEND_ROUNDS rounds. Placed where the tool chose, one such cell
 # drove a long wire to an SRAM data pin at 0.78 ns of slew (trial t6).
+# The slow corner's ends are taken as well: the SRAMs' hold time is 0.83 ns
+# there, and with the advance of 0.65 ns a point-buffer data input closed
+# at -0.015 ns on the slow corner alone (trial t91).
 proc mend_hold {route_args} {
     global HOLD_MARGIN HOLD_MEND_CELL HOLD_MEND_ROUNDS HOLD_MEND_LIMIT HOLD_MEND_SETUP_ROOM
     set block [ord::get_db_block]
@@ -200,7 +203,7 @@ proc mend_hold {route_args} {
     for {set round 1} {$round <= $HOLD_MEND_ROUNDS} {incr round} {
         extract_corners {slow fast}
         set pins {}
-        foreach path [find_timing_paths -scenes fast -path_delay min -group_path_count $HOLD_MEND_LIMIT \
+        foreach path [find_timing_paths -path_delay min -group_path_count $HOLD_MEND_LIMIT \
                           -endpoint_path_count 1 -slack_max [expr {$HOLD_MARGIN - 0.005}] -sort_by_slack] {
             set pin [get_property $path endpoint]
             if {[get_property $pin is_port]} continue
@@ -208,7 +211,7 @@ proc mend_hold {route_args} {
             if {[get_property $pin slack_max] < $HOLD_MEND_SETUP_ROOM} continue
             lappend pins [get_full_name $pin]
         }
-        puts "eco: hold round $round: [llength $pins] ends under [expr {$HOLD_MARGIN - 0.005}] ns at the fast corner"
+        puts "eco: hold round $round: [llength $pins] ends under [expr {$HOLD_MARGIN - 0.005}] ns at either corner"
         if {[llength $pins] == 0} break
         global_route -start_incremental
         set dbu [$block getDbUnitsPerMicron]

@@ -603,7 +603,12 @@ proc tune_routed_branches {stage route_args} {
     protect_branches 0
     global_route -start_incremental
     tune_branches [branch_state] routed_branch_refresh {}
+    # A size tried or taken back after the last refresh leaves its nets
+    # without wires when the session ends (three branch nets open, and the
+    # extraction stopped, on trial t92), so they are routed here.
     global_route -end_incremental
+    detailed_route {*}$routed_branch_args
+    extract_corners {slow fast}
     puts "$stage: [protect_branches 1] SRAM clock branch buffers kept as they are"
     report_branches $stage
 }

@@ -177,8 +177,12 @@ set CTS_MAX_SKEW       0.15
 # The balances after the tree and after routing hold the clock pins to the
 # leaves' aim as well: at 0.20 ns they left a buf_2 leaf on eight registers
 # at 115 ps at the typical corner (trial t48).
-set CTS_MAX_SINK_SLEW  0.20
-set CTS_SLEW_AIM       0.14
+# At 7.14 ns the tree aims at 0.15 ns and its clock pins at 0.18 ns: with
+# 0.14 and 0.20 the mean insertion with the fill was 2.13 to 2.16 ns
+# (trials t83, t85, t88), against the project's 2.10, and with 0.15 and
+# 0.18 it was 2.077 ns with the clock pins at 98.8 ps (trial t91).
+set CTS_MAX_SINK_SLEW  0.18
+set CTS_SLEW_AIM       0.15
 # Longest wire between two buffers of the trunk from the clk pin, in um
 set TRUNK_SPACING      750
 # Tree buffers with at least this many register clock pins below them are
