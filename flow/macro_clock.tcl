@@ -526,8 +526,12 @@ proc tune_branches {branches refresh update} {
         set target [group_target $insts $arrivals]
         set cells [lrange $cells 1 end]
         if {[llength $cells] == 0} continue
-        set built [[$block findInst [lindex $cells 0]] getMaster]
-        set best_sizes [lrepeat [llength $cells] [$built getName]]
+        # The sizes as built may differ along the branch (an earlier tuning
+        # can leave two), so each buffer's own is kept to fall back on: put
+        # back as one size, lane 1's point-buffer branch came 0.17 ns late
+        # after the closing stage of the first build at 7.14 ns.
+        set built [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]
+        set best_sizes $built
         set best_error [expr {abs($error)}]
         set uniform {}
         foreach size $SRAM_BRANCH_SIZES {
@@ -561,7 +565,7 @@ proc tune_branches {branches refresh update} {
         }
         foreach cell $cells size $best_sizes { [$block findInst $cell] swapMaster [[ord::get_db] findMaster $size] }
         uplevel #0 $update
-        if {$best_sizes ne [lrepeat [llength $cells] [$built getName]]} { dict set resized $name $built }
+        if {$best_sizes ne $built} { dict set resized $name $built }
     }
     if {[dict size $resized]} {
         uplevel #0 $refresh
@@ -574,8 +578,8 @@ proc tune_branches {branches refresh update} {
                     [lsort -unique [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]] [dict get $after $name]]
                 continue
             }
-            foreach cell $cells { [$block findInst $cell] swapMaster $built }
-            puts [format "macro_clock: branch %s keeps %s" $name [$built getName]]
+            foreach cell $cells size $built { [$block findInst $cell] swapMaster [[ord::get_db] findMaster $size] }
+            puts [format "macro_clock: branch %s keeps %s" $name [lsort -unique $built]]
             incr undone
         }
         if {$undone} { uplevel #0 $refresh }
