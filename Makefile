@@ -239,12 +239,13 @@ grade-designs: $(GRADE_DIR)/base/design.json $(GRADE_DIR)/eco1/design.json
 # only, before ECO 1 is built, because ECO 1 can no longer move or resize a
 # cell. The project's own checks on both follow. Everything runs, except the
 # ECO's runs and checks where ECO 1 fails to build, and any failure fails the
-# target.
+# target. SIGNOFF_ARGS goes to every run, but for --release, which a run of
+# some groups alone cannot take.
 SIGNOFF_ARGS ?=
 signoff: gds views grade-designs
 	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(FLOW_GRADE).toml -D layout=base --only timing,power \
-	    --out build/signoff/$(FLOW_GRADE)-base $(SIGNOFF_ARGS) || status=1; \
+	    --out build/signoff/$(FLOW_GRADE)-base $(filter-out --release,$(SIGNOFF_ARGS)) || status=1; \
 	if $(MAKE) eco1-views; then \
 	    signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	    signoff run signoff/$(FLOW_GRADE).toml -D layout=eco1 $(SIGNOFF_ARGS) || status=1; \
