@@ -32,7 +32,7 @@ SDC      := $(wildcard constraints/*.sdc)
 FLOW_SDC   := constraints/$(DESIGN)_func_140.sdc
 FLOW_GRADE := $(DESIGN)_140
 FLOW     := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
-FILLS    := flow/fill.json flow/fill_nets.txt
+FILLS    := flow/fill.json flow/fill_nets.txt flow/route_eco.txt
 
 .PHONY: all synth floorplan place cts route eco finish gds views picture signoff early check-floorplan check-regions check-regions-bad check-clock check-clock-bad costs unit-report clean FORCE
 
