@@ -82,7 +82,7 @@ max    = 0
 start  = "build/galangal_icp/final.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
-except = ["spare_75_flop_0", "spare_75_flop_1", "spare_77_flop_0"]
+except = ["spare_45_flop_0", "spare_45_flop_1", "spare_75_flop_1"]
 reason = "the three spare flops of ECO 1 join ring_clk leaves of the base tree as its new sinks"
 
 # ------------------------------------------------------------------------------
