@@ -16,9 +16,11 @@ first reading, C1 to C4 from a second one, R10 to R14 from the reading
 of the register clock gating (specification 6.4), R15 to R19 from the
 reading of release 1.4's plan (hand-off figures, routing and the lanes'
 sums), R20 to R25 from the reading of release 1.5's plan (spare cells
-and the first metal-only ECO, specification 8.6 and 9), and R26 to R29
+and the first metal-only ECO, specification 8.6 and 9), R26 to R29
 from the reading of release 1.6's plan (metal fill, timing with the fill
-and the testbench's status compare, specification 8.7 and 8.8). The
+and the testbench's status compare, specification 8.7 and 8.8), and R30
+to R34 from the reading of release 1.7's plan (the 140 MHz speed grade,
+specification 10). The
 status column says whether the covering test or run exists and passes
 today.
 
@@ -413,3 +415,72 @@ today.
      - the comparison was taken again on run full12: within 4 ps on the
        clock insertion, but 0.041 ns worse setup on the project's
        extraction (2.5% more wire capacitance), now stated in 8.7.3
+   * - R30
+     - The draft kept the point buffer's read at about 0.5 ns at 7.14 ns
+       from 7.14 + 0.5 - 6.73; measured at 7.81 ns it keeps 0.82 ns less
+       than that sum, so at 7.14 ns it would keep about +0.04 ns, under
+       the setup goal, and about 0 with the fill.
+     - high
+     - The advance is centred at 0.65 ns and the window derived again at
+       7.14 ns from the read paths' setup, the SRAM input setup and hold
+       and the capture flops' hold (0.50 to 0.80 ns); the tree stage's
+       check and the layout targets read it from the flow's settings.
+     - ``make costs`` at both grades; ``make fill-timing`` (advance and
+       read setup with and without the fill); the clock spread reports of
+       both layouts; specification 10.3.
+     - pass on full14's base: advance 0.594 to 0.664 ns with the fill,
+       read setup +0.209 ns at 140 MHz, SRAM input setup 1.42 ns, SRAM
+       input hold 0.116 ns (fast) and 0.199 ns (slow), capture hold
+       1.42 ns
+   * - R31
+     - Two added point-path stages would give 19 cycles at one lane, where
+       CI runs the locked testbench, and fail the 18-cycle bound.
+     - medium
+     - The room is one stage and 19 cycles at both lane counts, and a
+       second stage only where the one-lane build has its depth select.
+       No stage was needed: the classes closed in the layout and
+       synthesis, and the RTL is release 1.6's.
+     - The bench's latency figures at both lane counts in CI and in the
+       release run; specification 10.5.
+     - pass on full14: 16, 160 and 672 cycles at two lanes and at both
+       grades, 17, 161 and 1,185 at one lane; no stage added
+   * - R32
+     - The draft judged only ECO 1's database at 7.14 ns, so a 140 MHz miss
+       of the base, which ECO 1 cannot mend, would first show after the
+       ECO.
+     - medium
+     - ``signoff/galangal_icp_140.toml`` takes a variant for each layout;
+       ``make signoff`` runs the base's timing and power at 140 MHz after
+       the base is built and before ECO 1, and ECO 1's variant whole.
+     - The base variant's timing and power and the ECO 1 variant's whole
+       run in the release run.
+     - pass on full14's base: timing and power at 140 MHz, 9 of 9
+       checks, setup +0.209 ns, hold +0.097 ns, 81.30 mW, run before
+       ECO 1 was judged
+   * - R33
+     - The flow closes to 7.14 ns, but CI's routing slack check accepted
+       negative slack only under the 128 MHz key, and CI's lock and early
+       steps judged only the 128 MHz constraints.
+     - medium
+     - The check keys a miss by the flow's grade (``FLOW_GRADE``, in a key
+       without a colon, since sign-off refuses a row that names a check it
+       does not have), and CI runs the lock, design, bench and early steps
+       on ``galangal_icp_140.toml`` for both layouts.
+     - CI; ``tests/route/route_check.py`` on trial t80's summary with its
+       negative slack listed (open) and not listed (fail).
+     - pass: CI failed on commit 208026d with the routing stage at
+       -1.844 ns and no row listed; the released flow routes at +0.260 ns
+       and lists no timing row
+   * - R34
+     - The power workload runs at the design file's period, so with the
+       SDC alone changed the 140 MHz configuration would judge 128 MHz
+       activity against the 86.4 mW goal.
+     - medium
+     - The 140 MHz configuration names its own design files with ``clk``
+       at 7.14 ns, written by ``make grade-designs`` from the flow's SDC.
+     - Sign-off power at both grades; their ratio against 140/128 less the
+       leakage.
+     - pass on full14's base: 81.30 mW at 140 MHz against 75.11 mW at
+       128 MHz, a ratio of 1.082, as the workload's time (161.6 against
+       175.1 us, whose ring-clock part does not scale); the energy is
+       13.14 and 13.15 uJ, leakage 0.03 mW

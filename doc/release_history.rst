@@ -13,7 +13,292 @@ Each release below was built by ``make signoff`` from a clean clone of the
 commit named in its section and judged by the sign-off command. The
 figures are those of that release's runs, as recorded when it was made.
 
-1.1 Release 1.5 and 1.5.1
+1.1 Release 1.6 and 1.6.1
+-------------------------
+
+Release 1.6 rebuilds both layouts of release 1.5 with a metal fill drawn to
+the kit's density rules and timed with the fill, and fixes the testbench's
+status compare and the spare groups' clock power. The RTL, the spare groups
+and ECO 1's logic are release 1.5's.
+
+- **Metal fill** (specification, section 8.7; ``runs/2026-12-26-fill.rst``).
+  The project's own rules (``flow/fill.json``, ``flow/fill.tcl``) draw seven
+  shape sizes from 5 by 5 to 1 by 1 um on each of Metal1 to Metal5 at the
+  kit's minimum spacings, and 10 to 5 um shapes on TopMetal1; none on
+  TopMetal2, none in the SRAMs' obstructions on Metal1 to Metal4, and
+  none within the fill-to-metal spacing of the die edge. The clock trunk
+  and 444 nets that came near a timing target with fill
+  (``flow/fill_nets.txt``) keep 1.0 um from it. The fill stays in the
+  database, so the DEF, the GDS and the project's extraction hold the same
+  shapes, and ECO 1 takes its fill again by the same rules.
+- **Timing with the fill.** Setup and hold in both modes at the slow,
+  typical and fast corners, the clock insertion, the port-register
+  window, the SRAM clock advance, the slews and the power are taken on the
+  project's extraction with and without the fill (``make fill-timing``,
+  ``fill-timing-eco1``).
+- **Density** is the project's own measurement (``make layer-density``):
+  sign-off's density option stays off, because its deck holds TopMetal2,
+  which the chip owns, to 25%. **Sign-off did not judge density.**
+- **Testbench.** The expected-value mask of register reads covers every
+  ring address, so the status registers 0x20 to 0x2F are compared on the
+  base too; a fault on the status path that the old mask let pass now
+  fails (``make bench-status-bad``, ``tb/README.rst`` section 3.1).
+- **Clock power** (specification, section 8.8;
+  ``runs/2026-12-26-clock-power.rst``). The 0.5 mW that release 1.5's spare
+  groups cost was traced to two choices of the tree builder that flip with
+  the registers' small moves beside the groups. The tree stage now builds
+  the tree without the inputs' hold and takes out leaf buffers of single
+  clock gates; the groups stay where they were.
+- **ECO 1** is unchanged and follows the new base: its joins are chosen
+  on the base (specification, section 9.4), and it takes one spare buffer
+  more (21 spare cells).
+
+**Release 1.6.1 is the layout to hand off.**
+
+Both layouts are built by ``make signoff`` from a clean clone of commit
+5399e9b (run full13: every stage of both layouts from committed files, the
+hand-off views of each, the whole sign-off run of each configuration with
+``--record`` beside the locked files, then ``make checks`` and ``make
+checks-eco1``). Sign-off gives **SIGNOFF PASS** on the base (29 checks,
+goals 8 of 8) and **SIGNOFF PASS** on ECO 1 (30 checks, ``frozen`` judged
+and passing, goals 12 of 12). ``make checks`` passes 25 of its 26 checks and
+``make checks-eco1`` 9 of 10; on both, ``layer-density`` fails on the Metal2
+and Metal3 global minimum, which ``signoff/pending`` lists, so ``make
+signoff`` ends with a failure and the release is not closed. With that
+item open, ``signoff run --release`` was not run. CI (``.ci/run``) passed all
+25 steps on 5399e9b in 19 minutes at four threads beside the release run,
+and again on 27a22b9 in 15 minutes at eight threads. The commits after
+5399e9b add the typical corner to ``make fill-timing``, whose figures in the
+table were taken with it on full13's two databases, and change documents
+only; the commit after 27a22b9 changes this README.
+
+The table gives the targets of release 1.6 against the results of full13,
+with release 1.5.1's figures (run full12). Figures with the fill are the
+project's (``make fill-timing``, ``make check-targets``); sign-off's own
+figures, which leave the fill out, stand in brackets where it reports one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Release 1.6 base (full13)
+     - Release 1.6.1 ECO 1 (full13)
+     - Release 1.5.1 (full12)
+   * - Sign-off, lock included
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 29 checks, goals 8 of 8
+     - **SIGNOFF PASS**, 30 checks, ``frozen`` 10 of 10, goals 12 of 12
+     - PASS, 30 checks
+   * - Setup slack, sign-off, slow, func
+     - at least +0.10 ns
+     - +0.188 ns
+     - +0.188 ns
+     - +0.226 ns
+   * - Hold slack, sign-off, fast
+     - at least +0.05 ns
+     - +0.097 ns
+     - +0.097 ns
+     - +0.097 ns
+   * - Setup slack with the fill, worst of both modes and three corners
+     - at least +0.10 ns
+     - +0.114 ns (func, slow)
+     - +0.114 ns
+     - +0.135 ns, stock fill
+   * - Hold slack with the fill, worst of both modes and three corners
+     - at least +0.05 ns
+     - +0.097 ns (fast)
+     - +0.097 ns
+     - +0.100 ns, stock fill
+   * - Power on the workload, sign-off (with the fill)
+     - at most 79.0 mW
+     - 75.25 mW (76.25)
+     - 75.26 mW (76.25)
+     - 76.11 mW (76.66)
+   * - Clock power, gates included (with the fill)
+     - at most 13.0 mW
+     - 11.35 mW (11.84)
+     - 11.35 mW (11.84)
+     - 12.27 mW (12.61)
+   * - Clock insertion, slow, mean of the registers, with the fill
+     - at most 2.10 ns
+     - 2.013 ns (1.935)
+     - 2.013 ns (1.935)
+     - 1.964 ns (1.919)
+   * - Inputs' hold needed at the pins, slow
+     - at most 1.61 ns
+     - 1.396 ns
+     - 1.396 ns
+     - 1.398 ns
+   * - Clock-pin slew, typical
+     - at most 100 ps
+     - 92.2 ps (88.8)
+     - 92.2 ps (88.8)
+     - 92.4 ps (87.3)
+   * - Port-register window
+     - at most 0.15 ns
+     - 0.087 ns (0.079)
+     - 0.087 ns (0.079)
+     - 0.105 ns (0.116)
+   * - Worst slew against its limit, every corner
+     - at most 80%
+     - 78.1%
+     - 78.1%
+     - 74.1%
+   * - SRAM clock advance, slow, with the fill
+     - 0.35 to 0.65 ns
+     - 0.466 to 0.553 ns
+     - 0.466 to 0.553 ns
+     - 0.462 to 0.511 ns
+   * - Hold buffers
+     - at most 800
+     - 418
+     - 418
+     - 369
+   * - Lanes in their halves, spine units on the spine
+     - at least 98% and 90%
+     - 99.82% and 99.99%; 99.09 to 99.88%
+     - same
+     - 99.83% and 99.99%; 99.08 to 99.88%
+   * - Each lane's sums, routed wire over three classes
+     - at most 1,037 and 947 mm
+     - 956.6 and 918.1 mm
+     - same
+     - 959.8 and 921.0 mm
+   * - Views' mean insertion against sign-off's
+     - accounted for within 10 ps
+     - views 1.960, check 2.013, sign-off 1.935 ns; fill 77 ps; each recomputed within 1 ps
+     - the same within 0.1 ps
+     - views 1.910, check 1.964, sign-off 1.919 ns
+   * - Spare groups
+     - every unit region, at least two at the ring node
+     - 78 groups, 2,028 cells, 7 at the ring node; farthest cell 147.6 um (open core), 280.4 um (channel)
+     - 21 spare cells used
+     - 78 groups; 20 cells used
+   * - Metal1 to Metal5 density, drawn and fill
+     - 35 to 60% global; 25 to 75% in every window
+     - 39.73, **32.02**, **32.40**, 41.69, 50.89%; windows 26.91 to 58.84%
+     - 39.73, **32.02**, **32.40**, 41.67, 50.87%; windows 26.91 to 58.84%
+     - 34.75, 20.59, 25.92, 28.63, 30.72%; windows down to 12.27%
+   * - Activ density
+     - 35 to 55% global; 25 to 65% in every window
+     - 36.27%; windows 33.78 to 39.35%
+     - same
+     - 36.30%; 33.81 to 39.38%
+   * - GatPoly, TopMetal1 density
+     - at least 15%; 25 to 70%
+     - 18.83%; 54.77%
+     - same
+     - 18.82%; 44.97%
+   * - ECO 1 against its base
+     - no cell added, removed, moved or resized; TopVia1 and TopMetal1 unchanged; ``clk`` setup and hold within 10 ps
+     -  
+     - 0, 0, 0, 0 (21 spares used, 57 nets routed again); TopVia1, TopMetal1 and its fill unchanged; setup and hold differ by 0 ps
+     - 0, 0, 0, 0; setup -0.08 ps, hold 0 ps
+   * - ECO's own paths, slow and fast, func and shift
+     - within the goals
+     -  
+     - setup at least +7.109 ns, hold at least +0.156 ns (``make eco-paths``)
+     - +7.109 ns and +0.164 ns
+   * - Testbench
+     - status registers compared on every read; a status-path fault fails
+     - compared (sign-off bench 16 of 16); the fault of ``make bench-status-bad`` fails 4 of 12 runs
+     - compared (16 of 16)
+     - compared on ECO 1 only
+   * - Clock power of the spare groups
+     - traced; fixed at its cause or listed
+     - traced and fixed in the tree stage: 11.35 mW against 12.27
+     - the same
+     - 0.5 mW over release 1.4, not traced
+   * - Static IR drop, worst rail
+     - at most 3%
+     - 0.63%
+     - 0.63%
+     - 0.63%
+   * - Pass, point and pose latency
+     - at most 692, 18, 180 cycles
+     - 672, 16, 160
+     - 672, 16, 160
+     - 672, 16, 160
+   * - Cells, routed wire
+     - reported
+     - 113,115 synthesized and 2,028 spare cells, 12 SRAMs; 6,576,061 um
+     - the same cells; 6,580,245 um
+     - 6,594,851 and 6,598,868 um
+
+
+Figures with the fill are the project's own, on its extraction of each
+final database with its fill: ``make fill-timing`` and ``fill-timing-eco1``
+for slack, power and the SRAM advance, ``make check-targets`` for the rows
+from clock insertion to hold buffers. The release 1.5.1 column's figures
+with fill come from the same scripts on full12's base with the stock fill.
+The density rows are ``make layer-density``, the sums ``make check-sums``, the
+views' row ``make insertion``, the spare row ``make check-spares`` and
+``check-spares-eco1``, and the ECO's own paths ``make eco-paths``. Density
+figures in bold miss the global minimum and stand in ``signoff/pending``.
+
+Open items and limits of release 1.6.1, as recorded then:
+
+``signoff/pending`` lists two open items of the project's own, both on the
+density that sign-off does not judge:
+
+- **Metal2 and Metal3 global density.** With their fill, Metal2 covers
+  32.02% and Metal3 32.40% of the die on both layouts, against the kit's
+  35% minimum (M2.j, M3.j). Every 800 um window meets its rule on every
+  layer. The free area limits them: after the fill only 2.5% (Metal2) and
+  4.1% (Metal3) of the die is left that would take a 1 um shape at the
+  kit's spacing, and three ways of drawing the fill came within 0.5 point
+  of each other (``runs/2026-12-26-fill.rst``). The chip's fill must make
+  up the difference outside the blocks (integration notes, section 11).
+
+The limits and weaknesses below are known and written down.
+
+- The timing with the fill is judged on the project's extraction, which
+  reads the worst setup 0.026 ns worse than sign-off's without the fill
+  (0.041 ns on release 1.5.1); the clock insertion agrees within 1 ps.
+- The clock-tree stage leaves the inputs' hold out while it builds and
+  balances the tree, and reads the constraints again before any repair;
+  no constraint of a later stage or of sign-off holds that exception
+  (specification, section 8.8).
+- Cells in the bank and point-buffer channels lie up to 280.4 um from a
+  spare group, because the groups stay out of the channels; the open core
+  is within 147.6 um (specification, section 8.6).
+- A set and a clear of one flag in the same ring cycle (the set wins) is
+  judged only by the ECO's bench with the probes bound (``make
+  bench-probes-eco1``); sign-off's bench runs without the probes and would
+  not catch a clear that wins.
+- The flags' soundness rests on the derivation of specification section
+  7.3 and the bench's assertion on every capture. The shortest result
+  spacing is 445.2 ns (a one-point window is singular and aborts its
+  solve), not the 1.4 us first estimated; it exceeds the launch spacing by
+  137 ns.
+- After a ring reset the flags collect the last result again when
+  ``WINDOWS`` is odd and not when it is even (interface, section 5.4).
+- The spare-cell mapping was proved equal to the patched RTL on run
+  full10's netlist once, outside the committed checks; sign-off's ``equiv``
+  proves the ECO's final netlist against the patched RTL's synthesis.
+- The lanes' sums stay in the band between each lane's inner bank row and
+  the spine (956.6 and 918.1 mm over three classes, targets 1,037 and 947); no
+  nearer place exists inside the fixed regions (section 8.2).
+- The routing stage, where CI ends, reaches only a small positive setup
+  slack, because its repair aims at zero; the closing stage takes it on.
+- Frozen against gated RTL: units proved one by one and lockstep simulation
+  of both RTLs, with ``scan_en`` and ``test_mode`` at 0
+  (``tests/frozen/README.rst``). The handshake proof runs at 8 data bits in
+  CI; the full widths were proved once, on the frozen RTL.
+- The SRAM clock advance and the insertion breakdown are judged at the slow
+  corner only.
+- Sign-off's RTL check rests some compare points on random simulation, and
+  compares with ``scan_en`` at 0; the project's own equivalence check proves
+  the routed netlist equal to the RTL in CI.
+- ``--release`` DRC leaves out the kit's extra rules, as sign-off does for a
+  release of over 10,000 cells; the SRAMs are black boxes in DRC and LVS.
+- Some mutants survive sign-off's draw; each is explained in
+  ``tb/README.rst``, section 7.
+- The project's configuration adds a functional input budget on ``scan_in``,
+  a tighter constraint of its own than the specification's limits.
+
+1.2 Release 1.5 and 1.5.1
 -------------------------
 
 Release 1.5 adds spare cells to the base layout and proves them with one
@@ -184,7 +469,7 @@ paths ``make eco-paths``, run after full12 on its ECO layout and sign-off
 folder. The ECO's netlist for the equivalence check is the patched RTL
 synthesized (112,947 cells); its layout holds the base's cells.
 
-1.2 Release 1.4
+1.3 Release 1.4
 ---------------
 
 Release 1.4 keeps release 1.3's RTL and changes the flow where a
@@ -317,7 +602,7 @@ figure is ``make check-sums``, the views' row ``make insertion``
 (specification, section 8.5). Synthesis counts 113,115 standard cells and
 the 12 SRAMs, 113,127 instances in all.
 
-1.3 Release 1.3
+1.4 Release 1.3
 ---------------
 
 Release 1.3 gates the clocks of the register groups that load under one
@@ -430,7 +715,7 @@ fill; sign-off's own figures stand beside them where it reports one.
      - 117,750; 6,978,175 um
      - 117,750; 6,808,427 um
 
-1.4 Release 1.2
+1.5 Release 1.2
 ---------------
 
 Release 1.2 places the logic by its data flow, as the specification's
@@ -546,7 +831,7 @@ unless named) and release 1.1's figures (run full5).
      - PASS, 28; release bars 30 (rel2)
 
 
-1.5 Release 1.1
+1.6 Release 1.1
 ---------------
 
 Release 1.1 gives each SRAM the clock advance that the specification plans

@@ -516,12 +516,15 @@ pass is then measured to the edge at which the solver reports it.
 
 The two clocks are asynchronous to each other.
 
-============  ========  ========  =========================================
-Clock         func      shift     Drives
-============  ========  ========  =========================================
-``clk``       7.81 ns   50 ns     loaders, lanes, histogram, solver, SRAMs
-``ring_clk``  50 ns     50 ns     ring node and ring registers
-============  ========  ========  =========================================
+============  ================  ========  =========================================
+Clock         func              shift     Drives
+============  ================  ========  =========================================
+``clk``       7.81 or 7.14 ns   50 ns     loaders, lanes, histogram, solver, SRAMs
+``ring_clk``  50 ns             50 ns     ring node and ring registers
+============  ================  ========  =========================================
+
+The ``clk`` period in ``func`` is that of the speed grade, 7.81 ns at
+128 MHz and 7.14 ns at 140 MHz (section 10).
 
 Integrated clock gates with a test enable gate each lane's datapath and
 the solver, and 120 more gate register groups (section 6.4). Their test
@@ -1084,7 +1087,9 @@ ended at +0.063 ns (trial t38). The limit margin is 5%, three times the worst lo
 (4.96 fF on 300 fF, 1.7%). The hold margin stays at 0.1 ns, three times
 the worst hold gap of 0.033 ns. Before the RC corners were used, the same
 comparison on full3 read setup up to 0.256 ns better in the flow, and
-the flow then needed a setup margin of 0.45 ns, 6% of the period.
+the flow then needed a setup margin of 0.45 ns, 6% of the period. From
+release 1.7 the closing repair aims 0.2 ns past zero and the repairs
+before routing 0.3 ns, for the reasons of section 10.4.
 
 The repairs keep slew under the limits, and the project holds every pin
 to 80% of its limit at every corner. A routed wire can come out several
@@ -1149,7 +1154,8 @@ clock pins (trial t46).
 
 The tree's leaves aim at 0.14 ns of slew at the slow corner, which gives
 93 to 98 ps at the register clock pins at the typical corner (trials t33
-and t38; release 1.1 had 91 ps). The libraries' own aim of 84 ps gave
+and t38; release 1.1 had 91 ps). From release 1.7 the tree aims at
+0.15 ns with its clock pins held to 0.18 ns (section 10.4). The libraries' own aim of 84 ps gave
 93 ps there but a mean insertion of 2.57 ns at the slow corner against
 2.24 ns, because the tree took more levels (trial t36). A leaf's registers
 that stand on both sides of a channel's edge are split, the channel's
@@ -1256,11 +1262,12 @@ registers behind two gates pass five levels and both gates.
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
-Each SRAM's clock arrives 0.5 ns ahead of the mean clock of the flops that
-capture its read data, within plus or minus 0.15 ns, at the slow corner in
-``func``. The read is the longest path of the block: ``A_CLK`` to
-``A_DOUT`` takes 6.73 ns of the 7.81 ns period at the slow corner, and the
-advance gives it time that the macro's inputs have to spare.
+Each SRAM's clock arrives 0.65 ns ahead of the mean clock of the flops
+that capture its read data, within plus or minus 0.15 ns, at the slow
+corner in ``func`` (0.5 ns up to release 1.6; the window at 7.14 ns is
+derived in section 10.3). The read is the longest path of the block:
+``A_CLK`` to ``A_DOUT`` takes 6.73 ns of the period at the slow corner,
+and the advance gives it time that the macro's inputs have to spare.
 
 The leaves of a balanced tree all stand within the skew aim of each other,
 so no leaf gives the advance. Each pair of macros whose clock pins face
@@ -1282,9 +1289,9 @@ the repairs. The clock-tree stage fails when a macro lies outside its
 window, and so do the clock spread reports after the tree and after
 closure, and CI's clock check on the layout that CI routes.
 
-The window follows from what the advance costs and gains, measured on
-release 1.0 (macro clocks 0.0 to 0.58 ns after their capture flops) and on
-release 1.1 (``runs/2026-12-25-advance.rst``):
+The window of releases 1.1 to 1.6 followed from what the advance costs
+and gains, measured on release 1.0 (macro clocks 0.0 to 0.58 ns after
+their capture flops) and on release 1.1 (``runs/2026-12-25-advance.rst``):
 
 - SRAM input setup at the slow corner pays the advance one for one. Its
   least slack on release 1.0 was 1.61 ns (``A_WEN``). At the top of the
@@ -1665,24 +1672,26 @@ margin of 0.12 ns on the flow's extraction.
 9.1 Layout revisions
 --------------------
 
-Release 1.6 has two layouts, both built by ``make signoff`` from a clean
+Release 1.7 has two layouts, both built by ``make signoff`` from a clean
 checkout. The following table gives them.
 
 ================  ==========================================  ======  ==================================
 Layout            Built from                                  ``ID``  Signed off with
 ================  ==========================================  ======  ==================================
-1.6 (base)        release 1.5's RTL and spare groups, the     0x1C90  ``signoff/galangal_icp.toml``
-                  clock tree of section 8.8 and the fill of
-                  section 8.7
-1.6.1 (ECO 1)     1.6's final database, ``eco/eco1.tcl``      0x1C91  ``signoff/galangal_icp_eco1.toml``
-                  and the patches in ``eco/``, the same fill
+1.7 (base)        release 1.6's RTL and spare groups, closed  0x1C90  ``signoff/galangal_icp.toml``;
+                  at 7.14 ns (section 10), the fill of                ``signoff/galangal_icp_140.toml``
+                  section 8.7                                         ``-D layout=base``, timing and
+                                                                      power
+1.7.1 (ECO 1)     1.7's final database, ``eco/eco1.tcl``      0x1C91  ``signoff/galangal_icp_eco1.toml``;
+                  and the patches in ``eco/``, the same fill          ``signoff/galangal_icp_140.toml``
 ================  ==========================================  ======  ==================================
 
-Revision 1.6.1 is the layout to hand off. Its RTL, testbench and model are
-the base's with the patches in ``eco/``, which ``make eco1-source`` applies
-to a copy under ``build/galangal_icp_eco1/src``, and its netlist for the
-equivalence check is that copy synthesized. Release 1.5 (revisions 1.5 and
-1.5.1) is built the same way at its own commit.
+Revision 1.7.1 is the layout to hand off, at both speed grades. Its RTL,
+testbench and model are the base's with the patches in ``eco/``, which
+``make eco1-source`` applies to a copy under ``build/galangal_icp_eco1/src``,
+and its netlist for the equivalence check is that copy synthesized.
+Releases 1.5 and 1.6 (revisions 1.5, 1.5.1, 1.6 and 1.6.1) are built the
+same way at their own commits.
 
 9.2 ECO 1 logic
 ---------------
@@ -1723,7 +1732,15 @@ aoi    1      ``ID`` bit 0 at the ``ring_out_data`` D pin
 
 The base decodes are the read data word of a packet for this node, the
 write strobe, and the addresses 0x00 and 0x20, each a synthesized gate
-named by its instance pin in ``eco/eco1_map.tcl``. Ring data bits 6 and 7
+named by its instance pin in ``eco/eco1_map.tcl``. Synthesis names its
+gates afresh when its settings change, so for release 1.7's netlist the
+four gates were found again by ``eco/eco1_names.py``, which simulates each
+decode's fan-in cone, from registers and ports that keep their names, on
+random words in both netlists and reports the new gate that computes the
+same word (``_102172_``, ``_132512_``, ``_102789_`` and ``_102116_``).
+Where several cells compute it (two buffers after the read decode, an
+inverter beside the write decode), the map names the gate, not a buffer
+that a repair may take out. Ring data bits 6 and 7
 are taken at the D pins of ``selected_address[6]`` and ``[7]``. The three
 changed output bits are spliced in at the D pins of their ``ring_out_data``
 flops, where the base holds 0 on such a read, so header and passed words
@@ -1731,8 +1748,9 @@ are not touched. A base net that the change takes past the fanout limit
 of 8 gets a spare ``sg13g2_buf_4``, which takes the change's loads and the
 old loads nearest it. On run full11's base the read decode drove 8 loads
 and took such a buffer, and release 1.5's base needed none. On release
-1.6's base one decode (``_034788_``) comes to 10 loads with the change, and
-``spare_45_buf_0`` takes 3 of them. The map, applied to run full10's netlist, was proved
+1.6's base one decode (``_034788_``) came to 10 loads with the change, and
+``spare_45_buf_0`` took 3 of them; on release 1.7's base none passes 8,
+and ECO 1 takes 20 spare cells. The map, applied to run full10's netlist, was proved
 equal to the patched RTL by the equivalence checker, with ``scan_en`` and
 ``test_mode`` at 0.
 
@@ -1748,32 +1766,32 @@ nearest, within 150 um, and where none is, the nearest leaf through a spare
 buffer that takes one of its loads with the flop. The clock is never
 buffered. The joins are chosen on the base that the ECO is run on, so a
 change to the base's tree or closing repair moves them with it. The
-following table gives the joins on release 1.6's base (run full13), with
+following table gives the joins on release 1.7's base (run full14), with
 each leaf's loads before the ECO.
 
 ===================  =======  ===========================  =====  ========
 Flop                 Pin      Leaf                         Loads  Distance
 ===================  =======  ===========================  =====  ========
-``spare_75_flop_1``  CLK      ``clknet_leaf_78_ring_clk``  5      23.0 um
-``spare_75_flop_1``  RESET_B  ``reset_net85495``           5      55.6 um
-``spare_75_flop_1``  SCE      ``net89707``                 5      14.3 um
-``spare_75_flop_0``  CLK      ``clknet_leaf_65_ring_clk``  5      12.9 um
-``spare_75_flop_0``  RESET_B  ``reset_net85495``           6      37.4 um
-``spare_75_flop_0``  SCE      ``net74528``                 4      15.2 um
-``spare_77_flop_0``  CLK      ``clknet_leaf_40_ring_clk``  4      16.2 um
-``spare_77_flop_0``  RESET_B  ``reset_net85504``           4      12.4 um
-``spare_77_flop_0``  SCE      ``net74555``                 5      27.7 um
+``spare_45_flop_0``  CLK      ``clknet_leaf_65_ring_clk``  7      41.6 um
+``spare_45_flop_0``  RESET_B  ``reset_net88774``           5      73.9 um
+``spare_45_flop_0``  SCE      ``net77598``                 7      38.9 um
+``spare_45_flop_1``  CLK      ``clknet_leaf_47_ring_clk``  7      92.5 um
+``spare_45_flop_1``  RESET_B  ``reset_net88774``           6      92.1 um
+``spare_45_flop_1``  SCE      ``net75734``                 2      77.8 um
+``spare_75_flop_1``  CLK      ``clknet_leaf_43_ring_clk``  5      9.5 um
+``spare_75_flop_1``  RESET_B  ``net89939``                 4      40.2 um
+``spare_75_flop_1``  SCE      ``net98640``                 5      34.3 um
 ===================  =======  ===========================  =====  ========
 
-Every leaf had room, so no spare buffer joins a tree. On release 1.5's
-base the three clock joins went to leaves of 7, 7 and 6 loads
-(``clknet_leaf_25``, ``_36`` and ``_24``), which the new tree regrouped;
-the reset and one scan-enable join are the same nets. The kept bit
-(``windows_kept``) stands on ``spare_75_flop_1``, ``OVERFLOW_SEEN`` on
-``spare_75_flop_0`` and ``SINGULAR_SEEN`` on ``spare_77_flop_0``. The flops are
+Every leaf had room, so no spare buffer joins a tree; two clock leaves
+come to 8 loads, the fanout limit. The reset leaves belong to the base's
+reset tree, which the base keeps from its repairs (section 10.2); the ECO
+stage lets go of each net that it joins. The kept bit
+(``windows_kept``) stands on ``spare_45_flop_0``, ``OVERFLOW_SEEN`` on
+``spare_45_flop_1`` and ``SINGULAR_SEEN`` on ``spare_75_flop_1``. The flops are
 stitched into the ``ring_clk`` chain (chain 15) ahead of the ring node
-register nearest the first of them, which takes the chain from 758 to 761
-flops, so the block stays full scan.
+register nearest the first of them (``conv_ab[12]``), which takes the chain
+from 758 to 761 flops, so the block stays full scan.
 
 9.5 ECO stage
 -------------
@@ -1782,7 +1800,7 @@ flops, so the block stays full scan.
 base's folder, and writes ``build/galangal_icp_eco1``. It takes the metal
 fill off, lets ``eco/eco1.tcl`` take the nearest free spares of each kind,
 reconnect their pins from the ties and splice the changed bits, removes the
-wires of every net whose pins changed (57 nets on release 1.6), routes
+wires of every net whose pins changed (55 nets on release 1.7), routes
 them incrementally on Metal1 to Metal5, repairs antennas with free spare
 diodes, fills again by the base's rules and net list (section 8.7), and
 puts back the TopMetal1 fill of the base exactly. It stops if any cell
@@ -1790,3 +1808,213 @@ differs from the base in master, place or orientation. The ECO's sign-off
 configuration holds the layout to the base's placement, base layers, pins,
 outline and clock tree, with the three flops excepted as new sinks, and to
 TopVia1 and TopMetal1 as drawn.
+
+10 Speed grades
+===============
+
+10.1 Grades and budgets
+-----------------------
+
+The block is built in one layout for two speed grades, which differ in the
+``clk`` period alone. The flow implements both layouts against 7.14 ns,
+and each grade's sign-off judges the same databases with its own
+functional constraints. The following table gives the grades.
+
+=====  =======  ===========  ===============================  =====================================
+Grade  Period   Full window  Functional constraints           Sign-off configurations
+=====  =======  ===========  ===============================  =====================================
+128    7.81 ns  5.40 us      ``galangal_icp_func.sdc``        ``galangal_icp``, ``galangal_icp_eco1``
+140    7.14 ns  4.94 us      ``galangal_icp_func_140.sdc``    ``galangal_icp_140`` (``base``, ``eco1``)
+=====  =======  ===========  ===============================  =====================================
+
+The two functional files differ in the line that sets ``clk_period``.
+Every figure that follows the period is written from it: the bound of the
+resets and crossings into their synchronizers is the period less 0.81 ns,
+7.0 ns at 128 MHz and 6.33 ns at 140 MHz. The uncertainty (0.235 ns setup,
+0.05 ns hold), the 5% OCV, the shift mode, ``ring_clk`` and the port
+budgets are the same at both grades. The port budgets are absolute, so the
+block's own share of each port path shrinks by the 0.67 ns of the period,
+as the following table gives from the mean clock arrival at the registers.
+
+=====================  ============  ==============  ==============
+Ports                  External      Block, 128 MHz  Block, 140 MHz
+=====================  ============  ==============  ==============
+``pts_*`` in and out   3.1 ns        4.475 ns        3.805 ns
+``mdl_*`` in and out   3.5 ns        4.075 ns        3.405 ns
+``pose_*`` in and out  3.9 ns        3.675 ns        3.005 ns
+=====================  ============  ==============  ==============
+
+The project's goals at 140 MHz are the 128 MHz goals of setup (+0.10 ns)
+and hold (+0.05 ns), and the power goals scaled by 140/128, because the
+workload runs the same cycles in less time: at most 86.4 mW and 14.2 mW of
+clock power. With the metal fill on the project's extraction, setup must
+be at least 0.00 ns at 140 MHz and +0.10 ns at 128 MHz.
+
+10.2 Path classes at 7.14 ns
+----------------------------
+
+The first trial (t80) placed and routed release 1.6's RTL and flow
+unchanged against 7.14 ns. ``make path-classes`` sorts the 500 worst setup
+endpoints of ``clk`` at the slow corner in ``func`` by unit and kind, on
+the flow's extraction (``tests/paths``). The following table gives each
+class's count and worst slack on t80 after its closing stage, on release
+1.6's own layout (run full13, with its fill) timed at 7.14 ns, and on
+release 1.7's base as built (run full14). A class that the table leaves
+out had no endpoint among the 500 on any of the three.
+
+====================================  ============  ============  ============
+Class                                 t80           1.6 at 7.14   1.7
+====================================  ============  ============  ============
+reset recovery and removal            172, -0.480   11, -0.522    0
+outer products                        184, -0.423   183, -0.518   185, +0.104
+residual products                     64, -0.406    47, -0.462    50, +0.213
+transform products and sums           47, -0.383    64, -0.490    58, +0.180
+bank mux to residual multiply         9, -0.364     4, -0.455     7, +0.187
+solver steps                          20, -0.154    136, -0.457   73, +0.178
+48-bit accumulators                   3, +0.076     48, -0.499    27, +0.202
+residual to histogram                 0             7, -0.556     0
+histogram and trim                    1, +0.065     0             2, +0.242
+SRAM read to capture, point buffer    0             0             98, +0.209
+====================================  ============  ============  ============
+
+Endpoints below zero were 315 of 500 on t80, all 500 on release 1.6 and
+none on release 1.7, whose 500th endpoint has +0.405 ns.
+No clock-gate enable, port path, scan or ring path, SRAM input setup or
+bank address was among them. The point buffer's read, which the plan
+expected to fail, kept +0.122 ns on t80 with the advance of release 1.6
+(the worst of 3,000 endpoints), because its capture flops stand at the
+macro pins and its launch and capture clocks share most of the tree.
+
+Each class was fixed at its cause, in this order (runs/README.rst, trials
+t80 to t93):
+
+* Reset recovery. Before routing, the reset tree of section 8.5 ran 19
+  stages with 3.7 ns of delay to the farthest register. The clock-tree
+  stage's setup repair then took it apart against the recovery checks and
+  strung it again through repeaters that ran 1.8 mm down the die and back
+  (55 stages, -1.94 ns after routing on t80). The tree is now kept as the
+  placement stage builds it, with every buffer at least a buf_4, and no
+  later repair touches its buffers or nets. Its recovery checks then leave
+  the 500 worst.
+* Lane products and the bank mux. Synthesis at 7.14 ns read the lanes'
+  multiplies as met, and the layout lost about 0.6 ns on them to wire and
+  fanout. Each Jacobian register feeds the partial products of up to five
+  multiplies, and on t80's worst path 2.2 ns passed between the register
+  and its first partial-product gate, through buf_1 and buf_2 stages of
+  about 0.3 ns each.
+  Synthesis now keeps 0.8 ns of setup margin (the constraints' 0.235 ns,
+  about 0.2 ns for the scan multiplexers and the rest for the wires), and
+  leaves the SRAM read paths to the clock advance, since at that margin
+  they missed by so much that synthesis relaxed the whole clock. The
+  repairs before routing aim 0.3 ns past zero on the placement estimate,
+  and the closing repair 0.2 ns past it on the extraction, of which the
+  fill takes about 0.1 ns (section 10.4).
+* Solver steps and accumulators rode on the same margins.
+* The SRAM reads take the larger advance of section 10.3.
+
+No RTL change was needed, so the cycle counts of section 10.5 are release
+1.6's. A synthesis that aims for speed beyond the clock (trial t84) gave
+123,349 cells (+9%) and 81% utilization after the tree, and routed worse
+than the margin above (+0.114 against +0.220 ns on t83).
+
+10.3 SRAM clock advance at 7.14 ns
+----------------------------------
+
+Each SRAM's clock comes 0.65 ns ahead of the mean clock of its capture
+flops, within plus or minus 0.15 ns, at the slow corner in ``func``
+(0.5 ns up to release 1.6). The window follows from the same four figures
+as section 8.5's, measured at 7.14 ns with ``make costs`` on release 1.7's
+base (run full14, the flow's extraction with the fill), whose advances lie
+between 0.594 and 0.664 ns:
+
+- The read paths' setup gains the advance one for one. Their worst is
+  +0.209 ns, so at the bottom of the window, 0.50 ns, they keep about
+  +0.12 ns, over the setup goal. With release 1.6's 0.35 ns they would keep
+  about -0.03 ns.
+- SRAM input setup at the slow corner pays the advance one for one. Its
+  least slack is 1.42 ns (``A_WEN``), so at the top of the window, 0.80 ns,
+  about 1.3 ns remains.
+- The capture flops' hold at the fast corner pays the advance as it
+  stands at that corner (0.19 to 0.31 ns). Its least slack is 1.42 ns: no
+  bound within the window.
+- SRAM input hold gains from the advance. Its least slack is 0.116 ns at
+  the fast corner and 0.199 ns at the slow corner, where the macro's hold
+  time is 0.83 ns (``A_DIN`` both), with 73 delay cells before SRAM inputs.
+  On trial t91, whose lane 1 point buffers had come out at 0.43 ns after a
+  faulty branch sizing, a point-buffer data input closed at -0.015 ns on
+  the slow corner alone, so the closing stage's hold mend takes the slow
+  corner's ends as well.
+
+The window keeps the tolerance of plus or minus 0.15 ns that the tuning
+holds through routing. At 0.65 plus or minus 0.10 ns the nearest taps of
+lane 1's point buffers were a stage too late for a branch of two buffers
+(trial t83) and lane 0's bank branch was built again between 0.16 ns too
+early and 0.18 ns too late (trial t85), so the branches may now take one
+buffer where their way is within one segment, up to two buffers more than
+their way needs, and the better of two builds. The clock-tree stage's
+window check, the clock spread reports, CI's clock check, ``make
+check-targets`` and ``make fill-timing`` read the window from
+``flow/settings.tcl``.
+
+10.4 Closing at both grades
+---------------------------
+
+The flow closes to 140 MHz alone. Hold does not depend on the period and
+the port budgets are the same numbers at both grades, so a layout that
+meets 7.14 ns meets 7.81 ns with 0.67 ns more setup. The repairs aim past
+the goal by what the later steps take. Before routing, the placement
+estimate read the lanes' products about 0.6 ns better than the routed
+extraction did at 7.14 ns (trial t80: 0.000 ns after the tree, -0.61 ns
+routed on the same ends), so the repairs at placement and after the tree
+aim 0.3 ns past zero. The closing repair after routing aims 0.2 ns past
+zero, where section 8.5 derived 0.12 ns, because the fill then takes
+0.09 to 0.14 ns of setup on the flow's extraction at 7.14 ns (trials t83
+to t89). Hold keeps its margin of 0.1 ns at the fast corner.
+
+The tree's insertion grew with the deeper repairs: trials t83 to t88 put
+the lanes' clock gates one buffer below the trunk and added a level under
+them, and the mean insertion with the fill came to 2.13 to 2.16 ns against
+the project's 2.10 ns. The lanes' clock gates now hang on the trunk's last
+net (section 8.5's trunk), and the tree aims at 0.15 ns of slew with its
+clock pins at 0.18 ns at the slow corner, which gave 2.077 ns with the
+clock pins at 98.8 ps at the typical corner (trial t91). The solver's gate
+stays below the trunk: moved as well, it took the trunk's last net to
+738 ps of slew at the typical corner (trial t87).
+
+10.5 Cycle counts
+-----------------
+
+Release 1.7 has release 1.6's RTL, so the pipeline of section 5.1 and the
+solve schedule of section 5.5 are unchanged. The room that the bounds
+leave is one stage in the point path and 19 cycles on the pose latency and
+the iteration, at both lane counts, and none of it is used. The following
+table gives the bench's figures on the workload at both grades (sign-off's
+bench at 7.81 ns and at 7.14 ns, and the one-lane build of
+``tests/lanes1.py``).
+
+=================================  =======  ======  ===========================
+Figure (cycles)                    2 lanes  1 lane  Bound
+=================================  =======  ======  ===========================
+point-buffer read to accumulator   16       17      18
+last point to the new pose         160      161     180
+one iteration over a full window   672      1,185   692 (1,204 at one lane)
+=================================  =======  ======  ===========================
+
+10.6 Cells and utilization
+--------------------------
+
+Synthesis of the unchanged RTL with the margin of section 10.2 gives
+113,408 cells, 12,558 of them registers (release 1.6: 113,127). The scan
+netlist's standard cells take 1,754,342 um2, 64.57% of the core less the
+macros (release 1.6: 64.50%), within the outline frozen in section 8.1. After the tree and the repairs
+sign-off counts 132,825 placed cells of 1,943,008 um2, 79.5% of the core
+less the macros (run full14), against 131,322 cells, 1,923,690 um2 and
+79.0% on release 1.6 (run full13).
+
+10.7 RTL freeze
+---------------
+
+Release 1.7's RTL is frozen at the commit that adds this section. It is
+the RTL of release 1.6, last changed at commit 36a1b88 (the register clock
+gates of section 6.4). A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test.

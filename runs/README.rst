@@ -7,7 +7,7 @@ Run table
 ==========
 
 Each row is a run that decided something, on the full-size design at
-``LANES`` = 2 and 7.81 ns. Timing is the flow's own report at the slow
+``LANES`` = 2 and 7.81 ns (from t80 on, 7.14 ns). Timing is the flow's own report at the slow
 corner (1.08 V, 125 C) with 5% OCV and 0.235 ns setup uncertainty, on
 estimated parasitics up to the clock tree and on the flow's extraction
 after routing; sign-off rows give the sign-off command's figures. Overflow
@@ -108,6 +108,19 @@ t72 129 nets more     fill (i)     +0.114    0.000    +0.097    0 (b)     0     
 fixB tree, full12      eco          0.000     0.000    +0.100    0 (b)     0          clock 11.53 mW (j)
 full13 (5399e9b)      sign-off     +0.188    0.000    +0.097    0 (b)     0          full13: PASS, 29
 full13 ECO 1          sign-off     +0.188    0.000    +0.097    0 (b)     0          PASS, 30, frozen
+t80 1.6 at 7.14 ns    eco (k)      -0.480    n/a      +0.100    0 (b)     0          315 ends below 0
+t81 advance 0.65      route (k)    -4.026    n/a      +0.101    0 (b)     0          reset tree rebuilt
+t82 reset tree kept   eco (k)      -0.757    n/a      +0.101    0 (b)     0          routed -0.589
+t83 synth margin 0.8  fill (k)     +0.063    0.000    +0.099    0 (b)     0          so_t83: +0.273 (d)
+t84 synth for speed   route (k)    +0.114    n/a      +0.103    0 (b)     0          81% after the tree
+t85 margins 0.3, 0.2  fill (k)     +0.089    0.000    +0.099    0 (b)     0          insertion 2.156
+t86 tree at 7.81 ns   clock tree   n/a       n/a      n/a       n/a       n/a        deeper tree
+t87 gates on trunk    fill (k)     +0.166    0.000    +0.103    0 (b)     0          insertion 2.069
+t88 lane gates only   eco (k)      0.000     0.000    +0.064    0 (b)     0          insertion 2.127
+t89 tree aim 0.15     eco (k)      0.000     0.000    +0.102    0 (b)     0          insertion 2.104
+t90 tree aim 0.16     eco (k)      0.000     0.000    +0.103    0 (b)     0          802 hold cells
+t91 0.15, pins 0.18   eco (k)      0.000     0.000    -0.015    0 (b)     0          all six targets met
+t92 0.16, pins 0.17   eco (k)      0.000     0.000    +0.091    0 (b)     0          1,029 hold cells
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -146,6 +159,12 @@ gives the figure that decided the trial, density from
 (j) The flow's own extraction at the typical corner on the closing
 stage's database, about 0.2 mW above sign-off (``2026-12-26-clock-power.rst``).
 
+(k) At 7.14 ns, on the flow's extraction without the fill after the
+routing or closing stage, or with the fill (``make fill-timing``) where the
+stage reads fill; hold at the fast corner except t91's, which is at the
+slow corner. The last column gives the figure that decided the trial, the
+mean clock insertion with the fill from ``make check-targets``.
+
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
@@ -168,4 +187,7 @@ started from full10's netlist and floorplan. The records of release 1.6
 (fill trials F1 to F7 and t70 on full12's closed database, the clock tree
 trials and t71 and t72 from full12's placement, and the release run
 full13) are in ``2026-12-26-fill.rst`` and ``2026-12-26-clock-power.rst``.
+The records of release 1.7 (t80 to t92 at 7.14 ns) are in
+``2026-12-26-speed-grade.rst``; t80 to t83 synthesized release 1.6's RTL
+with their own settings, and t85 to t92 started from t85's placement.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
