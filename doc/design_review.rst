@@ -454,9 +454,9 @@ today.
        the base is built and before ECO 1, and ECO 1's variant whole.
      - The base variant's timing and power and the ECO 1 variant's whole
        run in the release run.
-     - pass on full14's base: timing and power at 140 MHz, 9 of 9
-       checks, setup +0.209 ns, hold +0.097 ns, 81.30 mW, run before
-       ECO 1 was judged
+     - pass on full14: the base's timing and power at 140 MHz, 9 of 9
+       checks (setup +0.209 ns, hold +0.097 ns, 81.30 mW), run before
+       ECO 1 was judged; ECO 1 whole at 140 MHz, SIGNOFF PASS, 29 checks
    * - R33
      - The flow closes to 7.14 ns, but CI's routing slack check accepted
        negative slack only under the 128 MHz key, and CI's lock and early

@@ -127,7 +127,50 @@ same check with no row listed (28 passed, 1 failed)::
 The released flow ends its routing stage at +0.260 ns, so
 ``signoff/pending`` holds no timing row at either grade.
 
-4 What was not tried
+4 Release run full14
+====================
+
+Run full14 built both layouts from a clean clone beside the locked files.
+Its first start, at commit fd6b449, passed ``--record --release`` to every
+sign-off run of ``make signoff``, and sign-off refused the base's run at
+once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The base's run at 140 MHz on timing and power alone had gone ahead with
+``--record`` and passed. A base run with ``--record`` alone then found one
+fault that the flow's own router check passes::
+
+    FAIL  routing      5 of 6 items passed, 977 s
+          fail rules/Metal_Spacing/Metal1: 1 in .../routing/violations.txt:
+          gen_lane[1].u_lane.u_residual.nx_px[27] at 935.317 1068.900 um
+
+The net's Metal1 stub at the flop's Q pin carried small patches on both
+sides, the same pattern as on 163 other nets that the check passed. A
+reroute of the net alone came out the same. The larger flop
+(``sg13g2_sdfrbpq_2``) has every input pin where the smaller one has it
+and a Q pin of another shape, and its output routed on Metal2 with no
+patch. The finishing stage now makes that change on the routed base
+(``flow/route_eco.txt``, commit 776d26a), and sign-off's routing check on
+the new base passed 6 of 6 in a run of that group alone.
+
+The clone took that commit and ran ``make signoff``'s steps one by one with
+``--record``: the base at 128 MHz, the base at 140 MHz on timing and
+power, ECO 1 at 128 MHz, ECO 1 at 140 MHz, then ``make checks`` and ``make
+checks-eco1``. ECO 1's run at 128 MHz failed ``frozen`` alone::
+
+    fail clock_tree: 2 changes: spare_45_flop_0 (was on spare_45_tielo_0.L_LO,
+         is on clkbuf_leaf_65_ring_clk.X), spare_45_flop_1 (...)
+    fail listed: 2 frozen.except names that match no change: spare_75_flop_0, spare_77_flop_0
+
+The ECO takes the free spares nearest its change on the base that it is
+run on, and on release 1.7's base those are ``spare_45_flop_0``,
+``spare_45_flop_1`` and ``spare_75_flop_1``; the configuration's
+exceptions still named release 1.6's. With the three named (commit
+6196fc9), ``frozen`` passed 10 of 10 in a run of that check alone, and
+ECO 1's whole run at 128 MHz was taken again.
+
+5 What was not tried
 ====================
 
 No pipeline stage was added. The lanes' products, the bank mux, the

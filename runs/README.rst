@@ -121,6 +121,10 @@ t89 tree aim 0.15     eco (k)      0.000     0.000    +0.102    0 (b)     0     
 t90 tree aim 0.16     eco (k)      0.000     0.000    +0.103    0 (b)     0          802 hold cells
 t91 0.15, pins 0.18   eco (k)      0.000     0.000    -0.015    0 (b)     0          all six targets met
 t92 0.16, pins 0.17   eco (k)      0.000     0.000    +0.091    0 (b)     0          1,029 hold cells
+full14 (776d26a)      sign-off     +0.879    0.000    +0.097    0 (b)     0          full14: PASS, 29
+full14 at 140 MHz     sign-off (l) +0.209    0.000    +0.097    0 (b)     n/a        9 of 9 pass
+full14 ECO 1          sign-off     +0.879    0.000    +0.097    0 (b)     0          @ECO128@
+full14 ECO 1, 140     sign-off     +0.209    0.000    +0.097    0 (b)     0          PASS, 29
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -165,6 +169,8 @@ stage reads fill; hold at the fast corner except t91's, which is at the
 slow corner. The last column gives the figure that decided the trial, the
 mean clock insertion with the fill from ``make check-targets``.
 
+(l) The timing and power groups alone, with the 140 MHz configuration.
+
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
@@ -187,7 +193,7 @@ started from full10's netlist and floorplan. The records of release 1.6
 (fill trials F1 to F7 and t70 on full12's closed database, the clock tree
 trials and t71 and t72 from full12's placement, and the release run
 full13) are in ``2026-12-26-fill.rst`` and ``2026-12-26-clock-power.rst``.
-The records of release 1.7 (t80 to t92 at 7.14 ns) are in
-``2026-12-26-speed-grade.rst``; t80 to t83 synthesized release 1.6's RTL
+The records of release 1.7 (t80 to t92 at 7.14 ns and the release run
+full14) are in ``2026-12-26-speed-grade.rst``; t80 to t83 synthesized release 1.6's RTL
 with their own settings, and t85 to t92 started from t85's placement.
 ``signoff.csv`` holds the figures of the last whole run (``--record``).
