@@ -123,7 +123,7 @@ t91 0.15, pins 0.18   eco (k)      0.000     0.000    -0.015    0 (b)     0     
 t92 0.16, pins 0.17   eco (k)      0.000     0.000    +0.091    0 (b)     0          1,029 hold cells
 full14 (776d26a)      sign-off     +0.879    0.000    +0.097    0 (b)     0          full14: PASS, 29
 full14 at 140 MHz     sign-off (l) +0.209    0.000    +0.097    0 (b)     n/a        9 of 9 pass
-full14 ECO 1          sign-off     +0.879    0.000    +0.097    0 (b)     0          @ECO128@
+full14 ECO 1          sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30, frozen
 full14 ECO 1, 140     sign-off     +0.209    0.000    +0.097    0 (b)     0          PASS, 29
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
