@@ -456,7 +456,9 @@ today.
        run in the release run.
      - pass on full14: the base's timing and power at 140 MHz, 9 of 9
        checks (setup +0.209 ns, hold +0.097 ns, 81.30 mW), run before
-       ECO 1 was judged; ECO 1 whole at 140 MHz, SIGNOFF PASS, 29 checks
+       ECO 1 was judged; ECO 1 whole at 140 MHz, SIGNOFF PASS, 29 checks,
+       and with ``--release`` on the layouts built again after a machine
+       restart, SIGNOFF PASS, 30 checks
    * - R33
      - The flow closes to 7.14 ns, but CI's routing slack check accepted
        negative slack only under the 128 MHz key, and CI's lock and early

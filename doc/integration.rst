@@ -15,11 +15,14 @@ camera, and both use the same views. Each copy has its own streams and pose
 port, and the two share the register ring.
 
 The figures in these notes come from the views run (``make views``, then
-``make check-views``, part of ``make signoff``) on layout revision 1.6.1
-(ECO 1 on the release 1.6 base, section 10) of the whole sign-off run
-full13, built from a clean clone of commit 5399e9b. Earlier releases'
-figures, where they differ, are given beside them, release 1.5.1's from
-run full12. The README gives the sign-off status. A new layout needs both
+``make check-views``, part of ``make signoff``) on layout revision 1.7.1
+(ECO 1 on the release 1.7 base, section 10) of the whole sign-off run
+full14, built from a clean clone at commit 776d26a and built again in
+that clone at commit 18f54b2 after a machine restart, with the same
+layout inputs; the views of the second build give the same insertion
+figures as those below. Earlier releases'
+figures, where they differ, are given beside them, release 1.6.1's from
+run full13. The README gives the sign-off status. A new layout needs both
 targets run again and its figures taken anew.
 
 2 Register ring
@@ -47,27 +50,28 @@ example hop 2 on this ring. After a ring reset the host must keep
 ``ring_clk`` and may share ``ring_rst_n``.
 
 A ring word crosses from one copy to the next within one ``ring_clk``
-cycle. The timing models of revision 1.6.1 give the figures below at the
+cycle. The timing models of revision 1.7.1 give the figures below at the
 slow corner, with a clock edge and data of zero transition at the pins and
 20 fF on each output (``make ring-figures``). Clock-to-output is the
 models' nominal delay, to which the chip applies its own derate, and the
-setup includes the block's derates. Release 1.5.1's figures are given
+setup includes the block's derates. Release 1.6.1's figures are given
 beside them.
 
 =====================  ======================  ========  =============  =====================
-Port                   Figure                  ns        Release 1.5.1  Worst pin
+Port                   Figure                  ns        Release 1.6.1  Worst pin
 =====================  ======================  ========  =============  =====================
-``ring_out_data``      clock to output         3.272     2.707          ``ring_out_data[13]``
-``ring_out_valid``     clock to output         2.708     2.289          ``ring_out_valid``
-``ring_in_data``       setup                   3.422     3.666          ``ring_in_data[8]``
-``ring_in_valid``      setup                   4.064     4.281          ``ring_in_valid``
+``ring_out_data``      clock to output         2.686     3.272          ``ring_out_data[11]``
+``ring_out_valid``     clock to output         2.436     2.708          ``ring_out_valid``
+``ring_in_data``       setup                   3.039     3.422          ``ring_in_data[9]``
+``ring_in_valid``      setup                   3.819     4.064          ``ring_in_valid``
 =====================  ======================  ========  =============  =====================
 
-The later ``ring_clk`` tree of release 1.6 (section 3) delays the outputs
-and lowers the setup that the inputs need. The chip's wire between the copies
-therefore has about 42.7 ns (release 1.5.1: 43.0 ns), less the chip's
-``ring_clk`` skew between the two clock pins. Release 1.1's views, with
-the ring node in the north-east of the core, gave 4.32 ns and 3.84 ns.
+The earlier ``ring_clk`` tree of release 1.7 (section 3) brings the outputs
+0.27 to 0.59 ns earlier, and the inputs need 0.25 to 0.38 ns less setup.
+The chip's wire between the copies therefore has about 43.5 ns (release
+1.6.1: 42.7 ns), less the chip's ``ring_clk`` skew between the two clock
+pins. Release 1.1's views, with the ring node in the north-east of the
+core, gave 4.32 ns and 3.84 ns.
 
 3 Clocks
 ========
@@ -75,16 +79,35 @@ the ring node in the north-east of the core, gave 4.32 ns and 3.84 ns.
 The block has two clock pins, asynchronous to each other. It generates no
 clock and drives none out.
 
-============  ========  ========  =====  ======  ===============
-Clock         func      shift     Edge   Layer   Position (um)
-============  ========  ========  =====  ======  ===============
-``clk``       7.81 ns   50 ns     south  Metal2  x = 608.64
-``ring_clk``  50 ns     50 ns     north  Metal4  x = 585.60
-============  ========  ========  =====  ======  ===============
+============  ================  ========  =====  ======  ===============
+Clock         func              shift     Edge   Layer   Position (um)
+============  ================  ========  =====  ======  ===============
+``clk``       7.81 or 7.14 ns   50 ns     south  Metal2  x = 608.64
+``ring_clk``  50 ns             50 ns     north  Metal4  x = 585.60
+============  ================  ========  =====  ======  ===============
+
+The ``clk`` period in ``func`` is that of the chip's speed grade. One
+layout and one set of views serve both grades, except for the functional
+constraints, which differ in the ``clk`` period and in the bounds written
+from it (section 9.3). The following table gives each grade with its power
+on the sign-off workload at the typical corner, from sign-off's power check
+of revision 1.7.1 at that grade (run full14).
+
+=====  =======  ========================  ========  ===========  ==============================
+Grade  Period   Full window (692 cycles)  Power     Clock power  Functional constraints
+=====  =======  ========================  ========  ===========  ==============================
+128    7.81 ns  5.40 us                   75.12 mW  11.51 mW     ``galangal_icp_func.sdc``
+140    7.14 ns  4.94 us                   81.30 mW  12.47 mW     ``galangal_icp_func_140.sdc``
+=====  =======  ========================  ========  ===========  ==============================
+
+Shift mode runs ``clk`` at 50 ns at both grades, from
+``galangal_icp_shift.sdc``. The timing models are the same at both grades
+(section 9.2), and their minimum ``clk`` period at the slow corner,
+7.036 ns, lies below both periods.
 
 The insertion delay from each clock pin is given below for each corner,
-as the views of revision 1.6.1 state it in their comment, with release
-1.5.1's figures beside them. The mean is taken over the register clock pins
+as the views of revision 1.7.1 state it in their comment, with release
+1.6.1's figures beside them. The mean is taken over the register clock pins
 of the clock, each at the rising edge's arrival midway between early and
 late, and is the arrival from which the port budgets of section 9.3
 count. Early is the earliest early-derated and
@@ -94,53 +117,57 @@ edge of zero transition at the pin, and the timing models give the
 insertion for other transitions as their clock tree arcs.
 
 =======  ============  =========  ========  =========  =======================
-Corner   Clock         Early      Mean      Late       Release 1.5.1 (ns)
+Corner   Clock         Early      Mean      Late       Release 1.6.1 (ns)
 =======  ============  =========  ========  =========  =======================
-slow     ``clk``       1.356 ns   1.960 ns  2.573 ns   1.392, 1.910, 2.436
-slow     ``ring_clk``  1.594 ns   1.689 ns  1.788 ns   1.196, 1.273, 1.348
-typ      ``clk``       0.881 ns   1.256 ns  1.599 ns   0.899, 1.229, 1.526
-typ      ``ring_clk``  1.003 ns   1.063 ns  1.125 ns   0.763, 0.811, 0.860
-fast     ``clk``       0.611 ns   0.848 ns  1.047 ns   0.622, 0.840, 1.026
-fast     ``ring_clk``  0.664 ns   0.705 ns  0.747 ns   0.520, 0.553, 0.588
+slow     ``clk``       1.319 ns   2.023 ns  2.601 ns   1.356, 1.960, 2.573
+slow     ``ring_clk``  1.271 ns   1.354 ns  1.459 ns   1.594, 1.689, 1.788
+typ      ``clk``       0.850 ns   1.298 ns  1.627 ns   0.881, 1.256, 1.599
+typ      ``ring_clk``  0.810 ns   0.863 ns  0.923 ns   1.003, 1.063, 1.125
+fast     ``clk``       0.589 ns   0.878 ns  1.080 ns   0.611, 0.848, 1.047
+fast     ``ring_clk``  0.551 ns   0.587 ns  0.625 ns   0.664, 0.705, 0.747
 =======  ============  =========  ========  =========  =======================
 
-The ``ring_clk`` tree is 0.42 ns later than on release 1.5.1 at the slow
-corner. Release 1.6 builds its trees without the inputs' hold, which drew
-the ``ring_clk`` tree of release 1.5.1 earlier with larger leaf buffers
-(specification, section 8.8).
+The ``ring_clk`` tree is 0.335 ns earlier than on release 1.6.1 at the
+slow corner. Release 1.7 holds the tree's clock pins to 0.18 ns of slew
+instead of 0.20 ns (specification, section 10.4), and its ``ring_clk``
+tree has 162 buffers, 147 of them ``sg13g2_buf_8``, where release 1.6.1's
+had 197, 123 of them ``sg13g2_buf_2``. The ``clk`` tree is 0.063 ns later
+at the slow corner.
 
 The SRAM clock pins take their clock from branches of their own, ahead of
-the flops that capture their data (specification, section 8.5). At the
-slow corner the advance is 0.466 to 0.553 ns with the metal fill in the
-extraction, as in the views, and 0.475 to 0.532 ns without it
-(specification, section 8.7.3). Release 1.5.1 gave 0.467 to 0.512 ns
-without the fill. The SRAM clock pins set the early figure of ``clk``:
-1.356 ns against 1.701 ns for the earliest register (release 1.5.1:
-1.392 ns and 1.609 ns). The late figure of 2.573 ns is the latest
-register, 0.490 ns after the mean, with the late derate of 0.123 ns on its
-whole path (release 1.5.1: 0.410 ns and 0.116 ns). The chip's clock tree
-must allow for this latency at the ``clk`` pin of each copy.
+the flops that capture their data, and release 1.7 advances them by
+0.65 ns where release 1.6 took 0.5 ns (specification, sections 8.5 and
+10.3). At the slow corner the advance is 0.594 to 0.664 ns with the metal
+fill in the extraction, as in the views, and 0.588 to 0.653 ns without it
+(specification, section 8.7.3). Release 1.6.1 gave 0.466 to 0.553 ns with
+the fill. The SRAM clock pins set the early figure of ``clk``: 1.319 ns
+against 1.685 ns for the earliest register (release 1.6.1: 1.356 ns and
+1.701 ns). The late figure of 2.601 ns is the latest register, 0.453 ns
+after the mean, with the late derate of 0.124 ns on its whole path
+(release 1.6.1: 0.490 ns and 0.123 ns). The chip's clock tree must allow
+for this latency at the ``clk`` pin of each copy.
 
-On full13 the project's check of the layout targets reads a mean of
-2.013 ns and sign-off 1.935 ns (full12: 1.964 ns and 1.919 ns). The
+On full14 the project's check of the layout targets reads a mean of
+2.078 ns and sign-off 1.995 ns (full13: 2.013 ns and 1.935 ns). The
 figures differ only in how they are taken (``make insertion``). The check
 and sign-off drive ``clk`` through the constraints' ``sg13g2_buf_4``,
-which adds 53 ps to the views' mean of zero transition. The check counts
-the block's metal fill (section 11) in its extraction, which adds 77 ps
-(full12: 41 ps with the platform's fill), and sign-off's extraction does
-not count it. The two extractions lie within 1 ps of each other (full12:
-4 ps apart). Each figure is recomputed within 1 ps of its report.
+which adds 55 ps to the views' mean of zero transition. The check counts
+the block's metal fill (section 11) in its extraction, which adds 78 ps
+(full13: 77 ps), and sign-off's extraction does not count it. The two
+extractions lie 6 ps apart (full13: within 1 ps). Each figure is
+recomputed within 1 ps of its report.
 
-The inputs need up to 1.396 ns of hold after the edge at the pin at the
-slow corner (``pose_ready``; ``scan_in`` 1.373 ns, ``pts_tdata``
-1.341 ns), 0.905 ns at the typical corner and 0.643 ns at the fast corner.
+The inputs need up to 1.403 ns of hold after the edge at the pin at the
+slow corner (``pts_tdata``; ``pose_ready`` 1.353 ns, ``pts_tlast``
+1.321 ns), 0.926 ns at the typical corner and 0.654 ns at the fast corner.
 These are the largest hold checks of the models at zero transition, and
-the check of the layout targets finds the same 1.396 ns. Release 1.5.1's
-tree had a mean of 1.910 ns in its views (1.964 ns by the check) and
-needed up to 1.398 ns of hold at the inputs, release 1.4's 2.037 ns
-(2.091 ns by the check) and 1.501 ns, release 1.3's 2.059 ns
-(2.232 ns by the check) and 1.616 ns, release 1.2's 2.681 ns and
-2.26 ns, and release 1.1's 2.102 ns and 1.61 ns.
+the check of the layout targets finds the same 1.403 ns. Release 1.6.1's
+tree had a mean of 1.960 ns in its views (2.013 ns by the check) and
+needed up to 1.396 ns of hold at the inputs, release 1.5.1's 1.910 ns
+(1.964 ns by the check) and 1.398 ns, release 1.4's 2.037 ns (2.091 ns by
+the check) and 1.501 ns, release 1.3's 2.059 ns (2.232 ns by the check)
+and 1.616 ns, release 1.2's 2.681 ns and 2.26 ns, and release 1.1's
+2.102 ns and 1.61 ns.
 
 4 Resets
 ========
@@ -181,8 +208,8 @@ Signal pins are 0.20 x 0.72 um rectangles on the die edge. The east and
 west edges use Metal3. The north and south edges use Metal2 and Metal4,
 and a Metal2 pin and a Metal4 pin can stand at the same position, so each
 must be reached on its own layer. The table was written by
-``flow/pin_table.py`` from the final DEF of revision 1.6.1, and the
-final DEFs of the release 1.6 base, of release 1.5.1 and of release 1.4
+``flow/pin_table.py`` from the final DEF of revision 1.7.1, and the
+final DEFs of the release 1.7 base and of releases 1.6.1, 1.5.1 and 1.4
 give the same table.
 
 =====  ==================  ====  ==============  ============================
@@ -259,12 +286,14 @@ Net      Pitch of each net   Strap centres (y, um)          Feed points
 A feed point is each place where such a strap crosses a supply pin of its
 net. The block's static IR drop is judged with current entering only at
 these points, so the drop along TopMetal1 between the chip's straps is
-counted in the block. With these feeds the drop is 0.32% on ``VDD``
-(3.89 mV) and 0.63% on ``VSS`` (7.54 mV, sign-off run full13, revision
-1.6.1; release 1.5.1: 0.35% and 0.63%; release 1.4: 0.34% and 0.66%;
-release 1.3: 0.28% and 0.54%; release 1.2: 0.39% and 0.68%; release 1.1:
-0.62% and 0.45%), against the block's share of 3% on each rail. The
-chip's straps, TopMetal2 grid and pads add their own drop. A chip strap
+counted in the block. With these feeds the drop is 0.39% on ``VDD``
+(4.62 mV) and 0.54% on ``VSS`` (6.53 mV) at 128 MHz, and 0.42% (5.01 mV)
+and 0.59% (7.07 mV) at 140 MHz (sign-off runs of revision 1.7.1, full14;
+release 1.6.1: 0.32% and 0.63%; release 1.5.1: 0.35% and 0.63%; release
+1.4: 0.34% and 0.66%; release 1.3: 0.28% and 0.54%; release 1.2: 0.39%
+and 0.68%; release 1.1: 0.62% and 0.45%, each at 128 MHz), against the
+block's share of 3% on each rail. The chip's straps, TopMetal2 grid and
+pads add their own drop. A chip strap
 that misses a feed point, or a wider pitch, leaves these figures without
 cover.
 
@@ -281,18 +310,30 @@ other TopMetal2 wire over the block must keep 5 um from a strap wider than
 6.4 Power on the workload
 -------------------------
 
-On the sign-off workload (the testbench's sustained run, 175 us) the block
-takes 75.26 mW at the typical corner in sign-off's power check of
-revision 1.6.1 (run full13), of which the clock network with its 123
-clock gates takes 11.35 mW, the sequential cells 36.08 mW, the
-combinational cells 20.31 mW and the SRAMs 7.52 mW. Sign-off's extraction
-leaves out the metal fill. With the fill, the project's extraction gives
-76.25 mW, of which the clock network takes 11.84 mW (specification,
-section 8.7.3). Release 1.5.1 took 76.11 mW (clock network 12.27 mW),
-release 1.4 75.61 mW (clock network 11.77 mW), release 1.3 77.46 mW,
-release 1.2 89.53 mW and release 1.1 92.13 mW, each without the fill. The
-chip's power budget for two copies is twice the figure with the fill at
-the same activity.
+On the sign-off workload (the testbench's sustained run, 175 us at
+128 MHz and 162 us at 140 MHz) the block takes the power given in
+section 3 at the typical corner, from sign-off's power check of revision
+1.7.1 (run full14). The clock network in that figure holds the 123 clock
+gates. The following table gives the other parts.
+
+===================  ========  ========
+Part                 128 MHz   140 MHz
+===================  ========  ========
+sequential cells     35.84 mW  38.81 mW
+combinational cells  20.23 mW  21.92 mW
+SRAMs                7.54 mW   8.10 mW
+===================  ========  ========
+
+Sign-off's extraction leaves out the metal fill. With the fill, the
+project's extraction gives 76.22 mW at 128 MHz, of which the clock network
+takes 12.08 mW, and 82.50 mW with 13.09 mW at 140 MHz (specification,
+section 8.7.3). These were taken on the base, revision 1.7, whose sign-off
+figures lie within 0.01 mW of revision 1.7.1's. Release 1.6.1 took
+75.26 mW (clock network 11.35 mW), release 1.5.1 76.11 mW (clock network
+12.27 mW), release 1.4 75.61 mW (clock network 11.77 mW), release 1.3
+77.46 mW, release 1.2 89.53 mW and release 1.1 92.13 mW, each at 128 MHz
+without the fill. The chip's power budget for two copies is twice the
+figure with the fill at the same activity and grade.
 
 7 Blockages
 ===========
@@ -315,7 +356,7 @@ Pins       LEF value             Origin
 =========  ====================  ==============================================
 inputs     ``ANTENNAGATEAREA``   gate area of the cells that the pin's net
                                  drives inside, from the kit's cell LEF
-                                 (0.1092 to 1.7415 um2)
+                                 (0.1092 to 1.6757 um2)
 outputs    ``ANTENNADIFFAREA``   diffusion area of the cell that drives the
                                  pin, from the kit's cell LEF (0.7086 um2
                                  on every output)
@@ -323,8 +364,9 @@ all        partial metal areas   the block's own wire between the pin and its
                                  cell
 =========  ====================  ==============================================
 
-Nine inputs whose nets hold an antenna diode inside also carry its
-diffusion area, 2.0154 um2, as ``ANTENNADIFFAREA``.
+On 29 inputs (nine on revision 1.6.1) the net holds an antenna diode
+inside, and the pin also carries the diode's diffusion area, 2.0154 um2,
+as ``ANTENNADIFFAREA``.
 
 ``make check-views`` recomputes the gate and diffusion areas from the
 final DEF and the kit's cell LEFs and compares them with the abstract. The
@@ -352,7 +394,8 @@ File                          Contents                                   Corners
 ``galangal_icp_CORNER.lib``   timing model                               one corner each,
                                                                          ``func``
 ``galangal_icp_CORNER.spef``  parasitics of the routed layout            one corner each
-``galangal_icp_MODE.sdc``     constraints with every value resolved      ``func``, ``shift``
+``galangal_icp_MODE.sdc``     constraints with every value resolved      ``func``, ``func_140``,
+                                                                         ``shift``
 ============================  =========================================  ====================
 
 The corners are those of the block's sign-off. The parasitics come from
@@ -376,9 +419,10 @@ fast model uses them as they are.
 -----------------
 
 Each model was written in a session with its corner alone loaded, from the
-functional constraints without their port driving cells, so that no
-driver delay is counted into the arcs. The model's delays are nominal, and
-the chip's own 5% derates apply to them as to any cell. Its setup and hold
+128 MHz functional constraints without their port driving cells, so that
+no driver delay is counted into the arcs. No arc depends on the ``clk``
+period, so the same models serve both speed grades. The model's delays are
+nominal, and the chip's own 5% derates apply to them as to any cell. Its setup and hold
 checks already include the block's derates, and leave the clock
 uncertainty to the chip. The insertion delays of section 3 stand in each
 model's comment.
@@ -394,10 +438,11 @@ not in the models, which only makes them tighter.
 
 The SDC of each mode stands alone: it sources no file, and every budget
 counts from a named register clock pin, the one nearest the mean clock
-arrival at the slow corner (on full13
-``gen_lane[0].u_lane.u_sums.residual_sum[10]`` for ``clk`` and
-``u_configuration_crossing.hold[120]`` for ``ring_clk``). The
-budgets and their sources are given below. Every minimum delay is 0 ns.
+arrival at the slow corner (on full14
+``gen_lane[0].u_lane.u_grid.capture_0[52]`` for ``clk`` and
+``u_ring_node.init_ty[9]`` for ``ring_clk``). The budgets and their
+sources are given below, and they are the same at both speed grades. Every
+minimum delay is 0 ns.
 
 ======================  ==========  =========  ==========  =====  ===========  ===============================
 Ports                   Clock       Input      Output      Load   Driver       Source
@@ -420,9 +465,11 @@ clocks, resets,                                                   buf_4        s
 The functional budgets hold in both modes. ``scan_in[15]`` and
 ``scan_out[15]`` belong to ``ring_clk`` and the other scan ports to
 ``clk``. The clock uncertainty is 235 ps for setup and 50 ps
-for hold, with 5% early and late derates. The resets are bounded at 7 ns
-in ``func`` and 10 ns in ``shift``, with no hold check, and the crossings
-between the clocks at 7 ns.
+for hold, with 5% early and late derates. In ``func`` the resets and the
+crossings between the clocks are bounded at the ``clk`` period less
+0.81 ns, 7.0 ns at 128 MHz and 6.33 ns at 140 MHz. In ``shift`` the resets
+are bounded at 10 ns and the crossings at 7 ns. None of these paths has a
+hold check.
 
 9.4 Check
 ---------
@@ -434,19 +481,22 @@ and clock-to-output with that timing on a sample of every port group
 (``pts``, ``mdl``, ``pose``, ring and scan ports), at zero transition and
 at output loads of 0 and 50 fF. It also compares the SPEF with the fresh
 extraction, the LEF's pins with the DEF's (names, directions, layers,
-edges and rectangles), the antenna areas, and the netlist's ports. A
-missing view, report or section and a line that cannot be read fail the
-check.
+edges and rectangles), the antenna areas, and the netlist's ports. Each
+SDC view must give the ``clk`` period of the constraints that it was
+written from (7.81 ns in ``func``, 7.14 ns in ``func_140`` and 50 ns in
+``shift``). A missing view, report or section and a line that cannot be
+read fail the check.
 
 The tolerance on the timing is 5 ps. Both sides come from the same timer
 on the same parasitics at a point of the model's tables, so only the
 model's rounding and its merged slews on late clock-to-output arcs remain,
 up to about 4 ps. A lost derate moves a clock-to-output arc by about
-150 ps. On the views of revision 1.6.1, 140 arcs a corner were compared,
-with a worst difference of 3.93 ps at slow, 1.73 ps at typ and 0.76 ps at
-fast, and every other comparison passed. The views take about 22 s with
-eight threads in seven sessions, none of which used more than 1.1 GB, and
-the check 36 s with eight threads and about 1.4 GB.
+150 ps. On the views of revision 1.7.1, 140 arcs a corner were compared,
+with a worst difference of 2.39 ps at slow, 2.13 ps at typ and 1.37 ps at
+fast, and every other comparison passed. The views take about 50 s with
+six threads in eight sessions, one after another, and the largest peak
+that a session reports is 1.1 GB (the extraction). The check takes about
+63 s with four threads and 1.4 GB.
 
 10 Layout revisions
 ===================
@@ -454,23 +504,24 @@ the check 36 s with eight threads and about 1.4 GB.
 10.1 Revisions
 --------------
 
-Release 1.6 has two layouts of one die, pin map and outline. The base
-(layout revision 1.6) holds release 1.5's logic and spare groups with the
-project's own metal fill and a clock tree built without the inputs' hold,
-and revision 1.6.1 adds ECO 1, the sticky result flags, in the metal
-layers alone. Revision 1.6.1 is the one to hand off, and its views stand
-in ``build/galangal_icp_eco1/views``. Both read ``ID`` so that the host can
-tell them apart. Revisions 1.5 and 1.5.1 read the same ``ID`` values and
-behave alike at the ports and registers; they differ in their layout.
+Release 1.7 has two layouts of one die, pin map and outline. The base
+(layout revision 1.7) holds release 1.6's logic, spare groups and metal
+fill rules, closed at 7.14 ns, and revision 1.7.1 adds ECO 1, the sticky
+result flags, in the metal layers alone. Revision 1.7.1 is the one to hand
+off, at both speed grades, and its views stand in
+``build/galangal_icp_eco1/views``. Both read ``ID`` so that the host can
+tell them apart: 0x1C90 on the base and 0x1C91 on ECO 1. Revisions 1.6 and
+1.6.1, and 1.5 and 1.5.1 before them, read the same ``ID`` values and
+behave alike at the ports and registers. They differ in their layout.
 
 10.2 Register map change
 ------------------------
 
-The following table gives the registers that revision 1.6.1 changes
+The following table gives the registers that revision 1.7.1 changes
 against its base (interface specification, sections 5.2 and 5.4).
 
 =======  ==========  ====================  ====================================
-Address  Register    Revision 1.6          Revision 1.6.1
+Address  Register    Revision 1.7          Revision 1.7.1
 =======  ==========  ====================  ====================================
 0x00     ``ID``      0x1C90                0x1C91
 0x20     ``STATUS``  bits 15:6 read 0,     bit 6 ``OVERFLOW_SEEN`` and bit 7
@@ -488,44 +539,44 @@ clear. Every other register, port and timing arc is unchanged.
 ECO 1 changes wires and vias on Metal1 to Metal5 and the metal fill taken
 again on Metal1 to Metal5. Every cell instance, the base layers, TopVia1,
 TopMetal1 and its fill are unchanged, so every mask below Metal1 and the
-TopVia1 and TopMetal1 masks of revision 1.6 serve revision 1.6.1. The
+TopVia1 and TopMetal1 masks of revision 1.7 serve revision 1.7.1. The
 following table gives the shapes that changed on each layer, from ``make
 mask-changes`` (``tests/eco/mask_changes.py``) on the two GDS files of run
-full13.
+full14.
 
 ================  ==========  ==========  =======  =======
 Layer             Base        ECO         Removed  Added
 ================  ==========  ==========  =======  =======
-Metal1            163,951     163,952     27       28
-Metal1 fill       36,450      36,450      4        4
-Via1              445,916     445,934     62       80
-Metal2            615,313     615,354     230      271
-Metal2 fill       113,993     113,978     121      106
-Via2              384,992     385,073     122      203
-Metal3            337,880     337,950     119      189
-Metal3 fill       53,546      53,527      117      98
-Via3              84,520      84,588      29       97
-Metal4            78,800      78,888      22       110
-Metal4 fill       81,614      81,561      517      464
-Via4              40,061      40,132      2        73
-Metal5            36,093      36,138      1        46
-Metal5 fill       102,213     102,127     394      308
+Metal1            169,642     169,627     51       36
+Metal1 fill       35,982      35,984      5        7
+Via1              449,759     449,779     77       97
+Metal2            620,625     620,673     212      260
+Metal2 fill       116,299     116,268     214      183
+Via2              380,867     380,940     117      190
+Metal3            333,801     333,933     142      274
+Metal3 fill       63,829      63,746      282      199
+Via3              83,831      83,917      31       117
+Metal4            77,367      77,456      33       122
+Metal4 fill       91,216      91,154      864      802
+Via4              40,969      41,021      6        58
+Metal5            37,802      37,839      3        40
+Metal5 fill       107,066     107,044     327      305
 TopVia1           4,008       4,008       0        0
 TopMetal1         32          32          0        0
-TopMetal1 fill    19,688      19,688      0        0
+TopMetal1 fill    20,305      20,305      0        0
 ================  ==========  ==========  =======  =======
 
-Vias count as placed via cells, and all 212,799 cell instances are the
+Vias count as placed via cells, and all 219,944 cell instances are the
 same in both.
 
 10.4 Spare cells left
 ---------------------
 
-ECO 1 used 21 spare cells of groups 45, 75, 76 and 77, which stand in and
-beside the ring node (specification 9). On release 1.6's base it takes a
-spare buffer for a base decode that the change takes to 10 loads, which
-release 1.5's base did not need. The ring node's area holds groups
-34, 35, 44, 45, 75, 76 and 77. The following table gives the
+ECO 1 used 20 spare cells of groups 35, 45, 75 and 77, which stand in and
+beside the ring node (specification, section 9). On release 1.7's base no
+decode that the change loads comes past the fanout limit, so it takes no
+spare buffer, where release 1.6's base took one. The ring node's area
+holds groups 34, 35, 44, 45, 75, 76 and 77. The following table gives the
 spare cells left for the next fix, over the whole block and in the seven
 groups of the ring node's area.
 
@@ -540,7 +591,7 @@ aoi    ``sg13g2_a21oi_1``        77     1     6
 oai    ``sg13g2_o21ai_1``        78     0     7
 xor    ``sg13g2_xor2_1``         77     1     6
 inv    ``sg13g2_inv_2``          153    3     11
-buf    ``sg13g2_buf_4``          155    1     13
+buf    ``sg13g2_buf_4``          156    0     14
 delay  ``sg13g2_dlygate4sd3_1``  78     0     7
 diode  ``sg13g2_antennanp``      156    0     14
 =====  ========================  =====  ====  =========
@@ -558,44 +609,45 @@ Sign-off's density option is meant for a filled chip and its deck also
 holds TopMetal2, which the block leaves to the chip, to 25%, so it stays
 off. The figures below are the project's own measurement
 (``tests/density/layer_density.py``, ``make layer-density`` in ``make
-checks`` and ``make checks-eco1``) on the two GDS files of run full13. Each
+checks`` and ``make checks-eco1``) on the two GDS files of run full14. Each
 layer counts its drawn and fill shapes and the SRAMs' own shapes, over the
 die and in every 800 by 800 um window stepped by 400 um from the die's
 lower-left corner, with the row and column of windows that end on the top
 and right edges (15 windows). The rules are the kit's (IHP SG13G2 layout
 rules, sections 5.6 to 5.23, rule names in brackets).
 
-The following table gives revision 1.6.1, the layout to hand off.
+The following table gives revision 1.7.1, the layout to hand off, with
+release 1.6.1's global figures beside it.
 
-=========  =======  ======  ========  ==============  ==============  ======================  =====================
-Layer      Drawn %  Fill %  Global %  Lowest window   Highest window  Rules, global / window  Against the rules
-=========  =======  ======  ========  ==============  ==============  ======================  =====================
-Activ      36.27    0.00    36.27     33.78           39.35           35-55 / 25-65           within
-GatPoly    18.83    0.00    18.83     17.88           19.53           at least 15 / none      within
-Metal1     34.03    5.70    39.73     39.34           40.82           35-60 / 25-75           within
-Metal2     18.34    13.68   32.02     27.94           35.38           35-60 / 25-75           below M2.j, windows
+=========  =======  ======  ========  ==============  ==============  ======================  =====================  =========
+Layer      Drawn %  Fill %  Global %  Lowest window   Highest window  Rules, global / window  Against the rules       1.6.1 %
+=========  =======  ======  ========  ==============  ==============  ======================  =====================  =========
+Activ      36.32    0.00    36.32     33.78           39.60           35-55 / 25-65           within                 36.27
+GatPoly    18.63    0.00    18.63     17.80           19.26           at least 15 / none      within                 18.83
+Metal1     34.27    5.07    39.33     38.84           40.82           35-60 / 25-75           within                 39.73
+Metal2     18.50    13.59   32.09     27.61           35.30           35-60 / 25-75           below M2.j, windows    32.02
                                                                                               within
-Metal3     23.61    8.79    32.40     26.91           37.08           35-60 / 25-75           below M3.j, windows
+Metal3     23.19    10.11   33.30     28.75           37.79           35-60 / 25-75           below M3.j, windows    32.40
                                                                                               within
-Metal4     20.64    21.03   41.67     36.84           43.71           35-60 / 25-75           within
-Metal5     10.42    40.44   50.87     35.99           58.84           35-60 / 25-75           within
-TopMetal1  4.09     50.67   54.77     53.23           56.43           25-70 / none            within
-TopMetal2  0.00     0.00    0.00                                      the chip's layer        not drawn
-=========  =======  ======  ========  ==============  ==============  ======================  =====================
+Metal4     20.10    23.76   43.86     36.88           45.93           35-60 / 25-75           within                 41.67
+Metal5     10.91    39.40   50.31     34.95           59.21           35-60 / 25-75           within                 50.87
+TopMetal1  4.09     52.28   56.38     55.73           57.44           25-70 / none            within                 54.77
+TopMetal2  0.00     0.00    0.00                                      the chip's layer        not drawn              0.00
+=========  =======  ======  ========  ==============  ==============  ======================  =====================  =========
 
-Revision 1.6 gives the same figures within 0.01 point (Metal3 fill
-8.80%, Metal4 41.69%, Metal5 50.89%, its lowest window 36.04%). The
-lowest windows of Metal2 and Metal3 stand at (1200, 400) um, the middle
-band of the east half, and the highest at (0, 400) um, over
-the point-buffer stacks.
+Revision 1.7 gives the same figures within 0.04 point but for the
+highest window of Metal4, 46.08% at (1598, 799) um (Metal4 fill 23.80%,
+43.89% in all). The lowest window of Metal2 stands at (400, 400) um and
+that of Metal3 at (1200, 400) um, both in the middle band of the die, and
+the highest of both at (0, 400) um, over the point-buffer stacks.
 
 Metal2 and Metal3 stay below the 35% global minimum. The block's free area
-at the kit's fill-to-metal spacing is taken: after the fill, only 2.5%
-(Metal2) and 4.1% (Metal3) of the die would still take a 1 um shape. The
-chip's fill plan therefore has to bring these two layers to 35% over the
-die with the area outside the two blocks, about 3 points of each block's
-area on Metal2 and 2.6 points on Metal3. Every window inside the block
-meets 25 to 75%.
+at the kit's fill-to-metal spacing is taken. On release 1.6, after the
+fill, only 2.5% (Metal2) and 4.1% (Metal3) of the die would still take a
+1 um shape. The chip's fill plan therefore has to bring these two layers to
+35% over the die with the area outside the two blocks, about 2.9 points of
+each block's area on Metal2 and 1.7 points on Metal3. Every window inside
+the block meets 25 to 75%.
 
 What the chip's fill must and must not do over the block:
 

@@ -170,6 +170,65 @@ exceptions still named release 1.6's. With the three named (commit
 6196fc9), ``frozen`` passed 10 of 10 in a run of that check alone, and
 ECO 1's whole run at 128 MHz was taken again.
 
+The machine was restarted while that run was under way, and the clone's
+built files went with it (its ``runs/signoff.csv``, in the work tree,
+stayed). The clone was brought to commit 18f54b2, whose changes after
+6196fc9 are documents and records, and rebuilt both layouts from
+committed files: ``make gds`` in 11 minutes at 8 threads, then ``make
+views grade-designs`` and ``make eco1-views`` (3 minutes). The runs that
+followed, one whole sign-off at a time:
+
+==========================================  ===========  ========  =========================================
+Run                                         Options      Minutes   Verdict
+==========================================  ===========  ========  =========================================
+``galangal_icp_eco1``                       --record     60        SIGNOFF PASS, 30 passed
+``galangal_icp_140`` with ``layout=eco1``   --release    24        SIGNOFF PASS, 30 passed
+``galangal_icp_eco1``                       --release    27        SIGNOFF PASS, 31 passed
+``galangal_icp``                            --release    22        SIGNOFF PASS, 30 passed
+==========================================  ===========  ========  =========================================
+
+ECO 1's recorded run wrote the same figures as its first run, which had
+judged the layout built before the restart: setup +0.879 ns, hold
++0.097 ns, 75.12 mW, 113,117 synthesized cells, a cell area of
+1.94301e6 um2 and 6.53755e6 um of wire, to the last digit that
+``runs/signoff.csv`` keeps. The ``record`` check of each release run
+compares the run with full14's record within sign-off's tolerance (18 of
+18 items in each of the three), and the base's release run printed the
+figures of its recorded run from before the restart to every digit that
+it prints (setup +0.87888 ns, hold +0.097167 ns, 75.113 mW, 6.5333e6 um
+of wire, 1.134e5 synthesized cells). ``make checks-eco1`` ran
+beside the release runs: 9 of 10, ``layer-density`` failing M2.j and
+M3.j as on the base. ``make checks`` was not taken again on the rebuilt
+base; its figures are those of the run before the restart.
+
+Closing lines of ECO 1's recorded run at 128 MHz::
+
+    PASS  frozen       10 of 10 items passed, 777 s
+            note: clock_tree: frozen.except allows 3 changes
+    PASS  drc          3 of 3 items passed, 3578 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS galangal_icp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and of the release runs::
+
+    PASS  drc          3 of 3 items passed, 1443 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS galangal_icp_140-eco1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS galangal_icp_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS galangal_icp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off's release runs leave the kit's extra DRC rules out on a block of
+this size and do not check density, as their notes say; the project's
+``layer-density`` check, which fails on Metal2 and Metal3, stands for
+density, and its items stay open in ``signoff/pending``.
+
 5 What was not tried
 ====================
 

@@ -125,6 +125,8 @@ full14 (776d26a)      sign-off     +0.879    0.000    +0.097    0 (b)     0     
 full14 at 140 MHz     sign-off (l) +0.209    0.000    +0.097    0 (b)     n/a        9 of 9 pass
 full14 ECO 1          sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30, frozen
 full14 ECO 1, 140     sign-off     +0.209    0.000    +0.097    0 (b)     0          PASS, 29
+full14 ECO 1 again    sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30 (m)
+full14 --release      sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30/31/30 (m)
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -170,6 +172,11 @@ slow corner. The last column gives the figure that decided the trial, the
 mean clock insertion with the fill from ``make check-targets``.
 
 (l) The timing and power groups alone, with the 140 MHz configuration.
+
+(m) On the layouts built again in full14's clone at commit 18f54b2 after a
+machine restart, from the same layout inputs: ECO 1 at 128 MHz with
+``--record``, then ``--release`` on the base at 128 MHz (30 checks), ECO 1
+at 128 MHz (31) and ECO 1 at 140 MHz (30).
 
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
