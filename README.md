@@ -102,14 +102,17 @@ over 10,000 cells, and that density was not checked. `make checks` passes
 26 of its 27 checks and `make checks-eco1` 9 of its 10; on both,
 `layer-density` fails on the Metal2 and Metal3 global minimum, which
 `signoff/pending` lists, so the release is not closed. CI (`.ci/run`) passed all 29 steps on
-commit 18f54b2, the commit of the release run's second build, in 1,835 s
-at four threads beside that build and ECO 1's recorded run, 35 s over its
-30-minute aim; on commit 6196fc9 it had passed in 1,491 s beside a
-sign-off run. The commits after 18f54b2 change documents and records
-only.
+commit 13aeeae in 1,621 s (27 minutes) at eight threads with nothing
+beside it, within its 30-minute aim, and on commit 18f54b2, the commit of
+the release run's second build, in 1,835 s at four threads beside that
+build and ECO 1's recorded run. The commits after 18f54b2 change
+documents and records only.
 
 The table gives the targets of release 1.7 against the results of full14,
-with release 1.6.1's figures (run full13). Figures with the fill are the
+with release 1.6.1's figures (run full13). The base's column comes from
+full14's first build at commit 776d26a, and ECO 1's from that build's run
+at 140 MHz and from the second build at commit 18f54b2 (ECO 1's run at
+128 MHz and `make checks-eco1`); the two builds' recorded figures agree. Figures with the fill are the
 project's (`make fill-timing`, `make check-targets`) on its own extraction;
 sign-off's figures are given as sign-off reports them.
 
@@ -159,7 +162,8 @@ and stand in `signoff/pending`.
 density that sign-off does not judge, and no timing row at either grade:
 
 - **Metal2 and Metal3 global density.** With their fill, Metal2 covers
-  32.10% and Metal3 33.30% of the die on both layouts, against the kit's
+  32.10% of the die on the base and 32.09% on ECO 1, and Metal3 33.30% on
+  both, against the kit's
   35% minimum (M2.j, M3.j). Every 800 um window meets its rule on every
   layer. The free area limits them (`runs/2026-12-26-fill.rst`); the
   chip's fill must make up the difference outside the blocks (integration
@@ -185,8 +189,8 @@ How the release run differs from `make signoff`, and what was not run:
 - Sign-off's `--release` runs leave out the kit's extra DRC rules and do
   not check density, as their notes say; the density items above are the
   project's own check and stay open.
-- CI's time on the release commit is over its 30-minute aim when it runs
-  beside the release run; see the CI figures above.
+- CI's time was over its 30-minute aim (1,835 s) when it ran at four
+  threads beside the release run; alone at eight threads it took 1,621 s.
 
 The limits and weaknesses below are known and written down.
 
