@@ -533,6 +533,10 @@ A host that reads ``STATUS`` less often than the block finishes windows
 can now see that an overflowed or singular window occurred since its last
 clear. Every other register, port and timing arc is unchanged.
 
+Revision 1.7.2 reads the registers as revision 1.7.1 does. Its ECO 2
+changes only the rule for ``mdl_tready``, which stays 1 while a window is
+complete with model valid at 0 (interface specification, section 3).
+
 10.3 Masks changed by ECO 1
 ---------------------------
 

@@ -44,6 +44,12 @@ Port                Dir   Width  Clock       Function
 Every ready and valid output is driven from a flop. ``pose_ready`` acts on
 the result register in the same cycle, so a result transfers exactly once.
 
+A source may hold a beat through a core reset. The block takes it after
+the reset as the first beat of a new window or load. The rest of a window
+cut by the reset is therefore taken as a window of its own, and the rest
+of a model load as a short load, after which the model must be loaded
+again (section 3).
+
 The block is built in one layout for two speed grades, which differ only
 in the ``clk`` period. Every cycle count in this specification holds at
 both grades, and the port budgets of the integration notes are the same
@@ -62,12 +68,17 @@ Grade  ``clk``      Period       Iteration over a full window (692 cycles)
 The point word is given in the block specification, section 3.1. The
 loader behaves as follows.
 
-* ``pts_tready`` is low after reset until model valid and configuration
-  valid are both set, and low while a window iterates or its result waits
-  for the pose port.
+* ``pts_tready`` is low while model valid or configuration valid is 0,
+  which after reset lasts until a model has been loaded and the
+  configuration has arrived. It is also low while a window is complete
+  (section 3), which covers a window that waits for a model load, one
+  that iterates and one whose result waits for the pose port.
 * Because ``pts_tready`` is registered, it is still high in the cycle
   after a ``tlast`` beat. A beat taken in that cycle is held in the
   loader's skid entry and becomes point 0 of the next window.
+* For the same reason a point can still be taken at the edge after the
+  last beat of a model load that ends short or long. That point joins a
+  window that waits for the next complete load (section 3).
 * Points beyond the 1,024th of a window are taken and dropped, and the
   result's overflow flag is set.
 
@@ -76,11 +87,35 @@ loader behaves as follows.
 
 A load is 1,024 beats, the last with ``mdl_tlast``. Beat k carries grid
 cells 2k (bits 31:0) and 2k+1 (bits 63:32), in the cell format of the
-block specification, section 3.2. ``mdl_tready`` is low while a window is
-complete or iterating, unless a load is already in progress, which then
-runs to its ``mdl_tlast``. The outcome where a load and a window meet is
-fixed: a window never starts iterating during a load, and a load never
-starts while a window is complete or iterating.
+block specification, section 3.2. A load that has begun runs to its
+``mdl_tlast``. A load of exactly 1,024 beats sets model valid, and a load
+that ends short or runs long clears it (block specification, section
+4.1).
+
+A window is complete from the edge that takes its ``pts_tlast`` beat
+until its result has been handed to the pose port, and it iterates
+within that time. ``mdl_tready`` is low while a window iterates, or is
+complete with model valid set, unless a load is in progress. Otherwise
+``mdl_tready`` is 1, so a load can take one beat a cycle. A window that
+is complete while model valid is 0 waits for the next load, and starts on
+it once that load has set model valid.
+
+The outcome where a load and a window meet is therefore fixed. Each
+window sees exactly one complete model. A window never starts iterating
+during a load, and a load never starts while a window iterates or is
+complete with model valid set. A load whose first beat is taken at the
+edge that takes a window's ``pts_tlast`` beat runs first, and the window
+waits for it.
+
+Model valid is set at the edge after the edge that takes the last beat of
+a full load. ``mdl_tready`` can therefore still be 1 in the cycle after
+that beat, while a complete window waits. A beat offered in that cycle
+starts a new load, and the waiting window waits for that load too.
+
+The ready rule above is that of layout revision 1.7.2, which carries
+ECO 2. Revisions up to 1.7.1 keep ``mdl_tready`` low while a window is
+complete, whatever the state of model valid, so a reload that ends short
+or long while a window is complete stops the block until a core reset.
 
 4 Pose result
 =============
@@ -155,10 +190,13 @@ The registers are 16 bits wide. Writable registers take effect at the next
 window that starts iterating once the configuration transfer has reached
 the core (block specification, section 4.10). A write to a read-only or
 unmapped address is ignored, and a read of an unmapped address returns 0.
-On layout revisions 1.5.1 and 1.6.1, which carry ECO 1, ``STATUS`` bits 6
-and 7 are write-1-to-clear and ``ID`` reads 0x1C91 (section 5.4).
 Bits that the table does not list are not stored and read as 0. The
 three cycle counts saturate at 2,047.
+
+The table gives the registers of the layout revisions without ECO 1. On
+revisions 1.5.1, 1.6.1, 1.7.1 and 1.7.2, which carry ECO 1, ``ID`` reads
+0x1C91 and ``STATUS`` bits 6 and 7 hold the write-1-to-clear flags of
+section 5.4.
 
 =======  =================  ====  ===========  =========================================
 Address  Name               Type  Reset        Contents
@@ -206,7 +244,9 @@ Address  Name               Type  Reset        Contents
 =======  =================  ====  ===========  =========================================
 
 The status registers (0x20 to 0x2F) hold the last values sent by the core
-and are renewed within 2 us of a change. A core reset clears the core's
+and are renewed within 2 us of a change. Registers 0x21 to 0x2F change
+together, when a result is loaded into the pose port, and reach the ring
+in one status transfer. A core reset clears the core's
 copy of every status value, so ``WINDOWS`` counts again from 0 and the
 result registers read 0 until the next result. The busy bit is 1 while a window
 iterates or its result waits. The three cycle counts are measured by the
@@ -221,15 +261,17 @@ answers reads with the status last sent by the core, and takes writes
 into its registers. The core receives the configuration with the next
 transfer after its reset ends.
 
-5.4 Sticky result flags (layout revisions 1.5.1 and 1.6.1)
-----------------------------------------------------------
+5.4 Sticky result flags (layout revisions 1.5.1, 1.6.1, 1.7.1 and 1.7.2)
+--------------------------------------------------------------------------
 
 ECO 1 adds two sticky flags to ``STATUS`` and reads ``ID`` as 0x1C91. It
-is built on the bases of releases 1.5 and 1.6 as layout revisions 1.5.1
-and 1.6.1. The bases (revisions 1.5 and 1.6) and every earlier revision
-read ``ID`` as 0x1C90, and ``STATUS`` bits 6 and 7 read 0 there.
-Everything else in this section applies to revisions 1.5.1 and 1.6.1
-only.
+is built on the bases of releases 1.5, 1.6 and 1.7 as layout revisions
+1.5.1, 1.6.1 and 1.7.1, and revision 1.7.2 carries it with ECO 2 on the
+1.7 base. The rest of this section applies to these four revisions
+alone, and holds on 1.7.2 as on 1.7.1. The bases (revisions 1.5, 1.6 and
+1.7) and every earlier revision read ``ID`` as 0x1C90, and ``STATUS``
+bits 6 and 7 read 0 there. Revisions 1.7.1 and 1.7.2 both read ``ID`` as
+0x1C91, so ``ID`` does not tell them apart and the chip's records must.
 
 The following table gives the two flags.
 
@@ -253,26 +295,30 @@ set.
 
 This needs every result to reach the ring node in a status transfer of
 its own, so the status transfer must launch at least once between two
-results. The core loads a result at most once a window, and the shortest
-window (445.2 ns) lasts longer than the longest interval between two
-launches (307.8 ns, block specification, section 7.3).
-Two results in one interval would change bit 0 twice and leave it as it
-was, so neither would be collected.
+results. Two results in one interval would change bit 0 twice and leave
+it as it was, and neither would be collected. The core loads a result at
+most once a window, and results are at least 57 cycles apart (445.2 ns at
+128 MHz and 407.0 ns at 140 MHz). That is longer than the longest
+interval between two launches (307.8 ns and 307.1 ns, block
+specification, section 7.3).
 
 A write to ``STATUS`` clears ``OVERFLOW_SEEN`` where data bit 6 is 1 and
 ``SINGULAR_SEEN`` where data bit 7 is 1, at the edge that ends the data
 word. Data bits 6 and 7 at 0 leave their flag as it is, and data bits
 5:0 and 15:8 are ignored, because the other bits are read-only. Where a
-set and a clear of one flag meet at the same edge, the set wins and the
-flag stays 1, so a result is never lost to a clear that the host sent
-before it saw it.
+set and a clear of one flag meet at the same edge, the set wins. A result
+that sets a flag after the host's read and before its clear is cleared
+with it, so the host writes 1 only to the flags that its read returned
+as 1.
 
 A reset of one domain alone acts on the flags as follows.
 
 * A ring reset clears both flags, the kept bit and the node's status
-  copy. The next status capture refills the copy. If the core's
-  ``WINDOWS`` is odd at that time, bit 0 changes from 0 to 1 and the last
-  result's flags are collected again; if it is even, they are not.
+  copy. The first status capture after a ring reset can bring the status
+  that the core launched before the reset (block specification, section
+  7.2). If the ``WINDOWS`` that it brings is odd, bit 0 changes from 0 to
+  1 and that result's flags are collected again. If it is even, they are
+  not.
 * A core reset leaves both flags as they are. The core clears its own
   status, so its next transfer brings ``WINDOWS`` 0 and flags 0. Where
   bit 0 changes from 1 to 0 this counts as a new result, but it carries
@@ -281,6 +327,7 @@ A reset of one domain alone acts on the flags as follows.
 A read in any of the first four ``ring_clk`` cycles after a ring reset
 ends is not taken, as section 5.1 states, because the node takes no word
 before the fifth edge after the release. The first read that is taken
-returns both flags at 0, unless a status capture has set one since. A read in the first ``ring_clk`` cycle after a core reset ends
-returns the flags as they stood before the reset, with the status bits
+returns both flags at 0, unless a status capture has set one since. A
+read in the first ``ring_clk`` cycle after a core reset ends returns the
+flags as they stood before the reset, with the status bits
 last sent by the core before it was reset, until the next capture.

@@ -272,8 +272,10 @@ The limits and weaknesses below are known and written down.
   spacing is 445.2 ns (a one-point window is singular and aborts its
   solve), not the 1.4 us first estimated; it exceeds the launch spacing by
   137 ns.
-- After a ring reset the flags collect the last result again when
-  ``WINDOWS`` is odd and not when it is even (interface, section 5.4).
+- The first status capture after a ring reset can bring the status that
+  the core launched before the reset. The flags collect that result again
+  when the ``WINDOWS`` that it brings is odd, and not when it is even
+  (interface, section 5.4).
 - The spare-cell mapping was proved equal to the patched RTL on run
   full10's netlist once, outside the committed checks; sign-off's ``equiv``
   proves the ECO's final netlist against the patched RTL's synthesis.

@@ -203,8 +203,9 @@ with ``mdl_tlast``. A load that ends after exactly 1,024 beats sets
 *model valid*. A load that ends early or runs long leaves the grid
 partly written and clears model valid; beats after the 1,024th are
 accepted and dropped. Model valid keeps its value while a load is in
-progress and changes only at the load's ``mdl_tlast``, and no window
-iterates during a load. A core reset also clears model valid.
+progress and changes only once the load's ``mdl_tlast`` beat has been
+taken (interface specification, section 3), and no window iterates
+during a load. A core reset also clears model valid.
 
 4.2 Window load
 ---------------
@@ -225,7 +226,11 @@ The reference point is ``pcx = (xmin + xmax) >> 1`` and
 
 A window whose last point has been stored starts iterating once no model
 load is in progress and model valid is set. A window closed on the same
-edge as the first beat of a load waits for that load. The sequence is:
+edge as the first beat of a load waits for that load. A window that is
+complete while model valid is 0, after a load that ended short or long,
+waits until a later load has set model valid. The interface
+specification, section 3, gives when a load can start beside a window.
+The sequence is:
 
 1. Latch the configuration (section 4.10) and take the initial pose from
    the ``INIT_*`` registers.
@@ -467,8 +472,10 @@ iterates, and a pass reads only while no load is in progress, so reads
 and writes never meet on one macro:
 
 * A model load in progress finishes before a complete window starts
-  iterating. A new model load is not accepted while a window is complete
-  or iterating. Each window therefore sees exactly one complete model.
+  iterating, and a complete window with model valid at 0 waits for a load
+  that sets it. A new model load is not accepted while a window iterates,
+  or is complete with model valid set (interface specification, section
+  3). Each window therefore sees exactly one complete model.
 * Points are not accepted while a window iterates. The beat that arrives
   in the cycle after ``tlast`` waits in the loader's skid entry until the
   window's result has been handed to the pose port.
@@ -500,13 +507,19 @@ total                                           180
 The solve itself takes 142 cycles whatever the data, and a singular solve
 ends earlier. Starting a window takes 14 cycles and ending one 12.
 
-The histogram search runs beside the solve and ends within it. A pass
-over a full window therefore takes at most 512 + 180 = 692 cycles at
-``LANES`` = 2. The iteration figure is the number of cycles from the
-edge that registers a pass's first read address to the edge that commits
-that pass's pose, plus one. The commit edge is the edge that writes the
-new derived terms into the lanes. A singular solve writes none, and its
-pass is then measured to the edge at which the solver reports it.
+The histogram search runs beside the solve and ends within any solve
+that is not singular. A pass over a full window therefore takes at most
+512 + 180 = 692 cycles at ``LANES`` = 2. A singular solve ends the window
+once the threshold search has ended too, up to 61 cycles later, which
+sets the spacing of back-to-back one-point windows (section 7.3).
+
+The iteration figure is the number of cycles from the edge that
+registers a pass's first read address to the edge that commits that
+pass's pose, plus one. The commit edge is the edge that writes the new
+derived terms into the lanes. A singular solve writes none. For a
+singular pass both the pose latency and the iteration figure run to the
+edge at which the solver reports it, so a one-point window reads
+``POSE_LATENCY`` 21 and ``PASS_CYCLES`` 22 at ``LANES`` = 2.
 
 6 Clocks, resets and modes
 ==========================
@@ -726,26 +739,30 @@ refill its acknowledge synchronizer, before it trusts the acknowledge. A
 source reset in the middle of a transfer therefore waits until the sink
 has seen the request fall and dropped its acknowledge, and the next
 transfer is never mistaken for the old one. A sink reset in the middle of
-a transfer captures the same held data again, which is harmless because
-every transfer carries the complete state.
+a transfer captures the same held data again, which is harmless to the
+registers because every transfer carries the complete state. That data
+can be older than changes that the source made during the reset, and the
+next transfer brings them. The effect on the sticky result flags is
+given in the interface specification, section 5.4.
 
 7.3 Result rate against the status transfer
 -------------------------------------------
 
-On layout revisions 1.5.1 and 1.6.1 the ring node takes a change of bit 0
-of its ``WINDOWS`` copy as a new result (interface specification, section
-5.4). This is sound only if the status crossing launches at least once between
-two results, so that each result reaches the ring node in a transfer of
-its own. ``WINDOWS``, the result registers and the flags of ``STATUS``
-change at the ``clk`` edge that samples ``result_load``, and both figures
-below count from that edge.
+On layout revisions 1.5.1, 1.6.1, 1.7.1 and 1.7.2, which carry ECO 1,
+the ring node takes a change of bit 0 of its ``WINDOWS`` copy as a new
+result (interface specification, section 5.4). This is sound only if the
+status crossing launches at least once between two results, so that each
+result reaches the ring node in a transfer of its own. ``WINDOWS``, the
+result registers, the cycle counts and the flags of ``STATUS`` change at
+the ``clk`` edge that samples ``result_load``, and both figures below
+count from that edge.
 
 The shortest spacing of two results comes from back-to-back windows of one
 point, with a point offered in every cycle and ``pose_ready`` held high. A
 window of one point runs one pass and is always singular, because one
 point gives a normal matrix of rank one at most, so its solve stops at the
-first pivot test. The following table gives the terms, counted between the
-``clk`` edges that sample the named pulses.
+first pivot test. The following table gives the terms at ``LANES`` = 2,
+counted between the ``clk`` edges that sample the named pulses.
 
 =====================  =======================================================  ==========
 Term                   RTL events                                               Cycles
@@ -758,44 +775,62 @@ Window start           solver begin run to ``solver_done``, then                
 Pass over one point    ``pass_start`` to ``pass_done`` of lane 0, then          18
                        ``solve_start``
 Singular solve         ``solve_start`` to ``solver_done`` (abort at the first   5
-                       pivot), then ``window_end``
+                       pivot), search ended, then ``window_end``
 Window end             solver end run to ``solver_done``, state                 15
                        ``STATE_HAND``, then ``result_load``
-Shortest spacing       ``result_load`` to ``result_load``                       57 (445.2 ns)
+Shortest spacing       ``result_load`` to ``result_load``                       57
 =====================  =======================================================  ==========
 
 A point taken from the port instead of the beat register adds one cycle,
-so back-to-back windows alternate between 57 and 58 cycles.
+and one lane adds one cycle to the pass. The singular solve ends the
+window only once the threshold search has ended too (section 5.5). The
+search has ended within the 5 cycles of the table when it stops at bin 2
+or less, and a stop at bin k above 2 adds k - 2 cycles, up to 61.
+Back-to-back one-point windows are therefore 57 to 119 cycles apart at
+two lanes and 58 to 120 at one. Windows that are not singular run a whole
+solve and are further apart, so the shortest spacing is 57 cycles.
 
 The status crossing repeats its four-phase cycle without a pause (section
 7.1). Three ``clk`` periods fit in one ``ring_clk`` period, so each launch
 falls two to three ``clk`` cycles after a ``ring_clk`` edge, the captures
 are six ``ring_clk`` cycles (300 ns) apart, and launches at most six
-``ring_clk`` cycles and one ``clk`` cycle (307.8 ns). A result that changes
-the status on a launch edge waits for the next launch, and is captured
-latest. The following table gives the terms with ``clk`` at 7.81 ns (Tc)
-and ``ring_clk`` at 50 ns (Tr).
+``ring_clk`` cycles and one ``clk`` cycle (6 Tr + Tc). A result that
+changes the status on a launch edge waits for the next launch, and is
+captured latest. The following table gives the terms with the ``clk``
+period Tc of each grade and ``ring_clk`` at 50 ns (Tr).
 
-=====================================  ======================================  ===============
-Term                                   RTL events                              Longest
-=====================================  ======================================  ===============
-Launch to the first ``ring_clk`` edge  ``launch``, first stage of              Tr - 2 Tc
-that samples the request               ``u_request_sync``                      (34.4 ns)
-Old status captured, acknowledge       ``request_seen``, ``sink_capture``      2 Tr
+=====================================  ======================================  ===========  ========  ========
+Term                                   RTL events                              Longest      128 MHz   140 MHz
+=====================================  ======================================  ===========  ========  ========
+Launch to the first ``ring_clk`` edge  ``launch``, first stage of              Tr - 2 Tc    34.4 ns   35.7 ns
+that samples the request               ``u_request_sync``
+Old status captured, acknowledge       ``request_seen``, ``sink_capture``      2 Tr         100 ns    100 ns
 raised
-Request dropped and seen low,          ``u_acknowledge_sync``, ``request``,    3 Tr
+Request dropped and seen low,          ``u_acknowledge_sync``, ``request``,    3 Tr         150 ns    150 ns
 acknowledge dropped                    ``u_request_sync``
-Next launch takes the new status,      ``u_acknowledge_sync``, ``launch``,     1 Tr
+Next launch takes the new status,      ``u_acknowledge_sync``, ``launch``,     1 Tr         50 ns     50 ns
 its request sampled                    ``hold``
-New status captured                    ``request_seen``, ``sink_capture``      2 Tr
-Longest latency                        status change to ``sink_capture``       9 Tr - 2 Tc
-                                                                               (434.4 ns)
-=====================================  ======================================  ===============
+New status captured                    ``request_seen``, ``sink_capture``      2 Tr         100 ns    100 ns
+Longest latency                        status change to ``sink_capture``       9 Tr - 2 Tc  434.4 ns  435.7 ns
+=====================================  ======================================  ===========  ========  ========
 
-The shortest result spacing (445.2 ns) is longer than the launch spacing
-(307.8 ns) by 137 ns and than the longest latency (434.4 ns) by 10.8 ns,
-so every result is captured before the next one is loaded. The margin on
-the launch spacing holds for a ``ring_clk`` period up to 72.9 ns. The
+The following table sets the shortest result spacing (57 Tc) against the
+longest launch interval (6 Tr + Tc) and the longest latency at each grade.
+
+=====  ================  ================  ================  ========================
+Grade  Result spacing    Launch interval   Longest latency   Spacing less interval
+=====  ================  ================  ================  ========================
+128    445.2 ns          307.8 ns          434.4 ns          137.4 ns
+140    407.0 ns          307.1 ns          435.7 ns          99.8 ns
+=====  ================  ================  ================  ========================
+
+At 128 MHz the spacing also exceeds the longest latency, by 10.8 ns, so
+every result is captured before the next one is loaded. At 140 MHz it
+falls 28.7 ns short of it, and a result can be loaded before the previous
+one has been captured. Each result still reaches the ring node in a
+launch of its own, which is all that the flags need. The margin on the
+launch interval holds for a ``ring_clk`` period up to 56 Tc / 6, which is
+72.9 ns at 128 MHz and 66.6 ns at 140 MHz. The
 testbench's ``back_to_back`` run reaches the 57-cycle spacing, and the
 testbench of ECO 1 asserts at every capture that the ``WINDOWS``
 copy has advanced by at most one, except to 0 after a core reset.

@@ -9,14 +9,15 @@
  
      // -----------------------------------------------------------------------
      // Packet framing
-@@ -193,6 +193,37 @@
+@@ -193,6 +193,38 @@
              passes, residual, inliers, windows, flags} = status;
  
      // -----------------------------------------------------------------------
 +    // Sticky result flags
 +    // -----------------------------------------------------------------------
 +    // A new result toggles bit 0 of the status copy's window count. A set
-+    // wins over a clear at the same edge, so no result is lost to a clear.
++    // wins over a clear at the same edge, but a result that arrives after
++    // the host's read and before its clear is cleared with it.
 +    reg  windows_kept;
 +    reg  overflow_seen;
 +    reg  singular_seen;
@@ -47,7 +48,7 @@
      // Read multiplexer
      // -----------------------------------------------------------------------
      reg [15:0] read_value;
-@@ -217,7 +248,7 @@
+@@ -217,7 +249,7 @@
              ADDRESS_INIT_TX_HI:    read_value = init_tx[31:16];
              ADDRESS_INIT_TY_LO:    read_value = init_ty[15:0];
              ADDRESS_INIT_TY_HI:    read_value = init_ty[31:16];

@@ -223,8 +223,10 @@ The limits and weaknesses below are known and written down.
 - A set and a clear of one flag in the same ring cycle (the set wins) is
   judged only by the ECO's bench with the probes bound (`make
   bench-probes-eco1`).
-- After a ring reset the flags collect the last result again when
-  `WINDOWS` is odd and not when it is even (interface, section 5.4).
+- The first status capture after a ring reset can bring the status that
+  the core launched before the reset. The flags collect that result again
+  when the `WINDOWS` that it brings is odd, and not when it is even
+  (interface, section 5.4).
 - The lanes' sums stay in the band between each lane's inner bank row and
   the spine (923.5 and 852.3 mm on the base, targets 1,037 and 947 mm).
 - Frozen against gated RTL: units proved one by one and lockstep simulation
