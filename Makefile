@@ -234,12 +234,12 @@ $(GRADE_DIR)/eco1/design.json: $(ECO1_SRC)/design.json $(FLOW_SDC) signoff/grade
 grade-designs: $(GRADE_DIR)/base/design.json $(GRADE_DIR)/eco1/design.json
 
 # Both layouts rebuilt to the GDS with their hand-off views: the base, then
-# ECO 1 on it. Each layout is signed off whole at 128 MHz and at the flow's
-# grade, except that the base is judged at the grade on timing and power
-# only, before ECO 1 is built, because ECO 1 can no longer move or resize a
-# cell. The project's own checks on both follow. Everything runs, except the
-# ECO's runs and checks where ECO 1 fails to build, and any failure fails the
-# target. SIGNOFF_ARGS goes to every run, but for --release, which a run of
+# the ECO layout (ECO 1 and ECO 2) on it. Each layout is signed off whole at
+# 128 MHz and at the flow's grade, except that the base is judged at the
+# grade on timing and power only, before the ECOs are built, because they
+# can no longer move or resize a cell. The project's own checks on both
+# follow. Everything runs, except the ECO layout's runs and checks where it
+# fails to build, and any failure fails the target. SIGNOFF_ARGS goes to every run, but for --release, which a run of
 # some groups alone cannot take.
 SIGNOFF_ARGS ?=
 signoff: gds views grade-designs

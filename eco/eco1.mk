@@ -1,15 +1,16 @@
 # ==============================================================================
-#  eco1.mk                           Sources, netlist and layout of ECO 1
+#  eco1.mk                           Sources, netlist and layout of the ECOs
 # ==============================================================================
-# The ECO's RTL, testbench and model changes stand as patches in eco/. The
-# base sources are copied under build/ and patched there, and a design file
-# naming the copies is written beside them. The layout starts from the
-# base's finished database, which it reads and never writes.
+# ECO 1 and ECO 2 are built together as one layout (revision 1.7.2). Their
+# RTL, testbench and model changes stand as patches in eco/, applied ECO 1
+# first. The base sources are copied under build/ and patched there, and a
+# design file naming the copies is written beside them. The layout starts
+# from the base's finished database, which it reads and never writes.
 
 ECO1_DIR     := build/galangal_icp_eco1
 ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_LOGS    := $(ECO1_DIR)/logs
-ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch)) $(sort $(wildcard eco/eco2_*.patch))
 ECO1_BENCH   := eco/eco1_bench.txt
 
 .PHONY: eco1-source eco1-synth eco1 eco1-views
@@ -56,10 +57,10 @@ eco1-synth: $(ECO1_DIR)/synth.v
 #  Layout
 # ------------------------------------------------------------------------------
 $(ECO1_DIR)/finish.sha: $(BUILD)/finish.odb FORCE
-	$(call eco1_stamp,finish,flow/eco_patch.tcl flow/fill.tcl $(FILLS) eco/eco1.tcl eco/eco1_map.tcl $(FLOW) $(SDC) $(BUILD)/macros.tcl $(BUILD)/finish.odb $(BUILD)/scan_chains.rpt)
+	$(call eco1_stamp,finish,flow/eco_patch.tcl flow/fill.tcl $(FILLS) eco/eco1.tcl eco/eco1_map.tcl eco/eco2.tcl $(FLOW) $(SDC) $(BUILD)/macros.tcl $(BUILD)/finish.odb $(BUILD)/scan_chains.rpt)
 
 $(ECO1_DIR)/finish.odb: $(ECO1_DIR)/finish.sha
-	ECO_DIR=$(ECO1_DIR) ECO_SCRIPT=eco/eco1.tcl $(LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco_patch.log
+	ECO_DIR=$(ECO1_DIR) ECO_SCRIPT='eco/eco1.tcl eco/eco2.tcl' $(LAYOUT) flow/eco_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco_patch.log
 	@test -s $@
 
 $(ECO1_DIR)/gds.sha: $(ECO1_DIR)/finish.odb FORCE

@@ -1,7 +1,7 @@
 # ==============================================================================
 #  eco_patch.tcl                     Metal-only ECO on the finished base
 # ==============================================================================
-# ECO_SCRIPT names the change (eco/NAME.tcl) and ECO_DIR its own build
+# ECO_SCRIPT names the changes (eco/NAME.tcl, in order) and ECO_DIR their build
 # folder. The base's final database is read and never written. The change
 # may only reconnect pins: every placed cell keeps its master, place and
 # orientation, which the script checks at the end.
@@ -100,7 +100,7 @@ set spares_used {}
 # changed. Those nets lose their wires and are routed again.
 set eco_nets {}
 global_route -start_incremental
-source $::env(ECO_SCRIPT)
+foreach script $::env(ECO_SCRIPT) { source $script }
 set eco_nets [lsort -unique $eco_nets]
 foreach name $eco_nets {
     set net [$block findNet $name]

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  galangal_icp_eco1.toml            Sign-off configuration of ECO 1
+#  galangal_icp_eco1.toml            Sign-off configuration of the ECO layout
 # ==============================================================================
 
 include = ["signoff/galangal_icp.limits.toml", "signoff/galangal_icp_power.toml"]
@@ -36,10 +36,9 @@ input_ns = [0.0, 3.9]
 # ------------------------------------------------------------------------------
 #  Goals of the project
 # ------------------------------------------------------------------------------
-# Release 1.6's own targets for ECO 1 (revision 1.6.1), kept from release
-# 1.5: the base's setup, hold, power and clock power goals, and a
-# metal-only change that adds, removes, moves and resizes no cell of the
-# base. These are the project's targets, not limits of the specification.
+# The ECO layout's own targets, kept from release 1.5: the base's setup,
+# hold, power and clock power goals, and a metal-only change that adds,
+# removes, moves and resizes no cell of the base. These are the project's targets, not limits of the specification.
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.10
