@@ -20,7 +20,8 @@ and the first metal-only ECO, specification 8.6 and 9), R26 to R29
 from the reading of release 1.6's plan (metal fill, timing with the fill
 and the testbench's status compare, specification 8.7 and 8.8), and R30
 to R34 from the reading of release 1.7's plan (the 140 MHz speed grade,
-specification 10). The
+specification 10), and R35 from a reload that ended short while a window
+was complete on revision 1.7.1 (ECO 2, specification 9.6). The
 status column says whether the covering test or run exists and passes
 today.
 
@@ -146,8 +147,8 @@ today.
        iterating on a half-replaced grid.
      - high
      - A load is one unit up to ``mdl_tlast``; a window waits for a load in
-       progress, and no load starts while a window is complete or
-       iterating (specification 5.4).
+       progress, and no load starts while a window iterates or is complete
+       with model valid set (specification 5.4).
      - Bench run with a model load started while a window fills.
      - pass: bench in CI and in the whole runs full4 and full5
    * - C4
@@ -486,3 +487,17 @@ today.
        128 MHz, a ratio of 1.082, as the workload's time (161.6 against
        175.1 us, whose ring-clock part does not scale); the energy is
        13.14 and 13.15 uJ, leakage 0.03 mW
+   * - R35
+     - A reload in progress as a window completes ends short (120 beats) or
+       long (1,034), or a window's last point is taken at the edge after a
+       40-beat load's last beat: the window waits for model valid, the
+       model port stays closed, and the block stops until a core reset
+       (revision 1.7.1).
+     - high
+     - ECO 2 (revision 1.7.2): a complete window holds ``mdl_tready`` low
+       only while model valid is set (interface 3, specification 4.3, 5.4
+       and 9.6).
+     - ECO bench's model reload test in the load order run, each case
+       followed by a full load and a checked result; it fails on ECO 1's RTL
+       at both lane counts.
+     - pass: bench 16 of 16 in full15's ECO run at 128 MHz

@@ -506,13 +506,16 @@ that a session reports is 1.1 GB (the extraction). The check takes about
 
 Release 1.7 has two layouts of one die, pin map and outline. The base
 (layout revision 1.7) holds release 1.6's logic, spare groups and metal
-fill rules, closed at 7.14 ns, and revision 1.7.1 adds ECO 1, the sticky
-result flags, in the metal layers alone. Revision 1.7.1 is the one to hand
-off, at both speed grades, and its views stand in
-``build/galangal_icp_eco1/views``. Both read ``ID`` so that the host can
-tell them apart: 0x1C90 on the base and 0x1C91 on ECO 1. Revisions 1.6 and
-1.6.1, and 1.5 and 1.5.1 before them, read the same ``ID`` values and
-behave alike at the ports and registers. They differ in their layout.
+fill rules, closed at 7.14 ns. Revision 1.7.2 adds ECO 1, the sticky
+result flags, and ECO 2, the model port's ready rule of the interface
+specification, section 3, in the metal layers alone. Revision 1.7.2 is
+the one to hand off, at both speed grades, and its views stand in
+``build/galangal_icp_eco1/views``. The base reads ``ID`` 0x1C90 and
+revision 1.7.2 reads 0x1C91, the value of revision 1.7.1 (ECO 1 alone),
+so ``ID`` tells the base from either ECO revision but not 1.7.1 from
+1.7.2. Revisions 1.6 and 1.6.1, and 1.5 and 1.5.1 before them, read the
+same ``ID`` values and behave at the ports and registers as 1.7 and
+1.7.1. They differ in their layout.
 
 10.2 Register map change
 ------------------------
@@ -537,34 +540,35 @@ Revision 1.7.2 reads the registers as revision 1.7.1 does. Its ECO 2
 changes only the rule for ``mdl_tready``, which stays 1 while a window is
 complete with model valid at 0 (interface specification, section 3).
 
-10.3 Masks changed by ECO 1
----------------------------
+10.3 Masks changed by the ECOs
+------------------------------
 
-ECO 1 changes wires and vias on Metal1 to Metal5 and the metal fill taken
-again on Metal1 to Metal5. Every cell instance, the base layers, TopVia1,
-TopMetal1 and its fill are unchanged, so every mask below Metal1 and the
-TopVia1 and TopMetal1 masks of revision 1.7 serve revision 1.7.1. The
-following table gives the shapes that changed on each layer, from ``make
+ECO 1 and ECO 2 change wires and vias on Metal1 to Metal5 and the metal
+fill taken again on Metal1 to Metal5. Every cell instance, the base
+layers, TopVia1, TopMetal1 and its fill are unchanged, so every mask
+below Metal1 and the TopVia1 and TopMetal1 masks of revision 1.7 serve
+revisions 1.7.1 and 1.7.2 alike. The following table gives the shapes of
+revision 1.7.2 that differ from the base on each layer, from ``make
 mask-changes`` (``tests/eco/mask_changes.py``) on the two GDS files of run
-full14.
+full15.
 
 ================  ==========  ==========  =======  =======
 Layer             Base        ECO         Removed  Added
 ================  ==========  ==========  =======  =======
-Metal1            169,642     169,627     51       36
+Metal1            169,642     169,631     57       46
 Metal1 fill       35,982      35,984      5        7
-Via1              449,759     449,779     77       97
-Metal2            620,625     620,673     212      260
-Metal2 fill       116,299     116,268     214      183
-Via2              380,867     380,940     117      190
-Metal3            333,801     333,933     142      274
-Metal3 fill       63,829      63,746      282      199
-Via3              83,831      83,917      31       117
-Metal4            77,367      77,456      33       122
-Metal4 fill       91,216      91,154      864      802
-Via4              40,969      41,021      6        58
-Metal5            37,802      37,839      3        40
-Metal5 fill       107,066     107,044     327      305
+Via1              449,759     449,783     85       109
+Metal2            620,625     620,700     223      298
+Metal2 fill       116,299     116,259     227      187
+Via2              380,867     380,950     121      204
+Metal3            333,801     333,935     154      288
+Metal3 fill       63,829      63,761      276      208
+Via3              83,831      83,930      33       132
+Metal4            77,367      77,491      34       158
+Metal4 fill       91,216      91,180      974      938
+Via4              40,969      41,036      6        73
+Metal5            37,802      37,864      4        66
+Metal5 fill       107,066     107,067     601      602
 TopVia1           4,008       4,008       0        0
 TopMetal1         32          32          0        0
 TopMetal1 fill    20,305      20,305      0        0
@@ -579,7 +583,9 @@ same in both.
 ECO 1 used 20 spare cells of groups 35, 45, 75 and 77, which stand in and
 beside the ring node (specification, section 9). On release 1.7's base no
 decode that the change loads comes past the fanout limit, so it takes no
-spare buffer, where release 1.6's base took one. The ring node's area
+spare buffer, where release 1.6's base took one. ECO 2 used one mux of
+group 71, beside the model loader (specification, section 9.6). The ring
+node's area
 holds groups 34, 35, 44, 45, 75, 76 and 77. The following table gives the
 spare cells left for the next fix, over the whole block and in the seven
 groups of the ring node's area.
@@ -588,7 +594,7 @@ groups of the ring node's area.
 Kind   Cell                      Block  Used  Ring node
 =====  ========================  =====  ====  =========
 flop   ``sg13g2_sdfrbp_1``       153    3     11
-mux    ``sg13g2_mux2_1``         154    2     12
+mux    ``sg13g2_mux2_1``         153    3     12
 nand   ``sg13g2_nand2_1``        224    10    11
 nor    ``sg13g2_nor2_1``         234    0     21
 aoi    ``sg13g2_a21oi_1``        77     1     6

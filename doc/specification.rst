@@ -1701,8 +1701,8 @@ release 1.4's. Setup slack is 0.038 ns less than on release 1.5, because
 the new tree changed every route and the closing stage stops at its
 margin of 0.12 ns on the flow's extraction.
 
-9 Layout revisions and ECO 1
-============================
+9 Layout revisions, ECO 1 and ECO 2
+===================================
 
 9.1 Layout revisions
 --------------------
@@ -1710,23 +1710,25 @@ margin of 0.12 ns on the flow's extraction.
 Release 1.7 has two layouts, both built by ``make signoff`` from a clean
 checkout. The following table gives them.
 
-================  ==========================================  ======  ==================================
-Layout            Built from                                  ``ID``  Signed off with
-================  ==========================================  ======  ==================================
-1.7 (base)        release 1.6's RTL and spare groups, closed  0x1C90  ``signoff/galangal_icp.toml``;
-                  at 7.14 ns (section 10), the fill of                ``signoff/galangal_icp_140.toml``
-                  section 8.7                                         ``-D layout=base``, timing and
-                                                                      power
-1.7.1 (ECO 1)     1.7's final database, ``eco/eco1.tcl``      0x1C91  ``signoff/galangal_icp_eco1.toml``;
-                  and the patches in ``eco/``, the same fill          ``signoff/galangal_icp_140.toml``
-================  ==========================================  ======  ==================================
+===================  ==========================================  ======  ==================================
+Layout               Built from                                  ``ID``  Signed off with
+===================  ==========================================  ======  ==================================
+1.7 (base)           release 1.6's RTL and spare groups, closed  0x1C90  ``signoff/galangal_icp.toml``;
+                     at 7.14 ns (section 10), the fill of                ``signoff/galangal_icp_140.toml``
+                     section 8.7                                         ``-D layout=base``, timing and
+                                                                         power
+1.7.2 (ECO 1 and     1.7's final database, ``eco/eco1.tcl``,     0x1C91  ``signoff/galangal_icp_eco1.toml``;
+ECO 2)               ``eco/eco2.tcl`` and the patches in                 ``signoff/galangal_icp_140.toml``
+                     ``eco/``, the same fill
+===================  ==========================================  ======  ==================================
 
-Revision 1.7.1 is the layout to hand off, at both speed grades. Its RTL,
-testbench and model are the base's with the patches in ``eco/``, which
-``make eco1-source`` applies to a copy under ``build/galangal_icp_eco1/src``,
-and its netlist for the equivalence check is that copy synthesized.
-Releases 1.5 and 1.6 (revisions 1.5, 1.5.1, 1.6 and 1.6.1) are built the
-same way at their own commits.
+Revision 1.7.2 is the layout to hand off, at both speed grades. Its RTL,
+testbench and model are the base's with the patches in ``eco/``, ECO 1's
+first, which ``make eco1-source`` applies to a copy under
+``build/galangal_icp_eco1/src``, and its netlist for the equivalence check
+is that copy synthesized. Revision 1.7.1, ECO 1 alone on the same base, is
+built at commit d3f0e6a, and releases 1.5 and 1.6 (revisions 1.5, 1.5.1,
+1.6 and 1.6.1) at their own commits.
 
 9.2 ECO 1 logic
 ---------------
@@ -1833,9 +1835,10 @@ from 758 to 761 flops, so the block stays full scan.
 
 ``flow/eco_patch.tcl`` reads the base's final database, never writes the
 base's folder, and writes ``build/galangal_icp_eco1``. It takes the metal
-fill off, lets ``eco/eco1.tcl`` take the nearest free spares of each kind,
-reconnect their pins from the ties and splice the changed bits, removes the
-wires of every net whose pins changed (55 nets on release 1.7), routes
+fill off, lets ``eco/eco1.tcl`` and then ``eco/eco2.tcl`` take the nearest
+free spares of each kind, reconnect their pins from the ties and splice the
+changed bits, removes the wires of every net whose pins changed (60 nets on
+release 1.7), routes
 them incrementally on Metal1 to Metal5, repairs antennas with free spare
 diodes, fills again by the base's rules and net list (section 8.7), and
 puts back the TopMetal1 fill of the base exactly. It stops if any cell
@@ -1843,6 +1846,28 @@ differs from the base in master, place or orientation. The ECO's sign-off
 configuration holds the layout to the base's placement, base layers, pins,
 outline and clock tree, with the three flops excepted as new sinks, and to
 TopVia1 and TopMetal1 as drawn.
+
+9.6 ECO 2
+---------
+
+ECO 2 changes the ready flop of the model port so that a complete window
+holds the port only while model valid is set (interface specification,
+section 3). With ``c`` the core's handshake clear, ``n`` the flop's base
+next value ``c & (load_open_next | ~window_held_next)`` and ``v`` the next
+value of model valid, the flop takes
+
+* ``mdl_tready <= v ? n : c``
+
+which equals ``c & (load_open_next | ~window_held_next | ~v)``, the
+patched RTL. One spare ``sg13g2_mux2_1`` does this. Its A0 is taken at the
+output of ``_131549_``, the base's gate that forms the clear from
+``u_core_reset``'s second stage, or from the pin in test mode; A1 at the
+net on the ready flop's D pin; S at the net on the D pin of
+``model_valid``; and its output is spliced in at the ready flop's D pin.
+The nearest free mux to the ready flop is ``spare_71_mux_1``, 145.6 um
+away. ECO 2 adds no flop, so it joins no tree and leaves the scan chains
+as ECO 1 leaves them. The script stops if any of the three base nets
+passes the fanout limit of 8.
 
 10 Speed grades
 ===============

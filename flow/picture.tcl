@@ -197,7 +197,7 @@ set view {
     gui::add_label $legend_pitch [lindex $legend_rows 2] \
         "orange o: spare groups" "left center" "#ff9000" 16
     gui::add_label [expr {3 * $legend_pitch}] [lindex $legend_rows 2] \
-        "red +: spare cells of ECO 1" "left center" "#ff2020" 16
+        "red +: spare cells of ECO 1 and 2" "left center" "#ff2020" 16
 
     save_image -area $image_area -width 1600 $picture
 }
