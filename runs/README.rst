@@ -127,6 +127,11 @@ full14 ECO 1          sign-off     +0.879    0.000    +0.097    0 (b)     0     
 full14 ECO 1, 140     sign-off     +0.209    0.000    +0.097    0 (b)     0          PASS, 29
 full14 ECO 1 again    sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30 (m)
 full14 --release      sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30/31/30 (m)
+full15 base           sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30 (n)
+full15 base, 140      sign-off (l) +0.209    0.000    +0.097    0 (b)     n/a        9 of 9 pass
+full15 1.7.2          sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 30, frozen
+full15 1.7.2, 140     sign-off     +0.209    0.000    +0.097    0 (b)     0          PASS, 29
+full15 1.7.2 --rel    sign-off     +0.879    0.000    +0.097    0 (b)     0          PASS, 31 (n)
 ====================  ============ ========  =======  ========  ========  =========  ====================
 
 (a) With Metal1 among the global-routing layers. r5 was judged with the
@@ -178,6 +183,10 @@ machine restart, from the same layout inputs: ECO 1 at 128 MHz with
 ``--record``, then ``--release`` on the base at 128 MHz (30 checks), ECO 1
 at 128 MHz (31) and ECO 1 at 140 MHz (30).
 
+(n) With ``--release`` on the base rebuilt in the checkout from the
+inputs of full14, against full14's record (18 of 18); 1.7.2 is ECO 1 and
+ECO 2 on that base, with ``--record``.
+
 The records of r1 to r5 are in ``2026-12-24-congestion.rst``, those of r6
 onwards and of the whole sign-off runs to full3 in
 ``2026-12-24-routing.rst``, those of corr0, n1 and so_n1 in
@@ -203,4 +212,6 @@ full13) are in ``2026-12-26-fill.rst`` and ``2026-12-26-clock-power.rst``.
 The records of release 1.7 (t80 to t92 at 7.14 ns and the release run
 full14) are in ``2026-12-26-speed-grade.rst``; t80 to t83 synthesized release 1.6's RTL
 with their own settings, and t85 to t92 started from t85's placement.
-``signoff.csv`` holds the figures of the last whole run (``--record``).
+The records of revision 1.7.2 (ECO 2 and the release run full15) are in
+``2026-12-27-model-load.rst``; ECO 2 started from the base's final
+database. ``signoff.csv`` holds the figures of the last whole run (``--record``).

@@ -34,11 +34,11 @@ galangal_icp_140-eco1,exceptions,12
 galangal_icp_140-eco1,hold_slack_ns,0.097167
 galangal_icp_140-eco1,max_delays_ns,23.33
 galangal_icp_140-eco1,period_ns,7.14
-galangal_icp_140-eco1,power_mw,81.3042
-galangal_icp_140-eco1,setup_slack_ns,0.208876
-galangal_icp_140-eco1,synth_cells,113117
+galangal_icp_140-eco1,power_mw,81.3051
+galangal_icp_140-eco1,setup_slack_ns,0.208878
+galangal_icp_140-eco1,synth_cells,114380
 galangal_icp_140-eco1,timed_endpoints,76570
-galangal_icp_140-eco1,wire_length_um,6.53755e+06
+galangal_icp_140-eco1,wire_length_um,6.53898e+06
 galangal_icp_eco1,bench_iteration_cycles,672
 galangal_icp_eco1,bench_point_latency_cycles,16
 galangal_icp_eco1,bench_pose_latency_cycles,160
@@ -50,8 +50,8 @@ galangal_icp_eco1,exceptions,12
 galangal_icp_eco1,hold_slack_ns,0.097167
 galangal_icp_eco1,max_delays_ns,17
 galangal_icp_eco1,period_ns,7.81
-galangal_icp_eco1,power_mw,75.1169
-galangal_icp_eco1,setup_slack_ns,0.878876
-galangal_icp_eco1,synth_cells,113117
+galangal_icp_eco1,power_mw,75.1177
+galangal_icp_eco1,setup_slack_ns,0.878878
+galangal_icp_eco1,synth_cells,114380
 galangal_icp_eco1,timed_endpoints,76570
-galangal_icp_eco1,wire_length_um,6.53755e+06
+galangal_icp_eco1,wire_length_um,6.53898e+06
