@@ -25,6 +25,14 @@ figures, where they differ, are given beside them, release 1.6.1's from
 run full13. The README gives the sign-off status. A new layout needs both
 targets run again and its figures taken anew.
 
+Revision 1.7.2, the one to hand off (section 10.1), adds ECO 2 to revision
+1.7.1 in the metal layers. It changes the logic ahead of one register of
+the model port and no pin, clock tree or ring path. Its views were built
+and passed ``make check-views`` in run full15, and its sign-off power and
+IR drop lie within 0.01 mW and 0.01 point of revision 1.7.1's. The other
+figures of these notes were taken on revision 1.7.1 and not again on
+revision 1.7.2.
+
 2 Register ring
 ===============
 
@@ -619,14 +627,14 @@ Sign-off's density option is meant for a filled chip and its deck also
 holds TopMetal2, which the block leaves to the chip, to 25%, so it stays
 off. The figures below are the project's own measurement
 (``tests/density/layer_density.py``, ``make layer-density`` in ``make
-checks`` and ``make checks-eco1``) on the two GDS files of run full14. Each
+checks`` and ``make checks-eco1``) on the two GDS files of run full15. Each
 layer counts its drawn and fill shapes and the SRAMs' own shapes, over the
 die and in every 800 by 800 um window stepped by 400 um from the die's
 lower-left corner, with the row and column of windows that end on the top
 and right edges (15 windows). The rules are the kit's (IHP SG13G2 layout
 rules, sections 5.6 to 5.23, rule names in brackets).
 
-The following table gives revision 1.7.1, the layout to hand off, with
+The following table gives revision 1.7.2, the layout to hand off, with
 release 1.6.1's global figures beside it.
 
 =========  =======  ======  ========  ==============  ==============  ======================  =====================  =========
@@ -637,17 +645,17 @@ GatPoly    18.63    0.00    18.63     17.80           19.26           at least 1
 Metal1     34.27    5.07    39.33     38.84           40.82           35-60 / 25-75           within                 39.73
 Metal2     18.50    13.59   32.09     27.61           35.30           35-60 / 25-75           below M2.j, windows    32.02
                                                                                               within
-Metal3     23.19    10.11   33.30     28.75           37.79           35-60 / 25-75           below M3.j, windows    32.40
+Metal3     23.19    10.11   33.30     28.74           37.79           35-60 / 25-75           below M3.j, windows    32.40
                                                                                               within
-Metal4     20.10    23.76   43.86     36.88           45.93           35-60 / 25-75           within                 41.67
-Metal5     10.91    39.40   50.31     34.95           59.21           35-60 / 25-75           within                 50.87
+Metal4     20.10    23.76   43.86     36.88           45.91           35-60 / 25-75           within                 41.67
+Metal5     10.91    39.38   50.30     34.94           59.21           35-60 / 25-75           within                 50.87
 TopMetal1  4.09     52.28   56.38     55.73           57.44           25-70 / none            within                 54.77
 TopMetal2  0.00     0.00    0.00                                      the chip's layer        not drawn              0.00
 =========  =======  ======  ========  ==============  ==============  ======================  =====================  =========
 
 Revision 1.7 gives the same figures within 0.04 point but for the
 highest window of Metal4, 46.08% at (1598, 799) um (Metal4 fill 23.80%,
-43.89% in all). The lowest window of Metal2 stands at (400, 400) um and
+43.89% in all), where revision 1.7.2's is 45.91% at (1598, 0) um. The lowest window of Metal2 stands at (400, 400) um and
 that of Metal3 at (1200, 400) um, both in the middle band of the die, and
 the highest of both at (0, 400) um, over the point-buffer stacks.
 

@@ -112,6 +112,7 @@ Run                                         Options         Minutes   Verdict
 ``make checks-eco1``                                        12        9 of 10, ``layer-density`` fails
 ``galangal_icp_eco1`` (1.7.2, 128 MHz)      --release       29        SIGNOFF PASS, 31 passed, record 18 of 18
 CI (``.ci/run``) at 7ad1627, 4 threads                      39        29 of 29 steps
+CI (``.ci/run``) at 1ce40c6, 8 threads      alone           31        29 of 29 steps
 ==========================================  ==============  ========  ==========================================
 
 Closing lines of the ECO layout's recorded runs::
@@ -157,4 +158,5 @@ its ``--release`` run leaves out the kit's extra DRC rules, which full14's
 recorded run passed on the same shapes. Sign-off does not judge density,
 and ``layer-density`` fails on Metal2 and Metal3 as in full14 (listed in
 ``signoff/pending``). CI ran beside the ECO layout's run at 140 MHz at four
-threads and took 39 minutes, over its 30-minute aim.
+threads and took 39 minutes. Alone at eight threads on 1ce40c6 it took
+1,887 s, 87 s over its 30-minute aim; its ECO bench step took 397 s of it.

@@ -60,25 +60,30 @@ off, at both grades.** `ID` reads 0x1C91 on it as on revision 1.7.1, so
 `ID` does not tell the two apart.
 
 Both layouts were built in the checkout from committed files (run full15):
-`make gds views` at commit d3f0e6a, whose layout inputs every later
-commit keeps, in 11 minutes at 8 threads, with the base's shapes and
-sign-off figures equal to full14's, then the ECO layout and its views from
-the inputs of commit 312a353 (`make eco1-views grade-designs`, 3 minutes),
-with the ECO sources made again at 6aa189a and 7ad1627. Then one whole sign-off at a time: the base at
-128 MHz with `--release` against full14's record, the base at 140 MHz on
-timing and power with `--record` beside it, the ECO layout at 128 MHz with
-`--record`, and the ECO layout at 140 MHz with `--record`, with `make
-checks` and `make checks-eco1` beside the runs.
+`make gds views` at commit d3f0e6a, whose layout inputs every later commit
+keeps, in 11 minutes at 8 threads, with the base's shapes and sign-off
+figures equal to full14's, then the ECO layout and its views from the
+inputs of commit 312a353 (`make eco1-views grade-designs`, 3 minutes),
+with the ECO sources made again at 6aa189a and 7ad1627. Then one whole
+sign-off at a time: the base at 128 MHz with `--release` against full14's
+record, the base at 140 MHz on timing and power with `--record` beside it,
+the ECO layout at 128 MHz with `--record`, and the ECO layout at 140 MHz
+with `--record`, with `make checks` and `make checks-eco1` beside the
+runs.
 
 The base gives **SIGNOFF PASS** at 128 MHz with `--release` (30 checks,
 `record` 18 of 18) and passes its timing and power groups at 140 MHz (9 of
 9). The ECO layout gives **SIGNOFF PASS** at 128 MHz (30 checks, `frozen`
-10 of 10, goals 12 of 12, bench 16 of 16) and **SIGNOFF PASS** (29 checks, goals 8 of 8) at 140 MHz.
-`make checks` passes 26 of its 27 checks and `make checks-eco1` 9 of its 10;
-on both, `layer-density` fails on the Metal2 and Metal3 global minimum,
-which `signoff/pending` lists, so the release is not closed. CI (`.ci/run`) passed all 29 steps on
-commit 7ad1627 in 2,345 s at four threads beside the ECO layout's run at
-140 MHz, over its 30-minute aim.
+10 of 10, goals 12 of 12, bench 16 of 16) and **SIGNOFF PASS** (29 checks,
+goals 8 of 8) at 140 MHz, and with `--release` at 128 MHz **SIGNOFF PASS**
+(31 checks, `record` 18 of 18). `make checks` passes 26 of its 27 checks
+and `make checks-eco1` 9 of its 10; on both, `layer-density` fails on the
+Metal2 and Metal3 global minimum, which `signoff/pending` lists, so the
+release is not closed. CI (`.ci/run`) passed all 29 steps on commit
+1ce40c6 in 1,887 s at eight threads with nothing beside it, 87 s over its
+30-minute aim, and on commit 7ad1627 in 2,345 s at four threads beside the
+ECO layout's run at 140 MHz. The commits after 1ce40c6 change documents
+only.
 
 The table gives the targets against the results of full15, with revision
 1.7.1's figures (run full14). Figures with the fill are the project's
@@ -145,8 +150,10 @@ What full15 ran differently from `make signoff`, and what it did not run:
   extra DRC rules, which the recorded runs passed.
 - Sign-off does not check density; the density items above are the
   project's own check and stay open.
-- CI ran at four threads beside a sign-off run and took 2,345 s, over
-  its 30-minute aim.
+- CI is over its 30-minute aim: 1,887 s alone at eight threads on
+  1ce40c6 (1,621 s on release 1.7's 13aeeae), of which the ECO bench's
+  function step takes 397 s; 2,345 s at four threads beside a sign-off
+  run.
 
 The limits and weaknesses below are known and written down.
 
