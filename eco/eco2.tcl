@@ -1,7 +1,7 @@
 # ==============================================================================
 #  eco2.tcl                          ECO 2 on a spare mux: model port ready
 # ==============================================================================
-# Sourced by flow/eco_patch.tcl after eco/eco1.tcl, whose helpers it uses.
+# Sourced by flow/eco_patch.tcl after eco/eco1.tcl, whose procedures it uses.
 # The ready flop of the model port takes
 #   model_valid_next ? (its base next value) : core clear,
 # which is clear_n & (load_open_next | ~window_held_next | ~model_valid_next).
