@@ -160,3 +160,5 @@ and ``layer-density`` fails on Metal2 and Metal3 as in full14 (listed in
 ``signoff/pending``). CI ran beside the ECO layout's run at 140 MHz at four
 threads and took 39 minutes. Alone at eight threads on 1ce40c6 it took
 1,887 s, 87 s over its 30-minute aim; its ECO bench step took 397 s of it.
+The ECO stage, run again at c2d32d3 after a comment change in
+``eco/eco2.tcl``, wrote the same DEF and netlist, byte for byte.

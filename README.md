@@ -83,7 +83,8 @@ release is not closed. CI (`.ci/run`) passed all 29 steps on commit
 1ce40c6 in 1,887 s at eight threads with nothing beside it, 87 s over its
 30-minute aim, and on commit 7ad1627 in 2,345 s at four threads beside the
 ECO layout's run at 140 MHz. The commits after 1ce40c6 change documents
-only.
+and one comment of `eco/eco2.tcl`; the ECO stage run again on that
+commit wrote the same DEF and netlist, byte for byte.
 
 The table gives the targets against the results of full15, with revision
 1.7.1's figures (run full14). Figures with the fill are the project's
